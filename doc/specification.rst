@@ -1,0 +1,263 @@
+Quiberon-CRU specification
+==========================
+
+Quiberon-CRU is the compressed-memory read unit of one DDR5-6400 channel of the CXL memory expander. It accepts one read per core cycle from the CXL.mem transaction layer, predicts where the compressed line lies in DRAM, and sends a speculative read to the memory scheduler while the metadata lookup runs. The lookup then confirms or cancels that read, or lets it proceed while the metadata is fetched. Returned beats are aligned to byte zero and passed to the decompressor. The block is built in ASAP7 at 800 MHz from RVT and LVT cells, without SLVT.
+
+The ports, registers and the behaviour seen at them are specified in the interface document (Quiberon-CRU interface). This document specifies the data format, the pipeline and the units behind the ports, and derives the main sizes and margins.
+
+Level, clocks and modes
+-----------------------
+
+The design is one flat level, ``cru``, with two clocks and two resets.
+
+========== ========= ========= ==============================================================
+Clock      Port      Period    Domain
+========== ========= ========= ==============================================================
+core       ``clk``   1.25 ns   everything except the register port side of the crossing
+register   ``reg_clk`` 10 ns   register port side of the crossing, asynchronous to ``clk``
+========== ========= ========= ==============================================================
+
+========== ============= ================================================================
+Reset      Port          Scheme
+========== ============= ================================================================
+core       ``rst_n``     asserted asynchronously, released through six flops on ``clk``
+register   ``reg_rst_n`` asserted asynchronously, released through two flops on ``reg_clk``
+========== ============= ================================================================
+
+The core reset synchronizer has six stages rather than two. The last four stages stretch the internal reset, so that every gated clock branch sees at least four edges with reset asserted (see Clocking and power). The internal core reset therefore ends at most seven ``clk`` edges after ``rst_n`` rises, which is inside the eight-cycle quiet time that the interface gives the neighbours. Only the reset synchronizers use asynchronous flops. Every other register has a synchronous reset, or none for pure data, because ASAP7 has no scan flop with an asynchronous reset. ``scan_mode`` bypasses both synchronizers.
+
+============ ===================================== ================================
+Mode         Clocks                                Case analysis
+============ ===================================== ================================
+``func``     ``clk`` 1.25 ns, ``reg_clk`` 10 ns    ``scan_mode`` = 0, ``scan_en`` = 0
+``shift``    both 10 ns from one tester clock      ``scan_mode`` = 1, ``scan_en`` = 1
+============ ===================================== ================================
+
+Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by location after placement. A chain never passes from ``reg_clk`` flops to ``clk`` flops without a lockup latch, and never ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
+
+Data format
+-----------
+
+A host page is 4 KiB (64 lines of 64 bytes). For a request address A (``rq_addr[32:0]``, a 64-byte line address), the page number is P = A[32:6] (27 bits) and the line index is L = A[5:0]. The set index of the metadata cache is P[5:0] = A[11:6].
+
+Each line has a 3-bit size code.
+
+==== ====== ===== ==== ==== ==== ==== ==== ====
+Code 0      1     2    3    4    5    6    7
+==== ====== ===== ==== ==== ==== ==== ==== ====
+Bytes 0     8     16   24   32   40   48   64
+==== ====== ===== ==== ==== ==== ==== ==== ====
+
+Code 0 is an all-zero line and needs no DRAM read. Lines are packed in index order, so the byte offset of line L is the sum of the sizes of lines 0 to L-1. The offset is at most 4,032 and a multiple of 8.
+
+Bytes 0 to 1,023 of the packed page lie in the home chunk, the 16 beats at DRAM beat address 16·P. Bytes from 1,024 on lie in the page's overflow region, which starts at the overflow pointer (a 32-bit beat address). A line at offset O with size S covers beat O/64 to beat (O+S-1)/64 of the packed page, so one beat or two. The beat address of packed beat k is 16·P + k for k < 16 and pointer + k - 16 otherwise.
+
+A line is read in one of three ways.
+
+=================== ============================================= ===================================
+Case                Condition                                     Commands
+=================== ============================================= ===================================
+one region          both beats in the home chunk or both in       one command of one or two beats
+                    the overflow region
+split               first beat is home beat 15, second beat is     two verified commands, one beat each:
+                    overflow beat 0                                part 0 (home beat 15), then part 1
+zero                code 0                                        none
+=================== ============================================= ===================================
+
+The part 1 command of a split line is sent only after part 0 has returned.
+
+The metadata of two pages shares one DRAM beat at beat address ``META_BASE`` + P[26:1], where ``META_BASE`` is a register. The even page (P[0] = 0) has bytes 0 to 31 of the beat and the odd page bytes 32 to 63. In the 256 bits of one page, the size code of line L is at bits 3L+2 to 3L, the overflow pointer at bits 223 to 192, and bits 255 to 224 are zero.
+
+Pipeline
+--------
+
+A read moves through a fixed pipeline after the intake register. The edges are counted from the edge that accepts the request on ``rq_`` (E0).
+
+====== ====== ==========================================================================================
+Edge   Stage  Work in the cycle that follows the edge
+====== ====== ==========================================================================================
+E0     I1     request in the intake register; 81-way match; predictor and metadata macros addressed from
+              the register
+E1     L1     macros read; read-table entry allocated; tag compares on the macro outputs, way select,
+              predictor slot select
+E2     L2     predicted offset L × size and predicted beats; first half of the prefix sum
+E3     L3     speculative command built and its credit taken; second half of the prefix sum
+E4     V1     speculative command on ``sc_cmd_*``; true offset, size and beats; comparison
+E5     V2     verdict chosen, including relocation and write marks on the entry
+E6     out    verdict on ``sc_vrd_*``, sampled by the scheduler at E7
+====== ====== ==========================================================================================
+
+Nothing after I1 stalls, so a speculative command always leaves at E4 and its verdict at E6. Counted from acceptance to the scheduler's sample, a speculated read is confirmed, cancelled or let proceed in 7 cycles, one inside the 8-cycle bound.
+
+Intake and ordering (``cru_intake``)
+------------------------------------
+
+Requests enter a two-entry skid register and then the intake register (I1). ``rq_ready`` is a flop output that is high while the skid has room, gated by the internal core reset so that it falls with ``rst_n`` at once. A request accepted while I1 is free and the skid is empty goes straight into I1.
+
+I1 is the single way into the lookup. It holds either a new request or a replay of a read-table entry. A replay has priority for I1 over a new request. A new request enters I1 only while the read table has a free entry (``free_valid``), and it is allocated that entry (``free_entry``) at the edge that it leaves I1. I1 leaves at every edge unless a metadata refill write takes the lookup slot in that cycle (``rf_busy``).
+
+Notices are registered in the notice register N in the cycle that they arrive, and the tables are written from N one edge later. The relocation table has 32 entries (page numbers) and the pending-write table 48 entries (line addresses), indexed by ``wn_slot``. A start writes its entry valid with the page, a post writes its entry valid with the line, and a land or retire clears its entry.
+
+The match for the read in I1 is computed in one cycle against the table state after N, so that a notice and a request in the same cycle are ordered notice first:
+
+* any valid relocation entry with the read's page, other than the entry that N lands in this cycle;
+* any valid pending-write entry with the read's line, other than the entry that N retires in this cycle;
+* N itself, when it is a start of the read's page or a post of the read's line.
+
+A matched read is held. It is not held in I1, which would block every later read: it still leaves I1 and takes its read-table entry, but with ``lk_held`` set, so that the lookup result is ignored and the entry waits in the held state. Any later land of its page or retire of its line (seen by the read table on N) makes the entry replay, and the replay is matched again in I1. A read that matches a second pending write is therefore held again until that write retires as well.
+
+A new request is clean (``lk_clean``) when it entered I1 at its acceptance edge, left I1 at the next edge and was not held. Only clean reads can be speculated.
+
+Size predictor (``cru_predictor``)
+----------------------------------
+
+Two ``fakeram_256x64`` banks hold 2,048 entries of 16 bits. The bank is P[0], the word is P[8:1] and the slot within the 64-bit word is P[10:9]. An entry holds a partial tag P[21:11] in bits 15 to 5, a size code in bits 4 to 2 and a 2-bit confidence in bits 1 to 0. The bank selected by the read in I1 is read in the same cycle as the metadata ways, and the whole 64-bit word is passed to the locator.
+
+A prediction is made when the tag matches, the confidence is 2 or 3 and the code is not 0. The predicted offset is L × size(code), the predicted size code is the entry's code, and the predicted beats follow from them as in Data format.
+
+The predictor is trained on every lookup that hits in the metadata cache, while ``CONTROL.TRAIN_ENABLE`` is set. The prediction was right when the tag matched and the predicted offset and code equal the true ones. The new entry is:
+
+* right: confidence increased by one, saturating at 3;
+* wrong, tag matched and confidence above 0: confidence decreased by one;
+* otherwise: tag of the page, the line's true code, confidence 1.
+
+Training writes the whole 64-bit word read at L1 with the slot replaced, so a second update of the same word in flight can be lost. The predictor is a hint, so this is accepted. Writes wait in a two-entry training queue and are written in a cycle when the bank is not read; a training write that finds the queue full is dropped. A word that is unchanged is not written.
+
+Metadata cache (``cru_metadata``)
+---------------------------------
+
+Four ``fakeram7_64x256`` ways hold 64 sets. A cached word holds the size codes in bits 191 to 0, the overflow pointer in bits 223 to 192 and the tag P[26:6] in bits 244 to 224. Valid bits (4 × 64) and a per-set victim pointer (2 bits, advanced on each refill of the set) are flops.
+
+The lookup slot is the macros' single port in one cycle. In priority order it serves a refill write and then the read in I1. A lookup reads all four ways at the address P[5:0] of I1. At L1 each way's tag is compared with P[26:6] and gated by its valid bit, and the lowest matching way is selected (``md_hit``, ``md_codes``, ``md_ptr``). Two ways can hold the same page after two refills of it, and they then hold the same data.
+
+A refill presented on ``rf_*`` in cycle t is registered at edge t+1 and written at edge t+2 into the set's victim way, with its valid bit set. ``rf_busy`` is high in cycle t+1, so I1 does not leave then. A lookup whose I1 cycle is t+1 or later sees the new word.
+
+A relocation land invalidates the cache at once, with no lookup slot. When N holds a land, the four valid bits of the set P[5:0] of its page are cleared at the next edge. Up to three other pages of that set lose their entries and refill again, which is rare beside the cost of a relocation. Because the whole set is cleared at the edge that frees the relocation entry, no read of the page can look up between the land and the invalidation, and the relocation slot can be reused in the next cycle.
+
+Locator and verify (``cru_locator``)
+------------------------------------
+
+The locator carries each lookup from L1 to V2. At L1 it selects the predictor slot and forms the prediction, and registers the metadata word. At L2 it forms the predicted offset and beats, and sums the masked size units (size / 8) of lines 0 to L-1 in eight groups of eight. At L3 it adds the eight group sums, giving the true offset, and takes the true size code of line L. At V1 it registers the true location (offset, code, case, beat addresses) and compares it with the prediction.
+
+A read is speculated when all of the following hold at L3:
+
+* it is clean and ``CONTROL.SPEC_ENABLE`` is set;
+* the predictor made a prediction, and the predicted line lies wholly in the home chunk (offset + size ≤ 1,024);
+* a credit is held (the speculative command takes it at E4).
+
+The speculative command has kind speculative, ID {0, 0, entry}, the predicted beat address 16·P + offset/64 and the predicted beat count.
+
+For a speculated read the verdict leaves at E6:
+
+=========================================================== ============
+Lookup result at V2                                          Verdict
+=========================================================== ============
+entry marked by a relocation start or write post (see below) cancel
+hit, true offset and code equal the prediction               confirm
+hit, otherwise (a zero line included)                        cancel
+miss                                                         proceed
+=========================================================== ============
+
+A mark that N applies in the cycle of V2 counts as well. After a confirm the returning beats are verified data. After a cancel the scheduler returns nothing, and the read goes on as a hit that was not speculated. After a proceed the beats return unverified and are held until the refill has been looked up again.
+
+Read table (``cru_read_table``)
+-------------------------------
+
+The read table has ``OUTSTANDING`` entries, one for each read from allocation to delivery. An entry holds the request (address and tag), its state, the prediction, the true location once known, a count of its beats in DRAM (0 to 2), an open flag for its metadata command, and these flags:
+
+============== ================================================================================================
+Flag           Meaning
+============== ================================================================================================
+speculated     a speculative command was sent
+verified       the data of the line's commands is known to be at the true location
+drop           returning data beats are dropped; set by a mark or a mismatch, cleared when the count reaches 0
+owner          this entry sent the page's metadata command, which is still open
+poison         a returned beat of the line was poisoned
+============== ================================================================================================
+
+Its main states are: held, waiting for a refill, replay (asking for I1), issue (a verified command to send), data (commands sent, beats awaited), complete (line in the hold buffer or the output), and draining (delivered, IDs still open). An entry is freed when it has been delivered and none of its IDs is open: its beat count is 0 and its metadata command has returned.
+
+Allocation. A new read is given its entry at E1 and the entry is written from the L1 register (``lk_*``) at E2. In cycle E1 the L1 register is compared with N as if it were an entry already, so that no notice falls between I1 and the table, and ``free_entry`` never offers the entry in L1 again. A replay is written back into its entry the same way.
+
+Lookup results. A held read (``lk_held``) enters the held state at E2. It waits until N shows a land of its page or a retire of its line, and then replays. The result of every other lookup is written into its entry at E5:
+
+* hit, zero line: the line is complete with zero data.
+* hit, not speculated or cancelled: the entry sends verified commands for the true location.
+* hit of a replay after a proceed: the true location is compared with the prediction. If it matches, the entry becomes verified, and a line whose beats have all returned is ready for delivery. Otherwise the drop flag is set, and once the beat count is 0 the entry sends verified commands.
+* miss: the entry looks for an owner of the page, an entry with the owner flag, the same page and no drop flag. If there is one it waits for that refill. Otherwise it becomes the owner and sends a metadata command (ID {1, 0, entry}, address ``META_BASE`` + P[26:1], one beat) once its own metadata ID is free.
+
+Refills. When the owner's metadata beat returns, its owner flag is cleared and one of three things happens:
+
+* drop flag set: the beat is discarded (a relocation start marked the page while the command was open);
+* poisoned: the word is not cached. The owner and every entry waiting on it complete with poison once their beat counts are 0, and a later read of the page fetches the metadata again;
+* otherwise: the page's half of the beat is presented on ``rf_*``, and the owner and every entry waiting on it replay.
+
+Marks. The read table compares N with every entry in the cycle that N is valid:
+
+====================== ============================================ ====================================================
+Notice                 Entries affected                              Action
+====================== ============================================ ====================================================
+relocation start       same page, not complete and verified          set drop; the entry replays once its count is 0
+write post             same line, not complete and verified          set drop; the entry replays once its count is 0
+relocation land        held entries of the page                       replay
+write retire           held entries of the line                       replay
+====================== ============================================ ====================================================
+
+A mark applies in every state of the entry, a wait for a refill included. It also discards any unverified data of the entry, so its replay is treated as a read that was never speculated. A marked entry's replay is matched again in I1, so it is held until the land or retire and then looks up the metadata anew. A marked owner's refill is discarded when it returns, and because the mark cleared nothing else, a new miss on the page finds no owner and starts a new refill (design-review finding DR-9). A line that was complete and verified when the mark arrived keeps its data and is delivered once (DR-8).
+
+Replays. One entry in the replay state is offered to I1 each cycle on ``rp_*``, chosen by a rotating priority. A replay is never speculated.
+
+Issue (``cru_issue``)
+---------------------
+
+The credit counter starts at 0 after reset, counts ``sc_credit`` pulses and is decremented by each command sent. It holds up to 63 credits. One command is sent per cycle. The speculative command of the read at L3 takes the channel first. Otherwise one entry in the issue state is chosen by a rotating priority and sends its next command: a metadata command, a one-region verified command, or part 0 or part 1 of a split line. A command is sent only with a credit in hand, so it never waits once sent.
+
+A command ID is {metadata flag, part, entry}. The count of beats in DRAM rises by the command's beats when a data command is sent, falls by one for each returned beat, and is set to 0 when a cancel is sent. An ID is therefore reused only after every beat of its earlier command has returned or a cancel for it was sent in an earlier cycle (DR-3).
+
+Return (``cru_return``)
+-----------------------
+
+The read return port is registered on the free-running clock behind a leaf gate. A data beat for an entry with the drop flag is discarded, and only its count falls.
+
+Each line is aligned on arrival. The beat is rotated down by O mod 64 bytes, where O is the true offset, or the predicted offset while the line is unverified. For a line that spans two beats, line bytes 0 to 63 - (O mod 64) come from the first beat and the rest from the second. The two beats of one command return on consecutive cycles and merge in a staging register. The two parts of a split line return far apart, so part 0 waits in the split register, of which there is one. A split line sends part 0 only when the split register is free. Bytes of the line from its size on are zero.
+
+A complete, verified line goes straight to the output when the output stage and the delivery queue are empty. Any other complete line is written into its entry's slot in the hold buffer. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
+
+Lines ready for delivery are read from the hold buffer into a two-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once.
+
+Register port (``cru_regs``)
+----------------------------
+
+Control and status registers and the event counters are on ``clk``. The access crosses in both directions with a toggle handshake: the register side toggles a request flag, which is synchronized by two flops into ``clk``, and the core side performs the access and toggles an acknowledge flag, which returns the same way. Address, write data and read data are held stable by their own side while the toggle crosses, so they are sampled without synchronizers. The scheme is that of the synchronization section of the GRLIB Ethernet transmitter (greth_tx).
+
+Each side's handshake flags are cleared while either reset is asserted, through a synchronized copy of the other domain's reset. The register side keeps the pending access in its own registers and starts the handshake only when both sides are out of reset and idle. An access that was interrupted by a core reset is therefore started again and completes after the core reset ends. A register write repeated that way is harmless, because no register has a side effect on read.
+
+Clocking and power
+------------------
+
+The ``clk`` tree has a free-running branch for the port registers, the idle detector, the register crossing and the root gate enable flops. Five integrated clock gates (``ICGx4``) near the clock root drive the gated branches:
+
+================= =================================== ==========================================================
+Gate              Branch                              Enable flop samples
+================= =================================== ==========================================================
+``u_gate_tables`` relocation and pending-write tables ``wn_valid``, reset
+``u_gate_pred``   predictor                           ``rq_valid``, intake and read-table busy, training queue, reset
+``u_gate_meta``   metadata cache and locator          ``rq_valid``, ``wn_valid``, ``rr_valid``, intake, read-table,
+                                                      metadata and pipeline busy, reset
+``u_gate_table``  read table and issue                ``rq_valid``, ``wn_valid``, ``rr_valid``, ``sc_credit``, intake,
+                                                      read-table, pipeline and return busy, reset
+``u_gate_ret``    return path and hold buffer         ``rr_valid``, return and read-table busy, reset
+================= =================================== ==========================================================
+
+Each enable is a flop, so a gated branch first ticks in the cycle after an input arrives, which is the first cycle in which its logic needs a clock (DR-4). The wide port data registers (``rq_``, ``wn_``, ``rr_``, ``dc_``) sit on the free-running branch behind leaf gates enabled by their valid. Synthesis adds leaf gates for other register groups with a shared enable.
+
+Every enable is forced on while the internal core reset is asserted, and the reset is stretched to at least four edges after the enable flops have opened the gates. Registers behind a closed gate are therefore reset even when the unit was idle when ``rst_n`` fell.
+
+Idle means no request, notice, return, credit or register access, with the clocks running. All five gates are then closed, and only the free-running branch toggles.
+
+Sizes and margins
+-----------------
+
+The derivations below use the figures of the first synthesis where they exist, and the run that produced each figure is named in runs/.
+
+Throughput. An entry lives from allocation to delivery, about 4 + 80 + 4 = 88 cycles with an 80-cycle memory round trip. With ``OUTSTANDING`` entries the read table sustains ``OUTSTANDING`` / 88 reads per cycle: 0.73 at 64 entries and 0.55 at 48. The floor of 0.6 reads per cycle needs at least 53 entries. A miss holds its entry for a second round trip, so the workload's miss share lowers this figure, and the testbench's workload states its mix. The memory delivers one beat per cycle, so at 0.6 reads per cycle the mix may average at most 1.6 beats per read.

@@ -1,0 +1,277 @@
+module cru
+  import cru_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reg_clk,
+  input  logic         reg_rst_n,
+
+  // transaction layer requests
+  input  logic         rq_valid,
+  input  logic [32:0]  rq_addr,
+  input  logic [15:0]  rq_tag,
+  output logic         rq_ready,
+
+  // decompressor
+  output logic         dc_valid,
+  output logic [511:0] dc_data,
+  output logic [15:0]  dc_tag,
+  output logic [2:0]   dc_size,
+  output logic         dc_poison,
+  input  logic         dc_ready,
+
+  // scheduler commands and verdicts
+  output logic         sc_cmd_valid,
+  output logic [31:0]  sc_cmd_addr,
+  output logic         sc_cmd_beats,
+  output logic [7:0]   sc_cmd_id,
+  output logic [1:0]   sc_cmd_kind,
+  input  logic         sc_credit,
+  output logic         sc_vrd_valid,
+  output logic [7:0]   sc_vrd_id,
+  output logic [1:0]   sc_vrd_kind,
+
+  // read return
+  input  logic         rr_valid,
+  input  logic [7:0]   rr_id,
+  input  logic         rr_beat,
+  input  logic [511:0] rr_data,
+  input  logic         rr_poison,
+
+  // write and compaction notices
+  input  logic         wn_valid,
+  input  logic [1:0]   wn_kind,
+  input  logic [5:0]   wn_slot,
+  input  logic [32:0]  wn_addr,
+
+  // register port
+  input  logic         rg_req,
+  input  logic         rg_write,
+  input  logic [9:2]   rg_addr,
+  input  logic [31:0]  rg_wdata,
+  output logic         rg_ack,
+  output logic [31:0]  rg_rdata,
+
+  // scan
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out,
+  input  logic         scan_en,
+  input  logic         scan_mode
+);
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  // resets
+  logic core_rst_n;
+  logic rst;
+  logic reg_rst_sync_n;
+
+  cru_reset_sync #(.STAGES(6)) u_core_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  assign rst = !core_rst_n;
+
+  cru_reset_sync #(.STAGES(2)) u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (reg_rst_sync_n)
+  );
+
+  // unit status for the root gate enables
+  logic intake_busy;
+  logic pred_busy;
+  logic meta_busy;
+  logic pipe_busy;
+  logic table_busy;
+  logic ret_busy;
+
+  // root gate enables, each a flop on the free-running branch
+  logic en_tables_q;
+  logic en_pred_q;
+  logic en_meta_q;
+  logic en_table_q;
+  logic en_ret_q;
+
+  always_ff @(posedge clk) begin
+    en_tables_q <= wn_valid | rst;
+    en_pred_q <= rq_valid | intake_busy | table_busy | pred_busy | rst;
+    en_meta_q <= rq_valid | wn_valid | rr_valid | intake_busy | table_busy | meta_busy | pipe_busy | rst;
+    en_table_q <= rq_valid | wn_valid | rr_valid | sc_credit | intake_busy | table_busy | pipe_busy | ret_busy | rst;
+    en_ret_q <= rr_valid | ret_busy | table_busy | rst;
+  end
+
+  // root clock gates
+  logic clk_tables;
+  logic clk_pred;
+  logic clk_meta;
+  logic clk_table;
+  logic clk_ret;
+
+  cru_clock_gate u_gate_tables (.clk(clk), .enable(en_tables_q), .test_enable(scan_en), .gated_clk(clk_tables));
+  cru_clock_gate u_gate_pred (.clk(clk), .enable(en_pred_q), .test_enable(scan_en), .gated_clk(clk_pred));
+  cru_clock_gate u_gate_meta (.clk(clk), .enable(en_meta_q), .test_enable(scan_en), .gated_clk(clk_meta));
+  cru_clock_gate u_gate_table (.clk(clk), .enable(en_table_q), .test_enable(scan_en), .gated_clk(clk_table));
+  cru_clock_gate u_gate_ret (.clk(clk), .enable(en_ret_q), .test_enable(scan_en), .gated_clk(clk_ret));
+
+  // intake register to the macros
+  logic        i1_read;
+  logic [32:0] i1_addr;
+
+  // lookup stage L1
+  logic                  lk_valid;
+  logic [ENTRY_BITS-1:0] lk_entry;
+  logic [32:0]           lk_addr;
+  logic [15:0]           lk_tag;
+  logic                  lk_replay;
+  logic                  lk_clean;
+  logic                  lk_held;
+
+  // registered notice
+  logic        nt_valid;
+  logic [1:0]  nt_kind;
+  logic [5:0]  nt_slot;
+  logic [32:0] nt_addr;
+
+  // entry allocation and replays
+  logic                  free_valid;
+  logic [ENTRY_BITS-1:0] free_entry;
+  logic                  rp_valid;
+  logic [ENTRY_BITS-1:0] rp_entry;
+  logic [32:0]           rp_addr;
+  logic                  rp_ready;
+
+  // predictor read and training
+  logic [63:0] pr_word;
+  logic        tr_valid;
+  logic [8:0]  tr_index;
+  logic [63:0] tr_word;
+
+  // metadata lookup and refill
+  logic         md_hit;
+  logic [191:0] md_codes;
+  logic [31:0]  md_ptr;
+  logic         rf_valid;
+  logic [26:0]  rf_page;
+  logic [191:0] rf_codes;
+  logic [31:0]  rf_ptr;
+  logic         rf_busy;
+
+  // control and status
+  logic        ctl_spec_enable;
+  logic        ctl_train_enable;
+  logic [31:0] meta_base;
+  logic [6:0]  occupancy;
+  logic        ev_accept;
+  logic        ev_speculate;
+  logic        ev_confirm;
+  logic        ev_cancel;
+  logic        ev_proceed;
+  logic        ev_replay;
+  logic        ev_refill;
+  logic        ev_poison;
+
+  cru_intake u_intake (
+    .clk         (clk),
+    .clk_tables  (clk_tables),
+    .rst         (rst),
+    .core_rst_n  (core_rst_n),
+    .rq_valid    (rq_valid),
+    .rq_addr     (rq_addr),
+    .rq_tag      (rq_tag),
+    .rq_ready    (rq_ready),
+    .wn_valid    (wn_valid),
+    .wn_kind     (wn_kind),
+    .wn_slot     (wn_slot),
+    .wn_addr     (wn_addr),
+    .free_valid  (free_valid),
+    .free_entry  (free_entry),
+    .rp_valid    (rp_valid),
+    .rp_entry    (rp_entry),
+    .rp_addr     (rp_addr),
+    .rp_ready    (rp_ready),
+    .rf_busy     (rf_busy),
+    .i1_read     (i1_read),
+    .i1_addr     (i1_addr),
+    .lk_valid    (lk_valid),
+    .lk_entry    (lk_entry),
+    .lk_addr     (lk_addr),
+    .lk_tag      (lk_tag),
+    .lk_replay   (lk_replay),
+    .lk_clean    (lk_clean),
+    .lk_held     (lk_held),
+    .nt_valid    (nt_valid),
+    .nt_kind     (nt_kind),
+    .nt_slot     (nt_slot),
+    .nt_addr     (nt_addr),
+    .ev_accept   (ev_accept),
+    .busy        (intake_busy)
+  );
+
+  cru_predictor u_predictor (
+    .clk      (clk_pred),
+    .rst      (rst),
+    .i1_read  (i1_read),
+    .i1_addr  (i1_addr),
+    .pr_word  (pr_word),
+    .tr_valid (tr_valid),
+    .tr_index (tr_index),
+    .tr_word  (tr_word),
+    .busy     (pred_busy)
+  );
+
+  cru_metadata u_metadata (
+    .clk      (clk_meta),
+    .rst      (rst),
+    .i1_read  (i1_read),
+    .i1_addr  (i1_addr),
+    .nt_valid (nt_valid),
+    .nt_kind  (nt_kind),
+    .nt_addr  (nt_addr),
+    .md_hit   (md_hit),
+    .md_codes (md_codes),
+    .md_ptr   (md_ptr),
+    .rf_valid (rf_valid),
+    .rf_page  (rf_page),
+    .rf_codes (rf_codes),
+    .rf_ptr   (rf_ptr),
+    .rf_busy  (rf_busy),
+    .busy     (meta_busy)
+  );
+
+  cru_regs u_regs (
+    .clk              (clk),
+    .rst              (rst),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_sync_n),
+    .core_rst_n       (core_rst_n),
+    .scan_mode        (scan_mode),
+    .rg_req           (rg_req),
+    .rg_write         (rg_write),
+    .rg_addr          (rg_addr),
+    .rg_wdata         (rg_wdata),
+    .rg_ack           (rg_ack),
+    .rg_rdata         (rg_rdata),
+    .ctl_spec_enable  (ctl_spec_enable),
+    .ctl_train_enable (ctl_train_enable),
+    .meta_base        (meta_base),
+    .occupancy        (occupancy),
+    .ev_accept        (ev_accept),
+    .ev_speculate     (ev_speculate),
+    .ev_confirm       (ev_confirm),
+    .ev_cancel        (ev_cancel),
+    .ev_proceed       (ev_proceed),
+    .ev_replay        (ev_replay),
+    .ev_refill        (ev_refill),
+    .ev_poison        (ev_poison)
+  );
+
+  // locator, read table, issue and return: the back half of the pipeline
+  // (instances below this line)
+
+endmodule
