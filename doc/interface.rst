@@ -94,24 +94,24 @@ The write and compaction engine posts one notice per cycle at most. Notices cann
 Register port
 -------------
 
-The register side starts an access by raising ``rg_req`` with ``rg_write``, ``rg_addr`` and ``rg_wdata``, and holds all four until it samples ``rg_ack`` high. ``rg_ack`` is high for one ``reg_clk`` cycle, with ``rg_rdata`` valid in that cycle for a read. ``rg_req`` is then low for at least one cycle before the next access. An access takes about three ``reg_clk`` cycles.
+The register side starts an access by raising ``rg_req`` with ``rg_write``, ``rg_addr`` and ``rg_wdata``, and holds all four until it samples ``rg_ack`` high. ``rg_ack`` is high for one ``reg_clk`` cycle, with ``rg_rdata`` valid in that cycle for a read. ``rg_req`` is then low for at least one cycle before the next access. ``rg_ack`` is high at the fifth ``reg_clk`` edge after ``rg_req`` rises when no reset intervenes. ``rg_ack`` falls at once with either reset.
 
-============ ============= ====== ======= ==========================================================
-Address      Name          Access Reset   Contents
-============ ============= ====== ======= ==========================================================
+============ ============= ====== ========== ==========================================================
+Address      Name          Access Reset      Contents
+============ ============= ====== ========== ==========================================================
 0x000        VERSION       RO     0x00010000 design version
-0x004        CONTROL       RW     0x3     bit 0 SPEC_ENABLE: speculate reads; bit 1 TRAIN_ENABLE: train the predictor
-0x008        META_BASE     RW     0       DRAM beat address of the metadata region
-0x00C        STATUS        RO     0       bits 6 to 0: read-table entries in use
-0x010        READS         RO     0       requests accepted
-0x014        SPECULATED    RO     0       speculative commands sent
-0x018        CONFIRMS      RO     0       confirm verdicts
-0x01C        CANCELS       RO     0       cancel verdicts
-0x020        PROCEEDS      RO     0       proceed verdicts
-0x024        REPLAYS       RO     0       replays through the intake register
-0x028        REFILLS       RO     0       metadata commands sent
-0x02C        POISONED      RO     0       lines delivered with poison
-============ ============= ====== ======= ==========================================================
+0x004        CONTROL       RW     0x3        bit 0 SPEC_ENABLE: speculate reads; bit 1 TRAIN_ENABLE: train the predictor
+0x008        META_BASE     RW     0          DRAM beat address of the metadata region
+0x00C        STATUS        RO     0          bits 6 to 0: read-table entries in use
+0x010        READS         RO     0          requests accepted
+0x014        SPECULATED    RO     0          speculative commands sent
+0x018        CONFIRMS      RO     0          confirm verdicts
+0x01C        CANCELS       RO     0          cancel verdicts
+0x020        PROCEEDS      RO     0          proceed verdicts
+0x024        REPLAYS       RO     0          replays through the intake register
+0x028        REFILLS       RO     0          metadata commands sent
+0x02C        POISONED      RO     0          lines delivered with poison
+============ ============= ====== ========== ==========================================================
 
 Counters are 32 bits and wrap. A write to a read-only register is ignored, and a read of an unlisted address returns 0. All registers are on the core side and are reset by the core reset. ``CONTROL`` and ``META_BASE`` must be written before the first request after a core reset.
 

@@ -10,12 +10,12 @@ Level, clocks and modes
 
 The design is one flat level, ``cru``, with two clocks and two resets.
 
-========== ========= ========= ==============================================================
-Clock      Port      Period    Domain
-========== ========= ========= ==============================================================
-core       ``clk``   1.25 ns   everything except the register port side of the crossing
-register   ``reg_clk`` 10 ns   register port side of the crossing, asynchronous to ``clk``
-========== ========= ========= ==============================================================
+========== =========== ========= ==============================================================
+Clock      Port        Period    Domain
+========== =========== ========= ==============================================================
+core       ``clk``     1.25 ns   everything except the register port side of the crossing
+register   ``reg_clk`` 10 ns     register port side of the crossing, asynchronous to ``clk``
+========== =========== ========= ==============================================================
 
 ========== ============= ================================================================
 Reset      Port          Scheme
@@ -42,11 +42,10 @@ A host page is 4 KiB (64 lines of 64 bytes). For a request address A (``rq_addr[
 
 Each line has a 3-bit size code.
 
-==== ====== ===== ==== ==== ==== ==== ==== ====
-Code 0      1     2    3    4    5    6    7
-==== ====== ===== ==== ==== ==== ==== ==== ====
+===== ===== ===== ==== ==== ==== ==== ==== ====
+Code  0     1     2    3    4    5    6    7
 Bytes 0     8     16   24   32   40   48   64
-==== ====== ===== ==== ==== ==== ==== ==== ====
+===== ===== ===== ==== ==== ==== ==== ==== ====
 
 Code 0 is an all-zero line and needs no DRAM read. Lines are packed in index order, so the byte offset of line L is the sum of the sizes of lines 0 to L-1. The offset is at most 4,032 and a multiple of 8.
 
@@ -64,7 +63,7 @@ split               first beat is home beat 15, second beat is     two verified 
 zero                code 0                                        none
 =================== ============================================= ===================================
 
-The part 1 command of a split line is sent only after part 0 has returned.
+The two commands of a split line are sent one after the other, without waiting for the first to return, and the line is assembled in a split register (see Return).
 
 The metadata of two pages shares one DRAM beat at beat address ``META_BASE`` + P[26:1], where ``META_BASE`` is a register. The even page (P[0] = 0) has bytes 0 to 31 of the beat and the odd page bytes 32 to 63. In the 256 bits of one page, the size code of line L is at bits 3L+2 to 3L, the overflow pointer at bits 223 to 192, and bits 255 to 224 are zero.
 
@@ -87,14 +86,14 @@ E5     V2     verdict chosen, including relocation and write marks on the entry
 E6     out    verdict on ``sc_vrd_*``, sampled by the scheduler at E7
 ====== ====== ==========================================================================================
 
-Nothing after I1 stalls, so a speculative command always leaves at E4 and its verdict at E6. Counted from acceptance to the scheduler's sample, a speculated read is confirmed, cancelled or let proceed in 7 cycles, one inside the 8-cycle bound.
+Nothing after I1 stalls, so a speculative command always leaves three edges after its read leaves I1, and its verdict two edges later. Counted from acceptance to the scheduler's sample, a speculated read is confirmed, cancelled or let proceed in 7 cycles, or in 8 when a replay took I1 in the cycle after its acceptance. A read that waited longer is not speculated.
 
 Intake and ordering (``cru_intake``)
 ------------------------------------
 
-Requests enter a two-entry skid register and then the intake register (I1). ``rq_ready`` is a flop output that is high while the skid has room, gated by the internal core reset so that it falls with ``rst_n`` at once. A request accepted while I1 is free and the skid is empty goes straight into I1.
+Requests enter a one-entry skid register and then the intake register (I1). ``rq_ready`` is a flop output, gated by the internal core reset so that it falls with ``rst_n`` at once. It is high only while the skid has room and the read table has a free entry for the request beyond those already promised to requests in the skid and in I1 (``free_count``, a registered count from the read table). A new request therefore never waits inside the unit for an entry, and a full table holds requests back in the transaction layer, where their wait does not count against the verdict bound. A request accepted while I1 is free and the skid is empty goes straight into I1.
 
-I1 is the single way into the lookup. It holds either a new request or a replay of a read-table entry. A replay has priority for I1 over a new request. A new request enters I1 only while the read table has a free entry (``free_valid``), and it is allocated that entry (``free_entry``) at the edge that it leaves I1. I1 leaves at every edge unless a metadata refill write takes the lookup slot in that cycle (``rf_busy``).
+I1 is the single way into the lookup. It holds either a new request or a replay of a read-table entry. A new request is allocated the entry offered on ``free_entry`` at the edge that it leaves I1. I1 takes, in order of priority, the request in the skid, a replay, and a request arriving on ``rq_``. A replay is offered only while the skid is empty (``rp_ready``), so it delays a new request by one cycle at most, and the skid empties at every edge. A refill write does not take the lookup from I1 (see Metadata cache), so I1 leaves at every edge.
 
 Notices are registered in the notice register N in the cycle that they arrive, and the tables are written from N one edge later. The relocation table has 32 entries (page numbers) and the pending-write table 48 entries (line addresses), indexed by ``wn_slot``. A start writes its entry valid with the page, a post writes its entry valid with the line, and a land or retire clears its entry.
 
@@ -106,7 +105,7 @@ The match for the read in I1 is computed in one cycle against the table state af
 
 A matched read is held. It is not held in I1, which would block every later read: it still leaves I1 and takes its read-table entry, but with ``lk_held`` set, so that the lookup result is ignored and the entry waits in the held state. Any later land of its page or retire of its line (seen by the read table on N) makes the entry replay, and the replay is matched again in I1. A read that matches a second pending write is therefore held again until that write retires as well.
 
-A new request is clean (``lk_clean``) when it entered I1 at its acceptance edge, left I1 at the next edge and was not held. Only clean reads can be speculated.
+A new request is clean (``lk_clean``) when it was not held and left I1 no more than two edges after its acceptance edge. Only clean reads can be speculated. A read that left I1 one cycle late has its verdict sampled 8 cycles after acceptance, which is the bound.
 
 Size predictor (``cru_predictor``)
 ----------------------------------
@@ -128,9 +127,9 @@ Metadata cache (``cru_metadata``)
 
 Four ``fakeram7_64x256`` ways hold 64 sets. A cached word holds the size codes in bits 191 to 0, the overflow pointer in bits 223 to 192 and the tag P[26:6] in bits 244 to 224. Valid bits (4 × 64) and a per-set victim pointer (2 bits, advanced on each refill of the set) are flops.
 
-The lookup slot is the macros' single port in one cycle. In priority order it serves a refill write and then the read in I1. A lookup reads all four ways at the address P[5:0] of I1. At L1 each way's tag is compared with P[26:6] and gated by its valid bit, and the lowest matching way is selected (``md_hit``, ``md_codes``, ``md_ptr``). Two ways can hold the same page after two refills of it, and they then hold the same data.
+A lookup reads all four ways at the address P[5:0] of I1. At L1 each way's tag is compared with P[26:6] and gated by its valid bit, and the lowest matching way is selected (``md_hit``, ``md_codes``, ``md_ptr``). Two ways can hold the same page after two refills of it, and they then hold the same data.
 
-A refill presented on ``rf_*`` in cycle t is registered at edge t+1 and written at edge t+2 into the set's victim way, with its valid bit set. ``rf_busy`` is high in cycle t+1, so I1 does not leave then. A lookup whose I1 cycle is t+1 or later sees the new word.
+A refill presented on ``rf_*`` in cycle t is registered at edge t+1 and written at edge t+2 into the set's victim way, with its valid bit set. Each way has its own port, so the refill write takes only the victim way: the other three ways are read for the lookup in I1 in the same cycle, and that lookup treats the victim way as not matching. The victim way is about to lose its old page, and the refilled page is not yet visible to a lookup in that cycle, so either outcome is a miss that the read table handles. A lookup whose I1 cycle is t+2 or later sees the new word. The valid bit of the refilled way is set one edge after the write, and a lookup in that cycle takes it from a bypass register, which keeps the victim-way logic off the valid-bit array.
 
 A relocation land invalidates the cache at once, with no lookup slot. When N holds a land, the four valid bits of the set P[5:0] of its page are cleared at the next edge. Up to three other pages of that set lose their entries and refill again, which is rare beside the cost of a relocation. Because the whole set is cleared at the edge that frees the relocation entry, no read of the page can look up between the land and the invalidation, and the relocation slot can be reused in the next cycle.
 
@@ -149,14 +148,14 @@ The speculative command has kind speculative, ID {0, 0, entry}, the predicted be
 
 For a speculated read the verdict leaves at E6:
 
-=========================================================== ============
-Lookup result at V2                                          Verdict
-=========================================================== ============
-entry marked by a relocation start or write post (see below) cancel
-hit, true offset and code equal the prediction               confirm
-hit, otherwise (a zero line included)                        cancel
-miss                                                         proceed
-=========================================================== ============
+============================================================= ============
+Lookup result at V2                                           Verdict
+============================================================= ============
+entry marked by a relocation start or write post (see below)  cancel
+hit, true offset and code equal the prediction                 confirm
+hit, otherwise (a zero line included)                          cancel
+miss                                                           proceed
+============================================================= ============
 
 A mark that N applies in the cycle of V2 counts as well. After a confirm the returning beats are verified data. After a cancel the scheduler returns nothing, and the read goes on as a hit that was not speculated. After a proceed the beats return unverified and are held until the refill has been looked up again.
 
@@ -171,26 +170,28 @@ Flag           Meaning
 speculated     a speculative command was sent
 verified       the data of the line's commands is known to be at the true location
 drop           returning data beats are dropped; set by a mark or a mismatch, cleared when the count reaches 0
-owner          this entry sent the page's metadata command, which is still open
+discard        the open metadata command returns a word that must not be cached; set by a relocation start,
+               cleared only when that metadata beat returns
+owner          this entry sends or has sent the page's next refill, and a miss on the page may wait on it
 poison         a returned beat of the line was poisoned
 ============== ================================================================================================
 
 Its main states are: held, waiting for a refill, replay (asking for I1), issue (a verified command to send), data (commands sent, beats awaited), complete (line in the hold buffer or the output), and draining (delivered, IDs still open). An entry is freed when it has been delivered and none of its IDs is open: its beat count is 0 and its metadata command has returned.
 
-Allocation. A new read is given its entry at E1 and the entry is written from the L1 register (``lk_*``) at E2. In cycle E1 the L1 register is compared with N as if it were an entry already, so that no notice falls between I1 and the table, and ``free_entry`` never offers the entry in L1 again. A replay is written back into its entry the same way.
+Allocation. A new read is given its entry at E1 and the entry is written from the L1 register (``lk_*``) at E2. In cycle E1 the L1 register is compared with N as if it were an entry already, for marks and for releases by a land or retire alike, so that no notice falls between I1 and the table, and ``free_entry`` never offers the entry in L1 again. A replay is written back into its entry the same way.
 
 Lookup results. A held read (``lk_held``) enters the held state at E2. It waits until N shows a land of its page or a retire of its line, and then replays. The result of every other lookup is written into its entry at E5:
 
 * hit, zero line: the line is complete with zero data.
 * hit, not speculated or cancelled: the entry sends verified commands for the true location.
 * hit of a replay after a proceed: the true location is compared with the prediction. If it matches, the entry becomes verified, and a line whose beats have all returned is ready for delivery. Otherwise the drop flag is set, and once the beat count is 0 the entry sends verified commands.
-* miss: the entry looks for an owner of the page, an entry with the owner flag, the same page and no drop flag. If there is one it waits for that refill. Otherwise it becomes the owner and sends a metadata command (ID {1, 0, entry}, address ``META_BASE`` + P[26:1], one beat) once its own metadata ID is free.
+* miss: the entry looks for an owner of the page. If there is one it waits for that refill. Otherwise it becomes the owner and sends a metadata command (ID {1, 0, entry}, address ``META_BASE`` + P[26:1], one beat) once its own metadata ID is free. An owner that waits for its own ID to close is still the owner, and the refill that it waits for is never one marked for discard (DR-9).
 
 Refills. When the owner's metadata beat returns, its owner flag is cleared and one of three things happens:
 
-* drop flag set: the beat is discarded (a relocation start marked the page while the command was open);
+* discard flag set: the beat is discarded and the discard flag is cleared (a relocation start marked the page while the command was open). Only a start discards a refill. A write post marks the owner's own read, but its refill still serves the reads that wait on it;
 * poisoned: the word is not cached. The owner and every entry waiting on it complete with poison once their beat counts are 0, and a later read of the page fetches the metadata again;
-* otherwise: the page's half of the beat is presented on ``rf_*``, and the owner and every entry waiting on it replay.
+* otherwise: the page's half of the beat is presented on ``rf_*`` and is also kept in the read table's refill register. The owner and every entry waiting on it are then served one per cycle from that register. An entry that was speculated and proceeded is verified at once when every size code of lines 0 to L equals its predicted code, because its predicted offset and size are then the true ones. Every other such entry replays. A new refill replaces the register's contents, and entries of the older refill that are still unserved replay. This keeps most misses of a page that is visited by several reads in a row out of the lookup slot (DR-7).
 
 Marks. The read table compares N with every entry in the cycle that N is valid:
 
@@ -203,7 +204,7 @@ relocation land        held entries of the page                       replay
 write retire           held entries of the line                       replay
 ====================== ============================================ ====================================================
 
-A mark applies in every state of the entry, a wait for a refill included. It also discards any unverified data of the entry, so its replay is treated as a read that was never speculated. A marked entry's replay is matched again in I1, so it is held until the land or retire and then looks up the metadata anew. A marked owner's refill is discarded when it returns, and because the mark cleared nothing else, a new miss on the page finds no owner and starts a new refill (design-review finding DR-9). A line that was complete and verified when the mark arrived keeps its data and is delivered once (DR-8).
+A mark applies in every state of the entry, a wait for a refill included, and to an entry whose replay is in I1 or L1. A start also sets the discard flag of an owner whose metadata command is open and clears its owner flag. A mark also discards any unverified data of the entry, so its replay is treated as a read that was never speculated. A marked entry whose lookup is still in the pipeline waits for that lookup's result edge (E5), ignores the result and then replays, so that an entry is never in the pipeline twice. When a mark and the last beat of a line arrive in the same cycle, the mark wins. A zero line and a line completed by a poisoned refill count as complete and verified, except that a read still waiting for its beats after a poisoned refill is marked like any other. A split register is freed when its line completes or its data is dropped. A marked entry's replay is matched again in I1, so it is held until the land or retire and then looks up the metadata anew. A marked owner's refill is discarded when it returns, and because the mark cleared nothing else, a new miss on the page finds no owner and starts a new refill (design-review finding DR-9). A line that was complete and verified when the mark arrived keeps its data and is delivered once (DR-8).
 
 Replays. One entry in the replay state is offered to I1 each cycle on ``rp_*``, chosen by a rotating priority. A replay is never speculated.
 
@@ -219,7 +220,7 @@ Return (``cru_return``)
 
 The read return port is registered on the free-running clock behind a leaf gate. A data beat for an entry with the drop flag is discarded, and only its count falls.
 
-Each line is aligned on arrival. The beat is rotated down by O mod 64 bytes, where O is the true offset, or the predicted offset while the line is unverified. For a line that spans two beats, line bytes 0 to 63 - (O mod 64) come from the first beat and the rest from the second. The two beats of one command return on consecutive cycles and merge in a staging register. The two parts of a split line return far apart, so part 0 waits in the split register, of which there is one. A split line sends part 0 only when the split register is free. Bytes of the line from its size on are zero.
+Each line is aligned on arrival. The beat is rotated down by O mod 64 bytes, where O is the true offset, or the predicted offset while the line is unverified. For a line that spans two beats, line bytes 0 to 63 - (O mod 64) come from the first beat and the rest from the second. The two beats of one command return on consecutive cycles and merge in a staging register. The two parts of a split line are sent in consecutive command slots and return in either order and far apart, so they merge in one of two split registers, taken when part 0 is sent and freed when the line is complete. A split line waits to send until a split register is free. Bytes of the line from its size on are zero.
 
 A complete, verified line goes straight to the output when the output stage and the delivery queue are empty. Any other complete line is written into its entry's slot in the hold buffer. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
 

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later by reading the plan and the requirements. Each fault below was shown with a failing case and was accepted. The fix is in the specification, and the test or run named in the last column covers it. Runs named ``test=...`` are testbench runs (``make sim``). The Murphi models are run by ``make model`` (Quiberon-CRU model checking).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 54 52 57
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - DR-1
+     - high
+     - A two-beat line sent as two speculative commands with one verdict leaves a beat without a verdict, and a command waiting for a ready signal or a prediction in the overflow region breaks the verdict's timing.
+     - One command per line of one or two consecutive beats, a credit-based command channel, speculation only with a credit at E4 after an undelayed intake and lookup, home chunk only, verdict at E6.
+     - Pipeline model: one verdict per speculative command within 8 cycles, and none for an ID not held. Scheduler model assertions in every testbench run.
+   * - DR-2
+     - high
+     - Hold slots reserved a beat at a time fill with first beats and stop the unit; held beats cap 48-byte pages at 0.51 reads per cycle.
+     - One hold slot per read-table entry, holding one aligned line; beats of a command merge in a staging register; split lines read in two steps.
+     - Pipeline model deadlock check with two entries and two-beat lines. ``test=mix``: 48-byte pages and an even size mix, each at least 0.6 reads per cycle.
+   * - DR-3
+     - high
+     - A replay reuses an ID whose earlier command is still in DRAM and the stale line is delivered; a land between E1 and E6 still confirmed a read.
+     - An ID is reused only after all its beats returned or a cancel for it was sent earlier; each entry counts its beats in DRAM; a mark before the verdict cancels it.
+     - ``test=relocation`` (miss with a mispredict, land with beats in DRAM) against the reference model; the scheduler model's ID assertion in every run; message model: two open commands with one ID is an error.
+   * - DR-4
+     - high
+     - After idle the first request's address register sits behind a gate that opens a cycle late; two notices in back-to-back cycles lose the first.
+     - Port data registers on the free-running branch behind leaf gates; each root enable is a flop of the raw valids and pending work.
+     - ``test=idle``: every root gate closed, then one read to a new address and two back-to-back notices followed by a read of the written line.
+   * - DR-5
+     - high
+     - ``rst_n`` alone in mid-traffic: an old return is taken as a new read's beat, a posted write is forgotten, and a read is lost in the cycle the reset falls.
+     - ``rst_n`` is the channel reset; input valids low from assertion until eight cycles after release; ``rq_ready`` falls with the reset.
+     - ``test=core_reset`` with the neighbour models reset alongside and a read in the first allowed cycle; ``test=reg_reset`` with accesses just before and after.
+   * - DR-6
+     - high
+     - A read held at intake, or delayed by refill writes, gets its verdict more than 8 cycles after acceptance.
+     - Speculate only a read that passed intake and lookup without delay; others send verified commands.
+     - ``test=ordering`` (hold by a pending write, back-to-back refills); ``confirm_cycles`` at most 8 in every run.
+   * - DR-7
+     - medium
+     - Eight miss registers cap four reads per page over 1,024 pages at 0.38 reads per cycle.
+     - Miss state in the read-table entry; misses to one page wait for one refill.
+     - ``test=mix``: four reads per page over 1,024 pages, at least 0.6 reads per cycle.
+   * - DR-8
+     - medium
+     - A land while a line waits in the output register under back-pressure withdraws it or delivers it twice.
+     - Lines complete and verified at a mark keep their data; only beats in DRAM are dropped and replayed.
+     - ``test=relocation``: decompressor stall with a land on the page of the waiting line, one delivery per tag.
+   * - DR-9
+     - medium
+     - A replay after a land merges onto the discarded refill and waits for ever.
+     - The discarded refill keeps its ID until it returns and takes no new waiters; a new miss starts a new refill.
+     - ``test=relocation``: the scheduler holds a metadata return past a land on its page. Message model: the same sequence.
+   * - DR-10
+     - medium
+     - At 250 × 156 um the ways in the centre-east leave about 9 um for the return column.
+     - Ways' channel on the vertical centre line with the clock root; return column about 49 um on the east.
+     - Floorplan run printing macro origins, the gap to the hold macros and the clock root; the floorplan check in CI asserts the column's width.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 54 52 57
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - R2-1
+     - high
+     - A read that proceeded keeps its unverified beat over a land, and the new layout then verifies the wrong line.
+     - A relocation start marks every read of the page that is not complete and verified: its beats are dropped and it looks up again after the land.
+     - ``test=relocation``, case R2-1 (one-beat and split lines).
+   * - R2-2
+     - high
+     - A read accepted before a relocation start reads a home beat after the engine has rewritten it, at the old offset.
+     - The same start mark, so no read of the page uses a location found before the start.
+     - ``test=relocation``, case R2-2.
+   * - R2-3
+     - high
+     - A relocation slot reused in the cycle after its land overwrites the page before its cache entry is invalidated.
+     - The land clears the page's whole cache set at the edge that frees the slot; replays pass the intake match like new reads.
+     - ``test=relocation``, case R2-3.
+   * - R2-4
+     - high
+     - A core reset during idle leaves the registers behind closed root gates unreset, so cached metadata survives.
+     - Root enables forced on during the core reset, which is stretched to at least four gated edges.
+     - ``test=idle``, case R2-4: reset of an idle unit with a filled cache, then a read of a page with a new layout.
+   * - R2-5
+     - high
+     - A notice or credit in the first cycles after ``rst_n`` rises is lost while the internal reset still runs; initial credits are unspecified.
+     - Input valids and credits low until eight cycles after release; the internal reset ends within seven; the unit starts with no credits.
+     - ``test=core_reset``, case R2-5; the internal reset ends within seven cycles of release (specification).
+   * - R2-6
+     - medium
+     - A poisoned metadata beat is cached, and later hits deliver another line's bytes without poison.
+     - A poisoned refill is never cached; its waiting reads are delivered poisoned.
+     - ``test=poison``, case R2-6.
