@@ -100,7 +100,7 @@ module cru
 
   always_ff @(posedge clk) begin
     en_tables_q <= wn_valid | rst;
-    en_pred_q <= rq_valid | intake_busy | table_busy | pred_busy | rst;
+    en_pred_q <= rq_valid | intake_busy | table_busy | pipe_busy | pred_busy | rst;
     en_meta_q <= rq_valid | wn_valid | rr_valid | intake_busy | table_busy | meta_busy | pipe_busy | rst;
     en_table_q <= rq_valid | wn_valid | rr_valid | sc_credit | intake_busy | table_busy | pipe_busy | ret_busy | rst;
     en_ret_q <= rr_valid | ret_busy | table_busy | rst;
@@ -139,6 +139,7 @@ module cru
   logic [32:0] nt_addr;
 
   // entry allocation and replays
+  logic [6:0]            free_count;
   logic                  free_valid;
   logic [ENTRY_BITS-1:0] free_entry;
   logic                  rp_valid;
@@ -160,7 +161,6 @@ module cru
   logic [26:0]  rf_page;
   logic [191:0] rf_codes;
   logic [31:0]  rf_ptr;
-  logic         rf_busy;
 
   // control and status
   logic        ctl_spec_enable;
@@ -189,13 +189,13 @@ module cru
     .wn_kind     (wn_kind),
     .wn_slot     (wn_slot),
     .wn_addr     (wn_addr),
+    .free_count  (free_count),
     .free_valid  (free_valid),
     .free_entry  (free_entry),
     .rp_valid    (rp_valid),
     .rp_entry    (rp_entry),
     .rp_addr     (rp_addr),
     .rp_ready    (rp_ready),
-    .rf_busy     (rf_busy),
     .i1_read     (i1_read),
     .i1_addr     (i1_addr),
     .lk_valid    (lk_valid),
@@ -240,7 +240,6 @@ module cru
     .rf_page  (rf_page),
     .rf_codes (rf_codes),
     .rf_ptr   (rf_ptr),
-    .rf_busy  (rf_busy),
     .busy     (meta_busy)
   );
 
@@ -271,7 +270,295 @@ module cru
     .ev_poison        (ev_poison)
   );
 
-  // locator, read table, issue and return: the back half of the pipeline
-  // (instances below this line)
+  // speculative command and verdict
+  logic                  spec_request;
+  logic [ENTRY_BITS-1:0] spec_entry;
+  logic [31:0]           spec_addr;
+  logic                  spec_beats;
+  logic                  spec_grant;
+  logic                  vrd_valid;
+  logic [1:0]            vrd_kind;
+
+  // lookup result
+  logic [26:0]           search_page;
+  logic                  search_same_page;
+  logic                  result_valid;
+  logic [ENTRY_BITS-1:0] result_entry;
+  logic                  result_marked;
+  logic                  result_hit;
+  logic                  result_speculated;
+  logic                  result_confirm;
+  logic                  result_zero;
+  logic [8:0]            result_offset;
+  logic [31:0]           result_loc_addr;
+  logic [2:0]            result_loc_lanes;
+  logic [2:0]            result_loc_code;
+  logic                  result_loc_two;
+  logic                  result_loc_split;
+
+  // commands from the read table
+  logic [OUTSTANDING-1:0] issue_request;
+  logic [ENTRY_BITS-1:0]  pick_entry;
+  logic                   pick_meta;
+  logic                   pick_data;
+  logic [26:0]            pick_page;
+  logic [31:0]            pick_loc_addr;
+  logic                   pick_two;
+  logic                   pick_split;
+  logic                   pick_part;
+  logic                   pick_stall;
+  logic                   sent_valid;
+  logic                   sent_meta;
+
+  // returned beats
+  logic                  ret_valid;
+  logic                  ret_meta;
+  logic [ENTRY_BITS-1:0] ret_entry;
+  logic                  ret_beat;
+  logic                  ret_poison;
+  logic                  ret_line_poison;
+  logic                  ret_drop;
+  logic                  ret_marked;
+  logic                  ret_verified;
+  logic [2:0]            ret_lanes;
+  logic [2:0]            ret_code;
+  logic                  ret_two;
+  logic                  ret_split;
+  logic                  ret_half;
+  logic                  ret_slot;
+  logic [26:0]           ret_page;
+  logic                  ret_stale;
+
+  // delivery
+  logic [OUTSTANDING-1:0] deliver_ready;
+  logic                   read_valid;
+  logic [ENTRY_BITS-1:0]  read_entry;
+  logic                   out_room;
+  logic [15:0]            info_tag;
+  logic [2:0]             info_code;
+  logic                   info_poison;
+  logic                   info_zero;
+
+  logic entries_busy;
+  logic issue_busy;
+
+  assign table_busy = entries_busy | issue_busy;
+
+  // locator and verify
+  cru_locator u_locator (
+    .clk               (clk_meta),
+    .rst               (rst),
+    .lk_valid          (lk_valid),
+    .lk_entry          (lk_entry),
+    .lk_addr           (lk_addr),
+    .lk_clean          (lk_clean),
+    .lk_held           (lk_held),
+    .pr_word           (pr_word),
+    .md_hit            (md_hit),
+    .md_codes          (md_codes),
+    .md_ptr            (md_ptr),
+    .nt_valid          (nt_valid),
+    .nt_kind           (nt_kind),
+    .nt_addr           (nt_addr),
+    .ctl_spec_enable   (ctl_spec_enable),
+    .ctl_train_enable  (ctl_train_enable),
+    .spec_request      (spec_request),
+    .spec_entry        (spec_entry),
+    .spec_addr         (spec_addr),
+    .spec_beats        (spec_beats),
+    .spec_grant        (spec_grant),
+    .search_page       (search_page),
+    .search_same_page  (search_same_page),
+    .result_valid      (result_valid),
+    .result_entry      (result_entry),
+    .result_marked     (result_marked),
+    .result_hit        (result_hit),
+    .result_speculated (result_speculated),
+    .result_confirm    (result_confirm),
+    .result_zero       (result_zero),
+    .result_offset     (result_offset),
+    .result_loc_addr   (result_loc_addr),
+    .result_loc_lanes  (result_loc_lanes),
+    .result_loc_code   (result_loc_code),
+    .result_loc_two    (result_loc_two),
+    .result_loc_split  (result_loc_split),
+    .vrd_valid         (vrd_valid),
+    .vrd_kind          (vrd_kind),
+    .tr_valid          (tr_valid),
+    .tr_index          (tr_index),
+    .tr_word           (tr_word),
+    .busy              (pipe_busy)
+  );
+
+  // read table
+  cru_read_table u_read_table (
+    .clk               (clk_table),
+    .rst               (rst),
+    .lk_valid          (lk_valid),
+    .lk_entry          (lk_entry),
+    .lk_addr           (lk_addr),
+    .lk_tag            (lk_tag),
+    .lk_replay         (lk_replay),
+    .lk_held           (lk_held),
+    .nt_valid          (nt_valid),
+    .nt_kind           (nt_kind),
+    .nt_addr           (nt_addr),
+    .free_count        (free_count),
+    .free_valid        (free_valid),
+    .free_entry        (free_entry),
+    .rp_valid          (rp_valid),
+    .rp_entry          (rp_entry),
+    .rp_addr           (rp_addr),
+    .rp_ready          (rp_ready),
+    .search_page       (search_page),
+    .search_same_page  (search_same_page),
+    .result_valid      (result_valid),
+    .result_entry      (result_entry),
+    .result_marked     (result_marked),
+    .result_hit        (result_hit),
+    .result_speculated (result_speculated),
+    .result_confirm    (result_confirm),
+    .result_zero       (result_zero),
+    .result_offset     (result_offset),
+    .result_loc_addr   (result_loc_addr),
+    .result_loc_lanes  (result_loc_lanes),
+    .result_loc_code   (result_loc_code),
+    .result_loc_two    (result_loc_two),
+    .result_loc_split  (result_loc_split),
+    .issue_request     (issue_request),
+    .pick_entry        (pick_entry),
+    .pick_meta         (pick_meta),
+    .pick_data         (pick_data),
+    .pick_page         (pick_page),
+    .pick_loc_addr     (pick_loc_addr),
+    .pick_two          (pick_two),
+    .pick_split        (pick_split),
+    .pick_part         (pick_part),
+    .pick_stall        (pick_stall),
+    .sent_valid        (sent_valid),
+    .sent_meta         (sent_meta),
+    .ret_valid         (ret_valid),
+    .ret_meta          (ret_meta),
+    .ret_entry         (ret_entry),
+    .ret_beat          (ret_beat),
+    .ret_poison        (ret_poison),
+    .ret_line_poison   (ret_line_poison),
+    .ret_drop          (ret_drop),
+    .ret_marked        (ret_marked),
+    .ret_verified      (ret_verified),
+    .ret_lanes         (ret_lanes),
+    .ret_code          (ret_code),
+    .ret_two           (ret_two),
+    .ret_split         (ret_split),
+    .ret_half          (ret_half),
+    .ret_slot          (ret_slot),
+    .ret_page          (ret_page),
+    .ret_stale         (ret_stale),
+    .rf_valid          (rf_valid),
+    .rf_codes          (rf_codes),
+    .deliver_ready     (deliver_ready),
+    .read_valid        (read_valid),
+    .read_entry        (read_entry),
+    .out_room          (out_room),
+    .info_tag          (info_tag),
+    .info_code         (info_code),
+    .info_poison       (info_poison),
+    .info_zero         (info_zero),
+    .occupancy         (occupancy),
+    .ev_replay         (ev_replay),
+    .busy              (entries_busy)
+  );
+
+  // command and verdict channels
+  cru_issue u_issue (
+    .clk           (clk),
+    .clk_table     (clk_table),
+    .rst           (rst),
+    .sc_credit     (sc_credit),
+    .sc_cmd_valid  (sc_cmd_valid),
+    .sc_cmd_addr   (sc_cmd_addr),
+    .sc_cmd_beats  (sc_cmd_beats),
+    .sc_cmd_id     (sc_cmd_id),
+    .sc_cmd_kind   (sc_cmd_kind),
+    .sc_vrd_valid  (sc_vrd_valid),
+    .sc_vrd_id     (sc_vrd_id),
+    .sc_vrd_kind   (sc_vrd_kind),
+    .meta_base     (meta_base),
+    .spec_request  (spec_request),
+    .spec_entry    (spec_entry),
+    .spec_addr     (spec_addr),
+    .spec_beats    (spec_beats),
+    .spec_grant    (spec_grant),
+    .vrd_valid     (vrd_valid),
+    .vrd_entry     (result_entry),
+    .vrd_kind      (vrd_kind),
+    .issue_request (issue_request),
+    .pick_entry    (pick_entry),
+    .pick_meta     (pick_meta),
+    .pick_data     (pick_data),
+    .pick_page     (pick_page),
+    .pick_loc_addr (pick_loc_addr),
+    .pick_two      (pick_two),
+    .pick_split    (pick_split),
+    .pick_part     (pick_part),
+    .pick_stall    (pick_stall),
+    .sent_valid    (sent_valid),
+    .sent_meta     (sent_meta),
+    .ev_speculate  (ev_speculate),
+    .ev_confirm    (ev_confirm),
+    .ev_cancel     (ev_cancel),
+    .ev_proceed    (ev_proceed),
+    .ev_refill     (ev_refill),
+    .busy          (issue_busy)
+  );
+
+  // return path and decompressor output
+  cru_return u_return (
+    .clk             (clk),
+    .clk_ret         (clk_ret),
+    .rst             (rst),
+    .rr_valid        (rr_valid),
+    .rr_id           (rr_id),
+    .rr_beat         (rr_beat),
+    .rr_data         (rr_data),
+    .rr_poison       (rr_poison),
+    .dc_valid        (dc_valid),
+    .dc_data         (dc_data),
+    .dc_tag          (dc_tag),
+    .dc_size         (dc_size),
+    .dc_poison       (dc_poison),
+    .dc_ready        (dc_ready),
+    .ret_valid       (ret_valid),
+    .ret_meta        (ret_meta),
+    .ret_entry       (ret_entry),
+    .ret_beat        (ret_beat),
+    .ret_poison      (ret_poison),
+    .ret_line_poison (ret_line_poison),
+    .ret_drop        (ret_drop),
+    .ret_marked      (ret_marked),
+    .ret_verified    (ret_verified),
+    .ret_lanes       (ret_lanes),
+    .ret_code        (ret_code),
+    .ret_two         (ret_two),
+    .ret_split       (ret_split),
+    .ret_half        (ret_half),
+    .ret_slot        (ret_slot),
+    .ret_page        (ret_page),
+    .ret_stale       (ret_stale),
+    .rf_valid        (rf_valid),
+    .rf_page         (rf_page),
+    .rf_codes        (rf_codes),
+    .rf_ptr          (rf_ptr),
+    .deliver_ready   (deliver_ready),
+    .read_valid      (read_valid),
+    .read_entry      (read_entry),
+    .out_room        (out_room),
+    .info_tag        (info_tag),
+    .info_code       (info_code),
+    .info_poison     (info_poison),
+    .info_zero       (info_zero),
+    .ev_poison       (ev_poison),
+    .busy            (ret_busy)
+  );
 
 endmodule

@@ -1,7 +1,10 @@
 package cru_pkg;
 
-  // read table size, set after the first synthesis
-  parameter int OUTSTANDING = 64;
+  // read table size, 53 to 64; synthesis may pass another through CRU_OUTSTANDING
+`ifndef CRU_OUTSTANDING
+`define CRU_OUTSTANDING 64
+`endif
+  parameter int OUTSTANDING = `CRU_OUTSTANDING;
   parameter int ENTRY_BITS = 6;
 
   // notice kinds on wn_kind

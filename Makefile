@@ -1,0 +1,114 @@
+TOP := cru
+THREADS ?= 8
+OUTSTANDING ?=
+FLOW_DIR ?= build/flow
+RTL_FILES ?= rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+MACROS := fakeram7_64x256 fakeram_256x64
+SDC_FUNC := constraints/cru_func.sdc
+SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+
+export TOP THREADS OUTSTANDING FLOW_DIR RTL_FILES MACROS SDC_FUNC SCAN_STITCH
+export KIT_TCL := $(FLOW_DIR)/kit.tcl
+
+# included makefiles add their own CI targets to this list
+CI_TARGETS := ci-signoff ci-flow early check-slvt
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: all setup synth floorplan pdn place early check-slvt check-floorplan ci-flow ci-signoff ci clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+-include tb/bench.mk
+-include model/model.mk
+
+ci: $(CI_TARGETS)
+
+# an OpenROAD step with its own log, which is shown in part when it fails
+define openroad
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@grep -E '^[a-z_]+: ' $(FLOW_DIR)/logs/$(1).log || true
+endef
+
+# each stage runs again only when the content of its inputs changes; the
+# stamp holds a hash of them and is rewritten only when that hash moves, so a
+# fresh checkout with new file dates rebuilds nothing that is up to date
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+setup: $(KIT_TCL)
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+# cell lists, rewritten only on a change
+$(KIT_TCL): FORCE
+	@mkdir -p $(FLOW_DIR)/logs
+	tclsh flow/setup.tcl $(FLOW_DIR)
+
+$(FLOW_DIR)/1_synth.hash: $(KIT_TCL) FORCE
+	$(call stamp,flow/synth.tcl flow/config.tcl $(KIT_TCL) $(RTL_FILES),$(TOP) $(OUTSTANDING))
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	NETLIST=$@ REPORT_DIR=$(FLOW_DIR)/reports yosys -q -c flow/synth.tcl -l $(FLOW_DIR)/logs/1_synth.log
+
+$(FLOW_DIR)/2_floorplan.hash: $(FLOW_DIR)/1_synth.v FORCE
+	$(call stamp,flow/floorplan.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.hash
+	$(call openroad,2_floorplan,flow/floorplan.tcl)
+
+$(FLOW_DIR)/3_pdn.hash: $(FLOW_DIR)/2_floorplan.odb FORCE
+	$(call stamp,flow/pdn.tcl flow/common.tcl flow/config.tcl $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.hash
+	$(call openroad,3_pdn,flow/pdn.tcl)
+
+$(FLOW_DIR)/4_place.hash: $(FLOW_DIR)/3_pdn.odb FORCE
+	$(call stamp,flow/place.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $(SCAN_STITCH) $<,$(SCAN_STITCH))
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
+	$(call openroad,4_place,flow/place.tcl)
+
+# checks
+early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/cru.toml --early $<
+
+check-slvt: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_place.odb
+	tclsh scripts/check_slvt.tcl $(FLOW_DIR)/1_synth.v
+	tclsh scripts/check_slvt.tcl $(FLOW_DIR)/4_place.v
+	@tclsh scripts/check_slvt.tcl tests/cases/slvt_bad.v > $(FLOW_DIR)/logs/check_slvt_bad.log; \
+	status=$$?; cat $(FLOW_DIR)/logs/check_slvt_bad.log; \
+	if [ $$status -eq 1 ] && grep -q 'SLVT instance' $(FLOW_DIR)/logs/check_slvt_bad.log; then \
+	  echo "check-slvt: the bad netlist fails as it should"; \
+	else \
+	  echo "check-slvt: the bad netlist was not caught"; exit 1; \
+	fi
+
+check-floorplan: $(FLOW_DIR)/4_place.odb
+	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+	$(call openroad,move_pin,tests/cases/move_pin.tcl)
+	@CHECK_ODB=$(FLOW_DIR)/check_floorplan_bad.odb $(OPENROAD) \
+	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL pins: dc_valid' $(FLOW_DIR)/logs/check_floorplan_bad.log; then \
+	  echo "check-floorplan: the moved pin fails as it should"; \
+	else \
+	  echo "check-floorplan: the moved pin was not caught"; exit 1; \
+	fi
+
+ci-flow: place check-floorplan
+
+ci-signoff:
+	signoff run signoff/cru.toml --only $(CI_CHECKS) --out build/signoff_ci
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

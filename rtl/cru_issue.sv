@@ -1,0 +1,235 @@
+module cru_issue
+  import cru_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   clk_table,
+  input  logic                   rst,
+
+  // scheduler commands, credits and verdicts
+  input  logic                   sc_credit,
+  output logic                   sc_cmd_valid,
+  output logic [31:0]            sc_cmd_addr,
+  output logic                   sc_cmd_beats,
+  output logic [7:0]             sc_cmd_id,
+  output logic [1:0]             sc_cmd_kind,
+  output logic                   sc_vrd_valid,
+  output logic [7:0]             sc_vrd_id,
+  output logic [1:0]             sc_vrd_kind,
+
+  input  logic [31:0]            meta_base,
+
+  // speculative command and verdict from the locator
+  input  logic                   spec_request,
+  input  logic [ENTRY_BITS-1:0]  spec_entry,
+  input  logic [31:0]            spec_addr,
+  input  logic                   spec_beats,
+  output logic                   spec_grant,
+  input  logic                   vrd_valid,
+  input  logic [ENTRY_BITS-1:0]  vrd_entry,
+  input  logic [1:0]             vrd_kind,
+
+  // read-table entries with a command to send
+  input  logic [OUTSTANDING-1:0] issue_request,
+  output logic [ENTRY_BITS-1:0]  pick_entry,
+  input  logic                   pick_meta,
+  input  logic                   pick_data,
+  input  logic [26:0]            pick_page,
+  input  logic [31:0]            pick_loc_addr,
+  input  logic                   pick_two,
+  input  logic                   pick_split,
+  input  logic                   pick_part,
+  input  logic                   pick_stall,
+  output logic                   sent_valid,
+  output logic                   sent_meta,
+
+  // event counters
+  output logic                   ev_speculate,
+  output logic                   ev_confirm,
+  output logic                   ev_cancel,
+  output logic                   ev_proceed,
+  output logic                   ev_refill,
+
+  output logic                   busy
+);
+
+  localparam int SLOTS = 1 << ENTRY_BITS;
+
+  function automatic logic [ENTRY_BITS-1:0] lowest(input logic [SLOTS-1:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (bits[8*g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    lowest = {group, group_low[group]};
+  endfunction
+
+  // first request at or after start, wrapping round
+  function automatic logic [ENTRY_BITS-1:0] rotate_pick(
+    input logic [SLOTS-1:0]      bits,
+    input logic [ENTRY_BITS-1:0] start
+  );
+    logic [SLOTS-1:0] upper;
+    for (int i = 0; i < SLOTS; i++) begin
+      upper[i] = bits[i] & (ENTRY_BITS'(i) >= start);
+    end
+    rotate_pick = (|upper) ? lowest(upper) : lowest(bits);
+  endfunction
+
+  // credits are registered on the free-running clock, because clk_table opens only in the next cycle
+  logic credit_pulse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_pulse <= 1'b0;
+    end else begin
+      credit_pulse <= sc_credit;
+    end
+  end
+
+  // credit counter
+  logic       pick_valid;
+  logic       repick;
+  logic [5:0] credits;
+  logic       has_credit;
+  logic       pick_ready;
+  logic       other_send;
+  logic       send;
+
+  logic       page_ok;
+  logic       needs_page;
+
+  assign has_credit = credits != 6'd0;
+  assign spec_grant = spec_request & has_credit;
+  assign pick_ready = pick_valid & (pick_meta | pick_data);
+  assign needs_page = pick_meta | (pick_split & !pick_part);
+  assign other_send = pick_ready & has_credit & !spec_grant & (page_ok | !needs_page);
+  assign send = spec_grant | other_send;
+
+  assign sent_valid = other_send;
+  assign sent_meta = pick_meta;
+
+  always_ff @(posedge clk_table) begin
+    if (rst) begin
+      credits <= 6'd0;
+    end else begin
+      credits <= credits + 6'(credit_pulse) - 6'(send);
+    end
+  end
+
+  // the chosen entry's page is registered ahead of the metadata address adder, so a metadata
+  // command or a split part 0 waits a cycle after each new choice or borrowed read
+  logic [26:0] page_q;
+  logic [31:0] meta_addr;
+  logic [31:0] data_addr;
+
+  always_ff @(posedge clk_table) begin
+    page_q <= pick_page;
+  end
+
+  always_ff @(posedge clk_table) begin
+    if (rst) begin
+      page_ok <= 1'b0;
+    end else begin
+      page_ok <= pick_valid & !repick & !pick_stall;
+    end
+  end
+
+  assign meta_addr = meta_base + 32'(page_q[26:1]);
+  assign data_addr = (pick_split & !pick_part) ? {1'b0, page_q, 4'hf} : pick_loc_addr;
+
+  always_ff @(posedge clk_table) begin
+    if (rst) begin
+      sc_cmd_valid <= 1'b0;
+      sc_cmd_addr <= 32'd0;
+      sc_cmd_beats <= 1'b0;
+      sc_cmd_id <= 8'd0;
+      sc_cmd_kind <= 2'd0;
+    end else begin
+      sc_cmd_valid <= send;
+      if (spec_grant) begin
+        sc_cmd_addr <= spec_addr;
+        sc_cmd_beats <= spec_beats;
+        sc_cmd_id <= {2'b00, spec_entry};
+        sc_cmd_kind <= CMD_SPECULATIVE;
+      end else if (other_send & pick_meta) begin
+        sc_cmd_addr <= meta_addr;
+        sc_cmd_beats <= 1'b0;
+        sc_cmd_id <= {2'b10, pick_entry};
+        sc_cmd_kind <= CMD_METADATA;
+      end else if (other_send) begin
+        sc_cmd_addr <= data_addr;
+        sc_cmd_beats <= pick_two & !pick_split;
+        sc_cmd_id <= {1'b0, pick_split & pick_part, pick_entry};
+        sc_cmd_kind <= CMD_VERIFIED;
+      end
+    end
+  end
+
+  // verdict register
+  always_ff @(posedge clk_table) begin
+    if (rst) begin
+      sc_vrd_valid <= 1'b0;
+      sc_vrd_id <= 8'd0;
+      sc_vrd_kind <= 2'd0;
+    end else begin
+      sc_vrd_valid <= vrd_valid;
+      if (vrd_valid) begin
+        sc_vrd_id <= {2'b00, vrd_entry};
+        sc_vrd_kind <= vrd_kind;
+      end
+    end
+  end
+
+  // rotating choice of the next entry, registered so that the table can look up its command
+  logic [SLOTS-1:0]      candidates;
+  logic [ENTRY_BITS-1:0] pointer;
+
+  // part 1 of a split line follows part 0 in the next command slot
+  assign repick = !pick_ready | (other_send & !(!pick_meta & pick_split & !pick_part));
+
+  always_comb begin
+    candidates = SLOTS'(issue_request);
+    if (pick_valid) begin
+      candidates[pick_entry] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_table) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+      pick_entry <= '0;
+      pointer <= '0;
+    end else begin
+      if (repick) begin
+        pick_valid <= |candidates;
+        pick_entry <= rotate_pick(candidates, pointer);
+      end
+      if (other_send) begin
+        pointer <= pick_entry + 1'b1;
+      end
+    end
+  end
+
+  // events
+  assign ev_speculate = sc_cmd_valid & (sc_cmd_kind == CMD_SPECULATIVE);
+  assign ev_refill = sc_cmd_valid & (sc_cmd_kind == CMD_METADATA);
+  assign ev_confirm = sc_vrd_valid & (sc_vrd_kind == VERDICT_CONFIRM);
+  assign ev_cancel = sc_vrd_valid & (sc_vrd_kind == VERDICT_CANCEL);
+  assign ev_proceed = sc_vrd_valid & (sc_vrd_kind == VERDICT_PROCEED);
+
+  assign busy = sc_cmd_valid | sc_vrd_valid | pick_valid;
+
+endmodule

@@ -1,0 +1,356 @@
+module cru_return
+  import cru_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   clk_ret,
+  input  logic                   rst,
+
+  // read return
+  input  logic                   rr_valid,
+  input  logic [7:0]             rr_id,
+  input  logic                   rr_beat,
+  input  logic [511:0]           rr_data,
+  input  logic                   rr_poison,
+
+  // decompressor
+  output logic                   dc_valid,
+  output logic [511:0]           dc_data,
+  output logic [15:0]            dc_tag,
+  output logic [2:0]             dc_size,
+  output logic                   dc_poison,
+  input  logic                   dc_ready,
+
+  // returned beat and its read-table entry
+  output logic                   ret_valid,
+  output logic                   ret_meta,
+  output logic [ENTRY_BITS-1:0]  ret_entry,
+  output logic                   ret_beat,
+  output logic                   ret_poison,
+  output logic                   ret_line_poison,
+  input  logic                   ret_drop,
+  input  logic                   ret_marked,
+  input  logic                   ret_verified,
+  input  logic [2:0]             ret_lanes,
+  input  logic [2:0]             ret_code,
+  input  logic                   ret_two,
+  input  logic                   ret_split,
+  input  logic                   ret_half,
+  input  logic                   ret_slot,
+  input  logic [26:0]            ret_page,
+  input  logic                   ret_stale,
+
+  // metadata refill
+  output logic                   rf_valid,
+  output logic [26:0]            rf_page,
+  output logic [191:0]           rf_codes,
+  output logic [31:0]            rf_ptr,
+
+  // delivery
+  input  logic [OUTSTANDING-1:0] deliver_ready,
+  output logic                   read_valid,
+  output logic [ENTRY_BITS-1:0]  read_entry,
+  output logic                   out_room,
+  input  logic [15:0]            info_tag,
+  input  logic [2:0]             info_code,
+  input  logic                   info_poison,
+  input  logic                   info_zero,
+
+  output logic                   ev_poison,
+  output logic                   busy
+);
+
+  localparam int SLOTS = 1 << ENTRY_BITS;
+
+  function automatic logic [ENTRY_BITS-1:0] lowest(input logic [SLOTS-1:0] bits);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = 3'd0;
+      for (int i = 7; i >= 0; i--) begin
+        if (bits[8*g + i]) begin
+          group_low[g] = 3'(i);
+        end
+      end
+    end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    lowest = {group, group_low[group]};
+  endfunction
+
+  // first request at or after start, wrapping round
+  function automatic logic [ENTRY_BITS-1:0] rotate_pick(
+    input logic [SLOTS-1:0]      bits,
+    input logic [ENTRY_BITS-1:0] start
+  );
+    logic [SLOTS-1:0] upper;
+    for (int i = 0; i < SLOTS; i++) begin
+      upper[i] = bits[i] & (ENTRY_BITS'(i) >= start);
+    end
+    rotate_pick = (|upper) ? lowest(upper) : lowest(bits);
+  endfunction
+
+  // input register on the free-running clock
+  logic         rr_valid_q;
+  logic [7:0]   rr_id_q;
+  logic         rr_beat_q;
+  logic         rr_poison_q;
+  logic [511:0] rr_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rr_valid_q <= 1'b0;
+    end else begin
+      rr_valid_q <= rr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rr_valid) begin
+      rr_id_q <= rr_id;
+      rr_beat_q <= rr_beat;
+      rr_poison_q <= rr_poison;
+      rr_data_q <= rr_data;
+    end
+  end
+
+  assign ret_valid = rr_valid_q;
+  assign ret_meta = rr_id_q[7];
+  assign ret_entry = rr_id_q[ENTRY_BITS-1:0];
+  assign ret_beat = rr_beat_q;
+  assign ret_poison = rr_poison_q;
+
+  // page half of a metadata beat
+  logic [223:0] meta_half;
+
+  assign meta_half = ret_page[0] ? rr_data_q[479:256] : rr_data_q[223:0];
+  assign rf_valid = rr_valid_q & rr_id_q[7] & !ret_stale & !rr_poison_q;
+  assign rf_page = ret_page;
+  assign rf_codes = meta_half[191:0];
+  assign rf_ptr = meta_half[223:192];
+
+  // offsets are multiples of 8 bytes, so the aligner rotates whole 64-bit lanes
+  logic         keep;
+  logic         ret_complete;
+  logic         single;
+  logic         part0_now;
+  logic [3:0]   units;
+  logic [7:0]   rotate_by;
+  logic [511:0] rotated;
+  logic [511:0] stored;
+  logic         stored_poison;
+  logic [511:0] low_part;
+  logic [511:0] high_part;
+  logic [511:0] line;
+  logic [511:0] staging_q;
+  logic         staging_poison_q;
+  logic [511:0] split_q [2];
+  logic [1:0]   split_poison_q;
+
+  assign keep = rr_valid_q & !rr_id_q[7] & !ret_drop;
+  assign single = !ret_split & !ret_two;
+  assign part0_now = ret_split & !rr_id_q[6];
+  assign units = code_units(ret_code);
+
+  // the two parts of a split line arrive in either order
+  assign stored = ret_split ? split_q[ret_slot] : staging_q;
+  assign stored_poison = ret_split ? split_poison_q[ret_slot] : staging_poison_q;
+  assign low_part = part0_now ? rotated : stored;
+  assign high_part = part0_now ? stored : rotated;
+
+  assign rotate_by = 8'd1 << ret_lanes;
+
+  always_comb begin
+    rotated = 512'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int step = 0; step < 8; step++) begin
+        rotated[64*lane +: 64] = rotated[64*lane +: 64] | ({64{rotate_by[step]}} & rr_data_q[64 * ((lane + step) % 8) +: 64]);
+      end
+    end
+  end
+
+  // merge and size mask
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (4'(lane) >= units) begin
+        line[64*lane +: 64] = 64'd0;
+      end else if (single) begin
+        line[64*lane +: 64] = rotated[64*lane +: 64];
+      end else if (lane + int'(ret_lanes) < 8) begin
+        line[64*lane +: 64] = low_part[64*lane +: 64];
+      end else begin
+        line[64*lane +: 64] = high_part[64*lane +: 64];
+      end
+    end
+  end
+
+  assign ret_complete = keep & (ret_split ? ret_half : ret_two ? rr_beat_q : 1'b1);
+  assign ret_line_poison = rr_poison_q | (!single & stored_poison);
+
+  // first beat of a two-beat command, and the first part of a split line to return
+  always_ff @(posedge clk_ret) begin
+    if (keep & !ret_split & ret_two & !rr_beat_q) begin
+      staging_q <= rotated;
+      staging_poison_q <= rr_poison_q;
+    end
+    if (keep & ret_split & !ret_half) begin
+      split_q[ret_slot] <= rotated;
+      split_poison_q[ret_slot] <= rr_poison_q;
+    end
+  end
+
+  // output stage occupancy and the delivery choice
+  logic                  out0_valid;
+  logic                  out1_valid;
+  logic                  leave;
+  logic                  straight;
+  logic                  hold_write;
+  logic                  hold_read;
+  logic                  pick_valid;
+  logic [ENTRY_BITS-1:0] pick_entry;
+  logic [ENTRY_BITS-1:0] pointer;
+  logic [1:0]            out_count;
+  logic [1:0]            room_need;
+
+  assign leave = out0_valid & dc_ready;
+  assign out_count = 2'(out0_valid) + 2'(out1_valid);
+
+  // a verified line bypasses the hold buffer whenever the output stage has room and no read is
+  // arriving, unless a mark in the same cycle drops it
+  assign out_room = !read_valid & !out1_valid;
+  assign straight = ret_complete & ret_verified & out_room & !ret_marked;
+  assign hold_write = ret_complete & !straight;
+
+  // a read lands one cycle later and must find a free output entry even if nothing leaves then
+  assign room_need = out_count + 2'(read_valid) - 2'(leave);
+  assign hold_read = pick_valid & !ret_complete & (room_need <= 2'd1);
+
+  // hold buffer, one 512-bit slot per entry
+  logic                  hold_enable;
+  logic [ENTRY_BITS-1:0] hold_addr;
+  logic [511:0]          hold_rdata;
+
+  assign hold_enable = hold_write | hold_read;
+  assign hold_addr = hold_write ? rr_id_q[ENTRY_BITS-1:0] : pick_entry;
+
+  cru_sram_64x256 u_hold0 (
+    .clk    (clk_ret),
+    .enable (hold_enable),
+    .write  (hold_write),
+    .addr   (hold_addr),
+    .wdata  (line[255:0]),
+    .rdata  (hold_rdata[255:0])
+  );
+
+  cru_sram_64x256 u_hold1 (
+    .clk    (clk_ret),
+    .enable (hold_enable),
+    .write  (hold_write),
+    .addr   (hold_addr),
+    .wdata  (line[511:256]),
+    .rdata  (hold_rdata[511:256])
+  );
+
+  // delivery choice, skipping the entry read in the last cycle
+  logic [SLOTS-1:0] candidates;
+
+  always_comb begin
+    candidates = SLOTS'(deliver_ready);
+    if (pick_valid) begin
+      candidates[pick_entry] = 1'b0;
+    end
+    if (read_valid) begin
+      candidates[read_entry] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_ret) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+      pick_entry <= '0;
+      pointer <= '0;
+      read_valid <= 1'b0;
+      read_entry <= '0;
+    end else begin
+      if (!pick_valid | hold_read) begin
+        pick_valid <= |candidates;
+        pick_entry <= rotate_pick(candidates, pointer);
+      end
+      if (hold_read) begin
+        pointer <= pick_entry + 1'b1;
+      end
+      read_valid <= hold_read;
+      read_entry <= pick_entry;
+    end
+  end
+
+  // arrival at the output stage
+  logic         arrive;
+  logic [511:0] arrive_data;
+  logic         arrive_poison;
+
+  assign arrive = straight | read_valid;
+  assign arrive_data = !read_valid ? line : info_zero ? 512'd0 : hold_rdata;
+  assign arrive_poison = read_valid ? info_poison : ret_line_poison;
+
+  // two-entry output stage on the free-running clock
+  logic [511:0] out1_data;
+  logic [15:0]  out1_tag;
+  logic [2:0]   out1_size;
+  logic         out1_poison;
+  logic [1:0]   next_count;
+
+  assign next_count = out_count - 2'(leave) + 2'(arrive);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out0_valid <= 1'b0;
+      out1_valid <= 1'b0;
+    end else begin
+      out0_valid <= next_count != 2'd0;
+      out1_valid <= next_count == 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dc_data <= 512'd0;
+      dc_tag <= 16'd0;
+      dc_size <= 3'd0;
+      dc_poison <= 1'b0;
+    end else if (!out0_valid | leave) begin
+      if (out1_valid) begin
+        dc_data <= out1_data;
+        dc_tag <= out1_tag;
+        dc_size <= out1_size;
+        dc_poison <= out1_poison;
+      end else if (arrive) begin
+        dc_data <= arrive_data;
+        dc_tag <= info_tag;
+        dc_size <= info_code;
+        dc_poison <= arrive_poison;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive & (next_count == 2'd2)) begin
+      out1_data <= arrive_data;
+      out1_tag <= info_tag;
+      out1_size <= info_code;
+      out1_poison <= arrive_poison;
+    end
+  end
+
+  assign dc_valid = out0_valid;
+
+  assign ev_poison = leave & dc_poison;
+
+  assign busy = rr_valid_q | pick_valid | read_valid;
+
+endmodule

@@ -1,0 +1,56 @@
+include = "signoff/cru.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cru_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cru_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/4_place.odb"
+
+# scan flops and their enables come in at the floorplan, chains after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the functional flops before placement and the chains are stitched after it, so functional mode holds scan_en low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n", "u_core_reset.chain_q*"]
+modes = ["func"]
+reason = "both reset ports are asserted asynchronously and released through two-flop reset synchronizers; the synchronized core reset also clears the register side's copy of it through a reset synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode hands the reset ports straight to the logic in shift, where the tester holds them inactive"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q*", "u_regs.ack_q*", "u_regs.u_core_reset_sync.chain_q*", "u_reg_reset.chain_q*"]
+reason = "the toggle request and acknowledge, and each side's reset state, reach the other clock through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_write_q*", "u_regs.access_addr_q*", "u_regs.access_wdata_q*", "u_regs.read_data_q*"]
+reason = "the access and its read data are held from the toggle until the acknowledge returns, and the other side samples them only after its synchronizer has seen the toggle"
+
+[power]
+workload = "test=workload"
