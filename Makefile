@@ -13,7 +13,7 @@ export KIT_TCL := $(FLOW_DIR)/kit.tcl
 
 # included makefiles add their own CI targets to this list
 CI_TARGETS := ci-signoff ci-flow early check-slvt
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all setup synth floorplan pdn place early check-slvt check-floorplan ci-flow ci-signoff ci clean-flow FORCE
 .DELETE_ON_ERROR:

@@ -23,7 +23,7 @@ First review
    * - DR-2
      - high
      - Hold slots reserved a beat at a time fill with first beats and stop the unit; held beats cap 48-byte pages at 0.51 reads per cycle.
-     - One hold slot per read-table entry, holding one aligned line; beats of a command merge in a staging register; split lines read in two steps.
+     - One hold slot per read-table entry, holding one aligned line; beats of a command merge in a staging register; the two parts of a split line merge in one of two split registers.
      - Pipeline model deadlock check with two entries and two-beat lines. ``test=mix``: 48-byte pages and an even size mix, each at least 0.6 reads per cycle.
    * - DR-3
      - high
@@ -49,7 +49,7 @@ First review
      - medium
      - Eight miss registers cap four reads per page over 1,024 pages at 0.38 reads per cycle.
      - Miss state in the read-table entry; misses to one page wait for one refill.
-     - ``test=mix``: four reads per page over 1,024 pages, at least 0.6 reads per cycle.
+     - ``test=workload``: four reads per page over 1,024 pages, whose figure ``reads_per_cycle`` must be at least 0.6 (the sign-off goal). It reads 0.580, so this finding is still open.
    * - DR-8
      - medium
      - A land while a line waits in the output register under back-pressure withdraws it or delivers it twice.

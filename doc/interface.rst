@@ -61,7 +61,7 @@ A request is transferred at an edge where ``rq_valid`` and ``rq_ready`` are both
 Decompressor
 ------------
 
-A line is transferred at an edge where ``dc_valid`` and ``dc_ready`` are both high. Once ``dc_valid`` is raised, the unit holds it and ``dc_data``, ``dc_tag``, ``dc_size`` and ``dc_poison`` until the transfer. Lines are delivered in the order in which they complete, not in request order.
+A line is transferred at an edge where ``dc_valid`` and ``dc_ready`` are both high. Once ``dc_valid`` is raised, the unit holds it and ``dc_data``, ``dc_tag``, ``dc_size`` and ``dc_poison`` until the transfer. Lines are delivered in any order, not in request order.
 
 A delivered line is the line's content at some moment between the request's acceptance and its delivery, as described in Ordering, and is never a mix of two versions. A zero line (size code 0) is delivered as 512 zero bits with ``dc_size`` 0. When ``dc_poison`` is set, ``dc_data`` carries no meaning.
 

@@ -180,7 +180,7 @@ Its main states are: held, waiting for a refill, replay (asking for I1), issue (
 
 Allocation. A new read is given its entry at E1 and the entry is written from the L1 register (``lk_*``) at E2. In cycle E1 the L1 register is compared with N as if it were an entry already, for marks and for releases by a land or retire alike, so that no notice falls between I1 and the table, and ``free_entry`` never offers the entry in L1 again. A replay is written back into its entry the same way.
 
-Lookup results. A held read (``lk_held``) enters the held state at E2. It waits until N shows a land of its page or a retire of its line, and then replays. The result of every other lookup is written into its entry at E5:
+Lookup results. A held read (``lk_held``) enters the held state at E2. It waits until N shows a land of its page or a retire of its line, and then replays. The result of every other lookup is written into its entry at E6, together with the verdict and any mark seen at V2, so a verified command of a cancelled read leaves at E8 at the earliest:
 
 * hit, zero line: the line is complete with zero data.
 * hit, not speculated or cancelled: the entry sends verified commands for the true location.
@@ -222,9 +222,9 @@ The read return port is registered on the free-running clock behind a leaf gate.
 
 Each line is aligned on arrival. The beat is rotated down by O mod 64 bytes, where O is the true offset, or the predicted offset while the line is unverified. For a line that spans two beats, line bytes 0 to 63 - (O mod 64) come from the first beat and the rest from the second. The two beats of one command return on consecutive cycles and merge in a staging register. The two parts of a split line are sent in consecutive command slots and return in either order and far apart, so they merge in one of two split registers, taken when part 0 is sent and freed when the line is complete. A split line waits to send until a split register is free. Bytes of the line from its size on are zero.
 
-A complete, verified line goes straight to the output when the output stage and the delivery queue are empty. Any other complete line is written into its entry's slot in the hold buffer. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
+A complete, verified line goes straight to the output when the output stage holds at most one line and no read of the hold buffer is under way, even while other lines wait in the buffer, because a line that always passed through the buffer would cost a write and a read and cap delivery near half a line per cycle. Any other complete line is written into its entry's slot in the hold buffer, and lines leave the buffer in rotating order. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
 
-Lines ready for delivery are read from the hold buffer into a two-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once.
+Lines ready for delivery are read from the hold buffer into a two-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once, and counts as delivered when its line enters the output stage.
 
 Register port (``cru_regs``)
 ----------------------------
@@ -262,3 +262,27 @@ Sizes and margins
 The derivations below use the figures of the first synthesis where they exist, and the run that produced each figure is named in runs/.
 
 Throughput. An entry lives from allocation to delivery, about 4 + 80 + 4 = 88 cycles with an 80-cycle memory round trip. With ``OUTSTANDING`` entries the read table sustains ``OUTSTANDING`` / 88 reads per cycle: 0.73 at 64 entries and 0.55 at 48. The floor of 0.6 reads per cycle needs at least 53 entries. A miss holds its entry for a second round trip, so the workload's miss share lowers this figure, and the testbench's workload states its mix. The memory delivers one beat per cycle, so at 0.6 reads per cycle the mix may average at most 1.6 beats per read.
+
+The testbench's workload, with one metadata read in 3.5 reads, measured a mean entry life of 108 cycles, so 64 entries give 0.58 reads per cycle there (Bench record of 2026-12-20). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries give 81,982 cells and 53 give 75,276, both above the planned 50,000 (First synthesis record of 2026-12-20).
+
+Verdict bound. A clean read is accepted at E0 and its verdict is sampled at E7, or at E8 when a replay delayed it by one cycle in the intake. Both lie within the scheduler's bound of 8 cycles, and every longer wait removes the read from speculation.
+
+Outline. The synthesized standard cells take 12,024 um2 after the swap to scan flops, and the eight macros 10,741 um2 (six ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeram_256x64`` of 16.72 x 42.0 um). At 53% starting utilization the core is 263.1 x 163.6 um and the die 265.2 x 165.8 um at 1.6:1 (Placement record of 2026-12-20).
+
+Pins. The block has 1,319 signal pins.
+
+========== ==================================================== =======
+Edge       Interfaces                                           Pins
+========== ==================================================== =======
+north      ``rq_`` (51) in the west half, ``dc_`` (534) in the  585
+           east half
+south      ``sc_`` (56) in the west half, ``rr_`` (523) in the   580
+           east half, ``clk`` at the centre
+west       ``wn_`` (42) in the upper half, ``rg_`` (75),         154
+           ``reg_clk`` and the resets in the lower half, scan
+           (34)
+========== ==================================================== =======
+
+The densest stretch is ``dc_`` with 534 pins along 132 um, about one pin in every 0.25 um on M5. Pins on the north and south edges are on M5, and those on the west edge on M4.
+
+Power and IR drop. The estimate for the IR drop uses 4 mW for each macro (32 mW in all) and the standard-cell power of the workload, which has not been measured yet. The grid is fed from M9 straps over the whole block, and the limit is 3% of the supply per rail.

@@ -1,0 +1,18 @@
+Runs
+====
+
+Every run of the full design that reached a stage, newest first. Timing is at SS before the clock tree, with ideal clocks and estimated wires, so hold is only indicative. Overflow and DRC count come from global and detailed routing, which no run has reached yet.
+
+============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   Area, um2    Record
+============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+2026-12-20   94f4105   placement    -490     -715     +18.3    not run    not   24,000       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   none      placement    -346     -335     +18.4    not run    not   23,817       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   none      placement    -191     -207     +17.8    not run    not   23,345       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   94f4105   synthesis                                                  21,365       2026-12-20-first-synthesis.rst
+============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+
+Commit "none" marks a run on RTL that was changed before it was committed. The area is that of standard cells and macros together.
