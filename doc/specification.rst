@@ -191,7 +191,7 @@ Refills. When the owner's metadata beat returns, its owner flag is cleared and o
 
 * discard flag set: the beat is discarded and the discard flag is cleared (a relocation start marked the page while the command was open). Only a start discards a refill. A write post marks the owner's own read, but its refill still serves the reads that wait on it;
 * poisoned: the word is not cached. The owner and every entry waiting on it complete with poison once their beat counts are 0, and a later read of the page fetches the metadata again;
-* otherwise: the page's half of the beat is presented on ``rf_*`` and is also kept in the read table's refill register. The owner and every entry waiting on it are then served one per cycle from that register. An entry that was speculated and proceeded is verified at once when every size code of lines 0 to L equals its predicted code, because its predicted offset and size are then the true ones. Every other such entry replays. A new refill replaces the register's contents, and entries of the older refill that are still unserved replay. This keeps most misses of a page that is visited by several reads in a row out of the lookup slot (DR-7).
+* otherwise: the page's half of the beat is presented on ``rf_*`` and is also kept in the read table's refill register. The owner and every entry waiting on it are then served one per cycle from that register. An entry that was speculated and proceeded is verified at once when every size code of lines 0 to L equals its predicted code, because its predicted offset and size are then the true ones. Every other such entry replays. The compare for a served entry is registered and applied one cycle later, so a served entry becomes verified or replays two cycles after it is picked. A new refill replaces the register's contents, and entries of the older refill that are still unserved replay, as do they when a metadata beat meets a start of its own page in the same cycle. This keeps most misses of a page that is visited by several reads in a row out of the lookup slot (DR-7).
 
 Marks. The read table compares N with every entry in the cycle that N is valid:
 
@@ -222,9 +222,9 @@ The read return port is registered on the free-running clock behind a leaf gate.
 
 Each line is aligned on arrival. The beat is rotated down by O mod 64 bytes, where O is the true offset, or the predicted offset while the line is unverified. For a line that spans two beats, line bytes 0 to 63 - (O mod 64) come from the first beat and the rest from the second. The two beats of one command return on consecutive cycles and merge in a staging register. The two parts of a split line are sent in consecutive command slots and return in either order and far apart, so they merge in one of two split registers, taken when part 0 is sent and freed when the line is complete. A split line waits to send until a split register is free. Bytes of the line from its size on are zero.
 
-A complete, verified line goes straight to the output when the output stage holds at most one line and no read of the hold buffer is under way, even while other lines wait in the buffer, because a line that always passed through the buffer would cost a write and a read and cap delivery near half a line per cycle. Any other complete line is written into its entry's slot in the hold buffer, and lines leave the buffer in rotating order. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
+A returned beat is checked against its entry in the cycle after it is registered (R1), and aligned, merged and written to the hold buffer or the output one cycle later (R2), so a line that goes straight leaves on ``dc_*`` three cycles after its last beat on ``rr_``. A complete, verified line goes straight to the output when no read of the hold buffer is arriving and the output stage, with any line already on its way there, holds at most two lines, even while other lines wait in the buffer, because a line that always passed through the buffer would cost a write and a read and cap delivery near half a line per cycle. Any other complete line is written into its entry's slot in the hold buffer, and lines leave the buffer in rotating order. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
 
-Lines ready for delivery are read from the hold buffer into a two-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once, and counts as delivered when its line enters the output stage.
+Lines ready for delivery are read from the hold buffer into a three-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once, and counts as delivered when its line enters the output stage.
 
 Register port (``cru_regs``)
 ----------------------------
@@ -243,8 +243,9 @@ Gate              Branch                              Enable flop samples
 ================= =================================== ==========================================================
 ``u_gate_tables`` relocation and pending-write tables ``wn_valid``, reset
 ``u_gate_pred``   predictor                           ``rq_valid``, intake and read-table busy, training queue, reset
-``u_gate_meta``   metadata cache and locator          ``rq_valid``, ``wn_valid``, ``rr_valid``, intake, read-table,
-                                                      metadata and pipeline busy, reset
+``u_gate_meta``   metadata cache and locator          ``rq_valid``, ``wn_valid``, ``rr_valid``, a registered
+                                                      metadata beat, intake, read-table, refill and pipeline
+                                                      busy, reset
 ``u_gate_table``  read table and issue                ``rq_valid``, ``wn_valid``, ``rr_valid``, ``sc_credit``, intake,
                                                       read-table, pipeline and return busy, reset
 ``u_gate_ret``    return path and hold buffer         ``rr_valid``, return and read-table busy, reset

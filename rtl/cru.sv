@@ -98,10 +98,14 @@ module cru
   logic en_table_q;
   logic en_ret_q;
 
+  // A returning metadata beat opens the metadata branch for its refill without waiting for
+  // the stale check, which depends on the notice compare.
+  logic ret_meta_beat;
+
   always_ff @(posedge clk) begin
     en_tables_q <= wn_valid | rst;
     en_pred_q <= rq_valid | intake_busy | table_busy | pipe_busy | pred_busy | rst;
-    en_meta_q <= rq_valid | wn_valid | rr_valid | intake_busy | table_busy | meta_busy | pipe_busy | rst;
+    en_meta_q <= rq_valid | wn_valid | rr_valid | ret_meta_beat | intake_busy | table_busy | meta_busy | pipe_busy | rst;
     en_table_q <= rq_valid | wn_valid | rr_valid | sc_credit | intake_busy | table_busy | pipe_busy | ret_busy | rst;
     en_ret_q <= rr_valid | ret_busy | table_busy | rst;
   end
@@ -328,6 +332,8 @@ module cru
   logic                  ret_slot;
   logic [26:0]           ret_page;
   logic                  ret_stale;
+
+  assign ret_meta_beat = ret_valid & ret_meta;
 
   // delivery
   logic [OUTSTANDING-1:0] deliver_ready;

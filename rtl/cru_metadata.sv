@@ -216,6 +216,6 @@ module cru_metadata
 
   assign md_hit = |way_hit;
 
-  assign busy = rf_valid || refill_valid_q;
+  assign busy = refill_valid_q;
 
 endmodule

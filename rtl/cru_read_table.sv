@@ -176,6 +176,9 @@ module cru_read_table
   logic [191:0]           refill_codes_q;
   logic                   serve_valid_q;
   logic [ENTRY_BITS-1:0]  serve_entry_q;
+  logic                   check_valid_q;
+  logic [ENTRY_BITS-1:0]  check_entry_q;
+  logic                   check_ok_q;
   logic [OUTSTANDING-1:0] mark;
 
   // notice kinds
@@ -202,6 +205,7 @@ module cru_read_table
   logic [OUTSTANDING-1:0] at_split0;
   logic [OUTSTANDING-1:0] at_split1;
   logic [OUTSTANDING-1:0] at_serve;
+  logic [OUTSTANDING-1:0] at_check;
   logic [ENTRY_BITS-1:0]  page_entry;
 
   always_comb begin
@@ -217,6 +221,7 @@ module cru_read_table
       at_split0[e] = split_owner_q[0] == ENTRY_BITS'(e);
       at_split1[e] = split_owner_q[1] == ENTRY_BITS'(e);
       at_serve[e] = serve_entry_q == ENTRY_BITS'(e);
+      at_check[e] = check_entry_q == ENTRY_BITS'(e);
     end
   end
 
@@ -238,8 +243,10 @@ module cru_read_table
   assign l1_line = l1_page & (lk_addr[5:0] == nt_addr[5:0]);
   assign l1_release = (notice_land & l1_page) | (notice_retire & l1_line);
 
-  // a metadata beat that returns in the cycle of a start of its page is not presented as a
-  // refill, and its waiters need no such check because the same start marks them
+  // A metadata beat that returns in the cycle of a start of its page is not presented as a
+  // refill. The entry states ignore that case and take every fresh beat as a refill, which
+  // keeps the 64 notice compares out of the wake. The waiters of that beat are marked by the
+  // same start, and only unserved entries of the older refill replay.
   logic                  stale_back;
   logic                  meta_fresh;
   logic                  meta_poisoned;
@@ -345,17 +352,27 @@ module cru_read_table
     end
   end
 
+  // The check result is registered and applied to the entry one cycle after the compare, which
+  // keeps the 64-code compare off the state update. An entry in either stage is not chosen again.
   logic [OUTSTANDING-1:0] serve_next;
+  logic [OUTSTANDING-1:0] in_check;
 
-  assign serve_next = is_serve & ~({OUTSTANDING{serve_valid_q}} & at_serve);
+  assign in_check = {OUTSTANDING{check_valid_q}} & at_check;
+  assign serve_next = is_serve & ~({OUTSTANDING{serve_valid_q}} & at_serve) & ~in_check;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       serve_valid_q <= 1'b0;
       serve_entry_q <= '0;
+      check_valid_q <= 1'b0;
+      check_entry_q <= '0;
+      check_ok_q <= 1'b0;
     end else begin
       serve_valid_q <= |serve_next;
       serve_entry_q <= lowest(SLOTS'(serve_next));
+      check_valid_q <= serve_valid_q;
+      check_entry_q <= serve_entry_q;
+      check_ok_q <= serve_ok;
     end
   end
 
@@ -431,8 +448,9 @@ module cru_read_table
     assign owner_back[e] = meta_back & !stale_q[e];
     assign wake = (state_q[e] == WAIT) & meta_fresh & (wait_owner_q[e] == ret_entry);
     assign wake_poison = (state_q[e] == WAIT) & meta_poisoned & (wait_owner_q[e] == ret_entry);
-    assign served = serve_valid_q & at_serve[e] & (state_q[e] == SERVE);
-    assign replaced = (state_q[e] == SERVE) & rf_valid & !served;
+    // an entry compared in this cycle has already read the older refill
+    assign served = in_check[e] & (state_q[e] == SERVE);
+    assign replaced = (state_q[e] == SERVE) & meta_fresh & !served & !(serve_valid_q & at_serve[e]);
 
     // the speculative command stays open after a confirm or a proceed
     assign speculated_open = result_speculated & !result_marked & (result_confirm | !result_hit);
@@ -547,7 +565,7 @@ module cru_read_table
         WAIT: begin
           if (mark[e]) begin
             state_d = REPLAY;
-          end else if (wake & unverified_q[e] & rf_valid) begin
+          end else if (wake & unverified_q[e]) begin
             state_d = SERVE;
           end else if (wake) begin
             state_d = REPLAY;
@@ -557,7 +575,7 @@ module cru_read_table
           end
         end
         SERVE: begin
-          if (mark[e] | replaced | (served & !serve_ok)) begin
+          if (mark[e] | replaced | (served & !check_ok_q)) begin
             state_d = REPLAY;
           end else if (served) begin
             verified_d = 1'b1;
@@ -734,10 +752,21 @@ module cru_read_table
   assign ret_half = |(half_q & at_return);
   assign ret_slot = |(slot_q & at_return);
   assign ret_page = pick_page;
-  assign ret_stale = |((stale_q | meta_mark) & at_return);
+  // the returning owner is never free, so its page from the borrowed read stands for its mark
+  assign ret_stale = stale_back | (notice_start & (ret_page == nt_addr[32:6]));
 
   assign info_poison = |(poison_q & at_info);
-  assign info_zero = info_code == 3'd0;
+  // A zero line is only ever delivered from a hold read, so its flag is looked up by the read
+  // entry alone, which keeps the return entry out of the 512-bit output select.
+  logic [OUTSTANDING-1:0] zero_code;
+
+  always_comb begin
+    for (int e = 0; e < OUTSTANDING; e++) begin
+      zero_code[e] = code_q[e] == 3'd0;
+    end
+  end
+
+  assign info_zero = |(zero_code & at_read);
 
   // free entry offer outside L1
   assign free_valid = |free_left;
@@ -796,6 +825,6 @@ module cru_read_table
 
   assign free_count = free_q - 7'(new_in_l1);
 
-  assign busy = nt_valid | (|is_replay) | (|is_serve) | serve_valid_q | (|issue_request) | (|deliver_ready);
+  assign busy = nt_valid | (|is_replay) | (|is_serve) | serve_valid_q | check_valid_q | (|issue_request) | (|deliver_ready);
 
 endmodule

@@ -134,42 +134,105 @@ module cru_return
   assign rf_codes = meta_half[191:0];
   assign rf_ptr = meta_half[223:192];
 
-  // offsets are multiples of 8 bytes, so the aligner rotates whole 64-bit lanes
+  // The beat is checked against its entry in R1, the cycle after it is registered, and is aligned
+  // and merged in R2 one cycle later, which keeps the 64-entry field lookup off the 512-bit
+  // datapath. The entry itself is updated in R1, so only the data arrives a cycle later.
   logic         keep;
   logic         ret_complete;
   logic         single;
   logic         part0_now;
-  logic [3:0]   units;
-  logic [7:0]   rotate_by;
-  logic [511:0] rotated;
-  logic [511:0] stored;
   logic         stored_poison;
-  logic [511:0] low_part;
-  logic [511:0] high_part;
-  logic [511:0] line;
-  logic [511:0] staging_q;
+  logic         straight;
+  logic         hold_write;
   logic         staging_poison_q;
-  logic [511:0] split_q [2];
   logic [1:0]   split_poison_q;
 
   assign keep = rr_valid_q & !rr_id_q[7] & !ret_drop;
   assign single = !ret_split & !ret_two;
   assign part0_now = ret_split & !rr_id_q[6];
-  assign units = code_units(ret_code);
+  assign stored_poison = ret_split ? split_poison_q[ret_slot] : staging_poison_q;
+  assign ret_complete = keep & (ret_split ? ret_half : ret_two ? rr_beat_q : 1'b1);
+  assign ret_line_poison = rr_poison_q | (!single & stored_poison);
+
+  // poison of a first beat or part, kept in R1 for the line poison of the next one
+  always_ff @(posedge clk_ret) begin
+    if (keep & !ret_split & ret_two & !rr_beat_q) begin
+      staging_poison_q <= rr_poison_q;
+    end
+    if (keep & ret_split & !ret_half) begin
+      split_poison_q[ret_slot] <= rr_poison_q;
+    end
+  end
+
+  // R2 register
+  logic                  r2_straight_q;
+  logic                  r2_hold_q;
+  logic                  r2_stage_q;
+  logic                  r2_park_q;
+  logic [511:0]          r2_data_q;
+  logic [2:0]            r2_lanes_q;
+  logic [3:0]            r2_units_q;
+  logic                  r2_single_q;
+  logic                  r2_part0_q;
+  logic                  r2_split_q;
+  logic                  r2_slot_q;
+  logic [ENTRY_BITS-1:0] r2_entry_q;
+  logic                  r2_poison_q;
+  logic [15:0]           r2_tag_q;
+  logic [2:0]            r2_size_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r2_straight_q <= 1'b0;
+      r2_hold_q <= 1'b0;
+      r2_stage_q <= 1'b0;
+      r2_park_q <= 1'b0;
+    end else begin
+      r2_straight_q <= straight;
+      r2_hold_q <= hold_write;
+      r2_stage_q <= keep & !ret_split & ret_two & !rr_beat_q;
+      r2_park_q <= keep & ret_split & !ret_half;
+    end
+  end
+
+  always_ff @(posedge clk_ret) begin
+    if (keep) begin
+      r2_data_q <= rr_data_q;
+      r2_lanes_q <= ret_lanes;
+      r2_units_q <= code_units(ret_code);
+      r2_single_q <= single;
+      r2_part0_q <= part0_now;
+      r2_split_q <= ret_split;
+      r2_slot_q <= ret_slot;
+      r2_entry_q <= rr_id_q[ENTRY_BITS-1:0];
+      r2_poison_q <= ret_line_poison;
+      r2_tag_q <= info_tag;
+      r2_size_q <= info_code;
+    end
+  end
+
+  // offsets are multiples of 8 bytes, so the aligner rotates whole 64-bit lanes
+  logic [7:0]   rotate_by;
+  logic [511:0] rotated;
+  logic [511:0] stored;
+  logic [511:0] low_part;
+  logic [511:0] high_part;
+  logic [511:0] line;
+  logic [511:0] staging_q;
+  logic [511:0] split_q [2];
 
   // the two parts of a split line arrive in either order
-  assign stored = ret_split ? split_q[ret_slot] : staging_q;
-  assign stored_poison = ret_split ? split_poison_q[ret_slot] : staging_poison_q;
-  assign low_part = part0_now ? rotated : stored;
-  assign high_part = part0_now ? stored : rotated;
+  assign stored = r2_split_q ? split_q[r2_slot_q] : staging_q;
+  assign low_part = r2_part0_q ? rotated : stored;
+  assign high_part = r2_part0_q ? stored : rotated;
 
-  assign rotate_by = 8'd1 << ret_lanes;
+  assign rotate_by = 8'd1 << r2_lanes_q;
 
   always_comb begin
     rotated = 512'd0;
     for (int lane = 0; lane < 8; lane++) begin
       for (int step = 0; step < 8; step++) begin
-        rotated[64*lane +: 64] = rotated[64*lane +: 64] | ({64{rotate_by[step]}} & rr_data_q[64 * ((lane + step) % 8) +: 64]);
+        rotated[64*lane +: 64] = rotated[64*lane +: 64] | ({64{rotate_by[step]}} & r2_data_q[64 * ((lane + step) % 8) +: 64]);
       end
     end
   end
@@ -177,11 +240,11 @@ module cru_return
   // merge and size mask
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (4'(lane) >= units) begin
+      if (4'(lane) >= r2_units_q) begin
         line[64*lane +: 64] = 64'd0;
-      end else if (single) begin
+      end else if (r2_single_q) begin
         line[64*lane +: 64] = rotated[64*lane +: 64];
-      end else if (lane + int'(ret_lanes) < 8) begin
+      end else if (lane + int'(r2_lanes_q) < 8) begin
         line[64*lane +: 64] = low_part[64*lane +: 64];
       end else begin
         line[64*lane +: 64] = high_part[64*lane +: 64];
@@ -189,59 +252,57 @@ module cru_return
     end
   end
 
-  assign ret_complete = keep & (ret_split ? ret_half : ret_two ? rr_beat_q : 1'b1);
-  assign ret_line_poison = rr_poison_q | (!single & stored_poison);
-
   // first beat of a two-beat command, and the first part of a split line to return
   always_ff @(posedge clk_ret) begin
-    if (keep & !ret_split & ret_two & !rr_beat_q) begin
+    if (r2_stage_q) begin
       staging_q <= rotated;
-      staging_poison_q <= rr_poison_q;
     end
-    if (keep & ret_split & !ret_half) begin
-      split_q[ret_slot] <= rotated;
-      split_poison_q[ret_slot] <= rr_poison_q;
+    if (r2_park_q) begin
+      split_q[r2_slot_q] <= rotated;
     end
   end
 
   // output stage occupancy and the delivery choice
   logic                  out0_valid;
   logic                  out1_valid;
+  logic                  out2_valid;
   logic                  leave;
-  logic                  straight;
-  logic                  hold_write;
+  logic                  arrive;
   logic                  hold_read;
   logic                  pick_valid;
   logic [ENTRY_BITS-1:0] pick_entry;
   logic [ENTRY_BITS-1:0] pointer;
   logic [1:0]            out_count;
-  logic [1:0]            room_need;
+  logic [2:0]            room_need;
 
   assign leave = out0_valid & dc_ready;
-  assign out_count = 2'(out0_valid) + 2'(out1_valid);
+  assign out_count = 2'(out0_valid) + 2'(out1_valid) + 2'(out2_valid);
+  assign arrive = r2_straight_q | read_valid;
 
-  // a verified line bypasses the hold buffer whenever the output stage has room and no read is
-  // arriving, unless a mark in the same cycle drops it
-  assign out_room = !read_valid & !out1_valid;
+  // A line sent straight in R1 lands one cycle later, so it needs a free output entry after
+  // this cycle's arrival even if nothing leaves. A read arriving now also takes the entry
+  // lookup for its tag, so the line waits in the hold buffer then.
+  assign out_room = !read_valid & ((3'(out_count) + 3'(r2_straight_q)) <= 3'd2);
   assign straight = ret_complete & ret_verified & out_room & !ret_marked;
   assign hold_write = ret_complete & !straight;
 
-  // a read lands one cycle later and must find a free output entry even if nothing leaves then
-  assign room_need = out_count + 2'(read_valid) - 2'(leave);
-  assign hold_read = pick_valid & !ret_complete & (room_need <= 2'd1);
+  // A hold read lands one cycle later as well, so it yields to a verified line completed in
+  // R1 that may go straight. It also yields to the hold write of the line in R2.
+  assign room_need = 3'(out_count) + 3'(arrive) - 3'(leave);
+  assign hold_read = pick_valid & !(ret_complete & ret_verified & out_room) & !r2_hold_q & (room_need <= 3'd2);
 
   // hold buffer, one 512-bit slot per entry
   logic                  hold_enable;
   logic [ENTRY_BITS-1:0] hold_addr;
   logic [511:0]          hold_rdata;
 
-  assign hold_enable = hold_write | hold_read;
-  assign hold_addr = hold_write ? rr_id_q[ENTRY_BITS-1:0] : pick_entry;
+  assign hold_enable = r2_hold_q | hold_read;
+  assign hold_addr = r2_hold_q ? r2_entry_q : pick_entry;
 
   cru_sram_64x256 u_hold0 (
     .clk    (clk_ret),
     .enable (hold_enable),
-    .write  (hold_write),
+    .write  (r2_hold_q),
     .addr   (hold_addr),
     .wdata  (line[255:0]),
     .rdata  (hold_rdata[255:0])
@@ -250,7 +311,7 @@ module cru_return
   cru_sram_64x256 u_hold1 (
     .clk    (clk_ret),
     .enable (hold_enable),
-    .write  (hold_write),
+    .write  (r2_hold_q),
     .addr   (hold_addr),
     .wdata  (line[511:256]),
     .rdata  (hold_rdata[511:256])
@@ -290,30 +351,41 @@ module cru_return
   end
 
   // arrival at the output stage
-  logic         arrive;
   logic [511:0] arrive_data;
+  logic [15:0]  arrive_tag;
+  logic [2:0]   arrive_size;
   logic         arrive_poison;
 
-  assign arrive = straight | read_valid;
   assign arrive_data = !read_valid ? line : info_zero ? 512'd0 : hold_rdata;
-  assign arrive_poison = read_valid ? info_poison : ret_line_poison;
+  assign arrive_tag = read_valid ? info_tag : r2_tag_q;
+  assign arrive_size = read_valid ? info_code : r2_size_q;
+  assign arrive_poison = read_valid ? info_poison : r2_poison_q;
 
-  // two-entry output stage on the free-running clock
+  // three-entry output stage on the free-running clock, where the arrival takes the first
+  // entry left free after a departure
   logic [511:0] out1_data;
   logic [15:0]  out1_tag;
   logic [2:0]   out1_size;
   logic         out1_poison;
+  logic [511:0] out2_data;
+  logic [15:0]  out2_tag;
+  logic [2:0]   out2_size;
+  logic         out2_poison;
+  logic [1:0]   kept;
   logic [1:0]   next_count;
 
-  assign next_count = out_count - 2'(leave) + 2'(arrive);
+  assign kept = out_count - 2'(leave);
+  assign next_count = kept + 2'(arrive);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out0_valid <= 1'b0;
       out1_valid <= 1'b0;
+      out2_valid <= 1'b0;
     end else begin
       out0_valid <= next_count != 2'd0;
-      out1_valid <= next_count == 2'd2;
+      out1_valid <= next_count[1];
+      out2_valid <= next_count == 2'd3;
     end
   end
 
@@ -331,19 +403,33 @@ module cru_return
         dc_poison <= out1_poison;
       end else if (arrive) begin
         dc_data <= arrive_data;
-        dc_tag <= info_tag;
-        dc_size <= info_code;
+        dc_tag <= arrive_tag;
+        dc_size <= arrive_size;
         dc_poison <= arrive_poison;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (arrive & (next_count == 2'd2)) begin
+    if (leave & out2_valid) begin
+      out1_data <= out2_data;
+      out1_tag <= out2_tag;
+      out1_size <= out2_size;
+      out1_poison <= out2_poison;
+    end else if (arrive & (kept == 2'd1)) begin
       out1_data <= arrive_data;
-      out1_tag <= info_tag;
-      out1_size <= info_code;
+      out1_tag <= arrive_tag;
+      out1_size <= arrive_size;
       out1_poison <= arrive_poison;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive & (kept == 2'd2)) begin
+      out2_data <= arrive_data;
+      out2_tag <= arrive_tag;
+      out2_size <= arrive_size;
+      out2_poison <= arrive_poison;
     end
   end
 
