@@ -264,11 +264,11 @@ The derivations below use the figures of the first synthesis where they exist, a
 
 Throughput. An entry lives from allocation to delivery, about 4 + 80 + 4 = 88 cycles with an 80-cycle memory round trip. With ``OUTSTANDING`` entries the read table sustains ``OUTSTANDING`` / 88 reads per cycle: 0.73 at 64 entries and 0.55 at 48. The floor of 0.6 reads per cycle needs at least 53 entries. A miss holds its entry for a second round trip, so the workload's miss share lowers this figure, and the testbench's workload states its mix. The memory delivers one beat per cycle, so at 0.6 reads per cycle the mix may average at most 1.6 beats per read.
 
-The testbench's workload, with one metadata read in 3.5 reads, measured a mean entry life of 108 cycles, so 64 entries give 0.58 reads per cycle there (Bench record of 2026-12-20). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries give 81,982 cells and 53 give 75,276, both above the planned 50,000 (First synthesis record of 2026-12-20).
+The testbench's workload, with one metadata read in 3.5 reads, measured a mean entry life of 108 cycles, so 64 entries give 0.58 reads per cycle there (Bench record of 2026-12-20). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries gave 81,982 cells and 53 gave 75,276 in the first synthesis, both above the planned 50,000 (First synthesis record of 2026-12-20).
 
 Verdict bound. A clean read is accepted at E0 and its verdict is sampled at E7, or at E8 when a replay delayed it by one cycle in the intake. Both lie within the scheduler's bound of 8 cycles, and every longer wait removes the read from speculation.
 
-Outline. The synthesized standard cells take 12,024 um2 after the swap to scan flops, and the eight macros 10,741 um2 (six ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeram_256x64`` of 16.72 x 42.0 um). At 53% starting utilization the core is 263.1 x 163.6 um and the die 265.2 x 165.8 um at 1.6:1 (Placement record of 2026-12-20).
+Outline. The synthesized standard cells take 12,419 um2 after the swap to scan flops, and the eight macros 10,741 um2 (six ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeram_256x64`` of 16.72 x 42.0 um). At 53% starting utilization the core is 265.7 x 165.2 um and the die 267.8 x 167.4 um at 1.6:1 (Placement record of 2026-12-20). The outline follows the netlist until the RTL is frozen.
 
 Pins. The block has 1,319 signal pins.
 

@@ -1,12 +1,12 @@
 Floorplan and placement of the full design
 ==========================================
 
-The full design of commit 94f4105 (``OUTSTANDING`` = 64) was taken through ``make place`` on eight threads: synthesis in 5 minutes, floorplan and power grid in 2, and timing-driven placement in 18. Timing is at SS with estimated wires, 5% derates, 38 ps setup uncertainty and ideal clocks, before any clock tree or timing repair.
+The full design (``OUTSTANDING`` = 64) was taken through ``make place`` on eight threads, first at commit 94f4105 and then at 5b1af5a: synthesis in 5 minutes, floorplan and power grid in 2, and timing-driven placement in 18. Timing is at SS with estimated wires, 5% derates, 38 ps setup uncertainty and ideal clocks, before any clock tree or timing repair.
 
 Floorplan
 ---------
 
-The outline follows from the synthesized cell area after the swap to scan flops (12,024 um2) and the macros (10,741 um2) at 53% utilization and 1.6:1::
+At commit 94f4105 the outline followed from the synthesized cell area after the swap to scan flops (12,024 um2) and the macros (10,741 um2) at 53% utilization and 1.6:1::
 
     floorplan: 15638 flops swapped to scan flops
     floorplan: cells 12023.6 um2, macros 10741.1 um2, die 265.248 x 165.780 um, core 263.088 x 163.620 um, utilization 52.9%
@@ -31,8 +31,19 @@ first full RTL (not committed)      -191     -207       register port crossing, 
 RTL of about 20:00 (not committed)  -346     -335       read-table entry update from the
                                                         refill register and from the notice
 commit 94f4105                      -490     -715       return path into ``dc_data``
+return path retimed (not committed) -292     -106       owner search from the return ID
+commit 5b1af5a                      -413     -17.3      ``dc_ready`` into the hold-buffer
+                                                        enable
 =================================== ======== ========== ======================================
 
-The worst paths now start at the registered return ID, read the entry's alignment fields through the table's 64-to-1 multiplexers, rotate the 512-bit beat and end at the output register. They cross from the return column on the east to the read table in the west half and back, so wire delay adds to a deep cone. The read table's entry update from the notice compare and the refill register comes next. The target is a WNS of -62 ps or better, so placement is open, and the next step is to cut these cones in the RTL.
+On commit 94f4105 the worst paths started at the registered return ID, read the entry's alignment fields through the table's 64-to-1 multiplexers, rotated the 512-bit beat and ended at the output register. They crossed from the return column on the east to the read table in the west half and back, so wire delay added to a deep cone. The read table's entry update from the notice compare and the refill register came next.
+
+Commit 5b1af5a registered the refill-register compare, took the stale check of a returning refill off the notice comparators, moved the alignment into a new return stage and simplified the metadata root-gate enable. Total negative slack fell from -715 ns to -17.3 ns and the failing endpoints from 4,489 to a few hundred::
+
+    Design area 24107 um^2 55% utilization.
+    place: worst setup slack -412.9 ps, total negative slack -17306.9 ps, hold 18.2 ps (ideal clocks)
+    place: 95335 instances
+
+Its two worst endpoints run from the ``dc_ready`` input, which arrives 500 ps into the cycle, through the choice of the next hold-buffer read to the ``ce_in`` pin of the hold macros (-413 and -402 ps). Every other endpoint is at -162 ps or better. The hold read must therefore be chosen from a registered ``dc_ready``, which the three-entry output stage allows, and the owner search and entry lookups from the return ID come next. The target is a WNS of -62 ps or better, so placement is open. Commit 5b1af5a gave 83,603 cells in synthesis, a die of 267.8 x 167.4 um at 52.8% and a return column of 92.6 um, and ``make check-floorplan`` and ``make check-slvt`` passed on it.
 
 ``make check-slvt`` found no SLVT instance in the synthesized or the placed netlist (97,330 instances, 75,098 RVT and 22,224 LVT), and failed as it should on ``tests/cases/slvt_bad.v``. Hold was +18.3 ps at SS with ideal clocks. Hold at FF, the clock tree, routing and everything after them were not run.

@@ -6,6 +6,10 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+2026-12-20   5b1af5a   placement    -413     -17.3    +18.2    not run    not   24,107       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   none      placement    -292     -106     +17.3    not run    not                2026-12-20-placement.rst
+                                                                          run
 2026-12-20   94f4105   placement    -490     -715     +18.3    not run    not   24,000       2026-12-20-placement.rst
                                                                           run
 2026-12-20   none      placement    -346     -335     +18.4    not run    not   23,817       2026-12-20-placement.rst
