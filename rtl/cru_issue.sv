@@ -52,42 +52,6 @@ module cru_issue
   output logic                   busy
 );
 
-  localparam int SLOTS = 1 << ENTRY_BITS;
-
-  function automatic logic [ENTRY_BITS-1:0] lowest(input logic [SLOTS-1:0] bits);
-    logic [7:0] group_any;
-    logic [2:0] group_low [8];
-    logic [2:0] group;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |bits[8*g +: 8];
-      group_low[g] = 3'd0;
-      for (int i = 7; i >= 0; i--) begin
-        if (bits[8*g + i]) begin
-          group_low[g] = 3'(i);
-        end
-      end
-    end
-    group = 3'd0;
-    for (int g = 7; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 3'(g);
-      end
-    end
-    lowest = {group, group_low[group]};
-  endfunction
-
-  // first request at or after start, wrapping round
-  function automatic logic [ENTRY_BITS-1:0] rotate_pick(
-    input logic [SLOTS-1:0]      bits,
-    input logic [ENTRY_BITS-1:0] start
-  );
-    logic [SLOTS-1:0] upper;
-    for (int i = 0; i < SLOTS; i++) begin
-      upper[i] = bits[i] & (ENTRY_BITS'(i) >= start);
-    end
-    rotate_pick = (|upper) ? lowest(upper) : lowest(bits);
-  endfunction
-
   // credits are registered on the free-running clock, because clk_table opens only in the next cycle
   logic credit_pulse;
 
