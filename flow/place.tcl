@@ -31,6 +31,11 @@ if {$::env(SCAN_STITCH) ne ""} {
 
 # legal placement
 detailed_placement
+
+# setup repair at SS on the legal placement, legalized again after it
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -52,6 +52,28 @@ package cru_pkg;
     lowest = {group, group_low[group]};
   endfunction
 
+  // lowest set bit as a one-hot vector, found in groups of eight
+  function automatic logic [SLOTS-1:0] lowest_hot(input logic [SLOTS-1:0] bits);
+    logic [7:0] group_any;
+    logic [7:0] group_first;
+    logic       below;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+    end
+    below = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_any[g] & !below;
+      below = below | group_any[g];
+    end
+    for (int g = 0; g < 8; g++) begin
+      below = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        lowest_hot[8*g + i] = group_first[g] & bits[8*g + i] & !below;
+        below = below | bits[8*g + i];
+      end
+    end
+  endfunction
+
   // first request at or after start, wrapping round
   function automatic logic [ENTRY_BITS-1:0] rotate_pick(
     input logic [SLOTS-1:0]      bits,

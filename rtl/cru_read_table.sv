@@ -140,6 +140,7 @@ module cru_read_table
   logic [191:0]           refill_codes_q;
   logic                   serve_valid_q;
   logic [ENTRY_BITS-1:0]  serve_entry_q;
+  logic [OUTSTANDING-1:0] serve_hot_q;
   logic                   check_valid_q;
   logic [ENTRY_BITS-1:0]  check_entry_q;
   logic                   check_ok_q;
@@ -170,7 +171,6 @@ module cru_read_table
   logic [OUTSTANDING-1:0] at_split1;
   logic [OUTSTANDING-1:0] at_serve;
   logic [OUTSTANDING-1:0] at_check;
-  logic [ENTRY_BITS-1:0]  page_entry;
 
   always_comb begin
     for (int e = 0; e < OUTSTANDING; e++) begin
@@ -178,13 +178,13 @@ module cru_read_table
       at_result[e] = result_entry == ENTRY_BITS'(e);
       at_replay[e] = rp_entry == ENTRY_BITS'(e);
       at_pick[e] = pick_entry == ENTRY_BITS'(e);
-      at_page[e] = page_entry == ENTRY_BITS'(e);
       at_return[e] = ret_entry == ENTRY_BITS'(e);
+      at_page[e] = pick_stall ? ret_entry == ENTRY_BITS'(e) : pick_entry == ENTRY_BITS'(e);
       at_info[e] = info_entry == ENTRY_BITS'(e);
       at_read[e] = read_entry == ENTRY_BITS'(e);
       at_split0[e] = split_owner_q[0] == ENTRY_BITS'(e);
       at_split1[e] = split_owner_q[1] == ENTRY_BITS'(e);
-      at_serve[e] = serve_entry_q == ENTRY_BITS'(e);
+      at_serve[e] = serve_hot_q[e];
       at_check[e] = check_entry_q == ENTRY_BITS'(e);
     end
   end
@@ -318,6 +318,7 @@ module cru_read_table
 
   // The check result is registered and applied to the entry one cycle after the compare, which
   // keeps the 64-code compare off the state update. An entry in either stage is not chosen again.
+  // The chosen entry is also kept one-hot, so that its line and code are read without a decode.
   logic [OUTSTANDING-1:0] serve_next;
   logic [OUTSTANDING-1:0] in_check;
 
@@ -328,12 +329,14 @@ module cru_read_table
     if (rst) begin
       serve_valid_q <= 1'b0;
       serve_entry_q <= '0;
+      serve_hot_q <= '0;
       check_valid_q <= 1'b0;
       check_entry_q <= '0;
       check_ok_q <= 1'b0;
     end else begin
       serve_valid_q <= |serve_next;
       serve_entry_q <= lowest(SLOTS'(serve_next));
+      serve_hot_q <= OUTSTANDING'(lowest_hot(SLOTS'(serve_next)));
       check_valid_q <= serve_valid_q;
       check_entry_q <= serve_entry_q;
       check_ok_q <= serve_ok;
@@ -680,7 +683,6 @@ module cru_read_table
 
   // a metadata return borrows the command page read for its refill
   assign pick_stall = ret_valid & ret_meta;
-  assign page_entry = pick_stall ? ret_entry : pick_entry;
 
   // read ports
   always_comb begin

@@ -251,8 +251,10 @@ module cru_return
   assign hold_write = ret_complete & !straight;
 
   // A hold read lands one cycle later as well, so it yields to a verified line completed in
-  // R1 that may go straight. It also yields to the hold write of the line in R2.
-  assign room_need = 3'(out_count) + 3'(arrive) - 3'(leave);
+  // R1 that may go straight. It also yields to the hold write of the line in R2. Its room
+  // check leaves out this cycle's departure, which keeps dc_ready off the macro enables and
+  // still reads one line a cycle while the decompressor takes one.
+  assign room_need = 3'(out_count) + 3'(arrive);
   assign hold_read = pick_valid & !(ret_complete & ret_verified & out_room) & !r2_hold_q & (room_need <= 3'd2);
 
   // hold buffer, one 512-bit slot per entry
