@@ -2,20 +2,21 @@ TOP := cru
 THREADS ?= 8
 OUTSTANDING ?=
 FLOW_DIR ?= build/flow
+PLACE_TIMING ?= 1
 RTL_FILES ?= rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACROS := fakeram7_64x256 fakeram_256x64
 SDC_FUNC := constraints/cru_func.sdc
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-export TOP THREADS OUTSTANDING FLOW_DIR RTL_FILES MACROS SDC_FUNC SCAN_STITCH
+export TOP THREADS OUTSTANDING FLOW_DIR PLACE_TIMING RTL_FILES MACROS SDC_FUNC SCAN_STITCH
 export KIT_TCL := $(FLOW_DIR)/kit.tcl
 
 # included makefiles add their own CI targets to this list
 CI_TARGETS := ci-signoff ci-flow early check-slvt
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all setup synth floorplan pdn place early check-slvt check-floorplan ci-flow ci-signoff ci clean-flow FORCE
+.PHONY: all setup synth floorplan pdn place scan early check-slvt check-floorplan ci-flow ci-signoff ci ci-checks clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -23,7 +24,12 @@ all: place
 -include tb/bench.mk
 -include model/model.mk
 
-ci: $(CI_TARGETS)
+# CI places without timing, in a folder of its own, since its checks are
+# structural; placed timing is judged from make place
+ci:
+	$(MAKE) -j2 ci-checks FLOW_DIR=build/flow_ci PLACE_TIMING=0
+
+ci-checks: $(CI_TARGETS)
 
 # an OpenROAD step with its own log, which is shown in part when it fails
 define openroad
@@ -46,6 +52,7 @@ synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+scan: $(FLOW_DIR)/4_scan.odb
 
 # cell lists, rewritten only on a change
 $(KIT_TCL): FORCE
@@ -72,10 +79,16 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.hash
 	$(call openroad,3_pdn,flow/pdn.tcl)
 
 $(FLOW_DIR)/4_place.hash: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $(SCAN_STITCH) $<,$(SCAN_STITCH))
+	$(call stamp,flow/place.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $<,$(PLACE_TIMING))
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
 	$(call openroad,4_place,flow/place.tcl)
+
+$(FLOW_DIR)/4_scan.hash: $(FLOW_DIR)/4_place.odb FORCE
+	$(call stamp,flow/scan.tcl flow/scan_stitch.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.hash
+	$(call openroad,4_scan,flow/scan.tcl)
 
 # checks
 early: $(FLOW_DIR)/4_place.odb

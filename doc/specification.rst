@@ -224,7 +224,7 @@ Each line is aligned on arrival. The beat is rotated down by O mod 64 bytes, whe
 
 A returned beat is checked against its entry in the cycle after it is registered (R1), and aligned, merged and written to the hold buffer or the output one cycle later (R2), so a line that goes straight leaves on ``dc_*`` three cycles after its last beat on ``rr_``. A complete, verified line goes straight to the output when no read of the hold buffer is arriving and the output stage, with any line already on its way there, holds at most two lines, even while other lines wait in the buffer, because a line that always passed through the buffer would cost a write and a read and cap delivery near half a line per cycle. Any other complete line is written into its entry's slot in the hold buffer, and lines leave the buffer in rotating order. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
 
-Lines ready for delivery are read from the hold buffer into a three-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once, and counts as delivered when its line enters the output stage.
+Lines ready for delivery are read from the hold buffer into a three-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. A hold read is started only when the output stage has room for it without counting the line that leaves in the same cycle, so ``dc_ready`` stops at the output stage and never reaches the macro enables. The buffer still delivers one line a cycle to a decompressor that takes one a cycle. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once, and counts as delivered when its line enters the output stage.
 
 Register port (``cru_regs``)
 ----------------------------

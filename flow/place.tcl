@@ -11,9 +11,15 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $kit_dont_use_place
 
-# global placement, timing driven
+# global placement, timing driven except in the quick placement that CI uses
+# for its structural checks
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
-global_placement -density $place_density -timing_driven -routability_driven
+set place_timing [expr {$::env(PLACE_TIMING) != 0}]
+if {$place_timing} {
+  global_placement -density $place_density -timing_driven -routability_driven
+} else {
+  global_placement -density $place_density
+}
 
 # port buffers and electrical repair
 # Case analysis holds scan_en and scan_mode in both modes, which keeps
@@ -24,18 +30,15 @@ buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# scan chains, stitched by location once the cells have their places
-if {$::env(SCAN_STITCH) ne ""} {
-  source $::env(SCAN_STITCH)
-}
-
 # legal placement
 detailed_placement
 
 # setup repair at SS on the legal placement, legalized again after it
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
-detailed_placement
+if {$place_timing} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
@@ -43,7 +46,7 @@ check_supplies 0
 
 # timing at SS with estimated wires
 estimate_parasitics -placement
-check_constrained $report_dir/4_place_check_setup.txt [expr {$::env(SCAN_STITCH) ne ""}]
+check_constrained $report_dir/4_place_check_setup.txt 0
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/4_place_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/4_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place_electrical.rpt

@@ -4,7 +4,7 @@ Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 cha
 
 ![Placed design](runs/place.png)
 
-The placed block (commit 5b1af5a, `make place`): predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, and the hold buffer flush with the east edge.
+The placed block (RTL of commit d965197, `make place`): predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, and the hold buffer flush with the east edge.
 
 ## Status
 
@@ -12,25 +12,25 @@ The design is not signed off. This is a trial netlist: the full RTL and testbenc
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -413 ps, TNS -17.3 ns (open) | runs/2026-12-20-placement.rst |
-| Reads per cycle, workload | at least 0.6 | 0.582 (open) | runs/2026-12-20-bench.rst |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -0.4 ps, TNS -0.4 ps | runs/2026-12-21-placement.rst |
+| Reads per cycle, workload | at least 0.6 | 0.580 (open) | runs/2026-12-20-bench.rst |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst |
 | Testbench runs | all pass | 12 of 12 | runs/2026-12-20-bench.rst |
 | Coverage | 90% of lines and branches | 99.46% and 98.95% | runs/2026-12-20-bench.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | not run: the runs stop on the Yosys netlist (open) | runs/2026-12-20-bench.rst |
-| Cells | about 50,000 | 83,603 at 64 entries (81,982 and 75,276 at 64 and 53 before the timing changes) | runs/2026-12-20-first-synthesis.rst |
-| Outline | 1.6:1, 53% starting utilization | 267.8 x 167.4 um, 52.8% | runs/2026-12-20-placement.rst |
+| Cells | about 50,000 | 84,154 at 64 entries (81,982 and 75,276 at 64 and 53 before the timing changes) | runs/2026-12-21-placement.rst |
+| Outline | 1.6:1, 53% starting utilization | 267.8 x 167.4 um, 52.9% | runs/2026-12-21-placement.rst |
 | SLVT instances | none | none (`make check-slvt`) | runs/2026-12-20-placement.rst |
 | Return column | about 49 um | 92.6 um | runs/2026-12-20-placement.rst |
 | Hold at FF, IR drop, idle power, routing, DRC, LVS | limits file | not run yet | |
 
-Closed: the specification, interface and design review documents, the Murphi models of the messages and of the pipeline, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through placement, and the SLVT and floorplan checks.
+Closed: the specification, interface and design review documents, the Murphi models of the messages and of the pipeline, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through placement with placed timing at SS met to within 0.4 ps, and the SLVT and floorplan checks.
 
-Open: placed timing at SS (the worst paths run from the `dc_ready` input into the hold-buffer read, then from the return ID through the owner search and entry lookups), the workload's throughput (0.582 against 0.6), the mutation check, which stops on the Yosys netlist of the RTL before it draws a mutant, scan stitching, clock tree, routing and everything after it. Each open sign-off item stands in `signoff/pending` with its figure. The figures in this file come from commit 5b1af5a, except the cell counts at 53 entries (94f4105).
+Open: the workload's throughput (0.580 against 0.6), the mutation check, which stops on the Yosys netlist of the RTL before it draws a mutant, scan stitching, clock tree, routing and everything after it. Each open sign-off item stands in `signoff/pending` with its figure. The figures in this file come from the RTL of commit d965197, except the cell counts at 53 entries (94f4105) and coverage (5b1af5a).
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its checks, `signoff run --early` on the placed database, the SLVT check and the floorplan check. The placement stage alone takes about 18 minutes on eight threads, so CI takes about half an hour.
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, and then `signoff run --early` on the placed database, the SLVT check and the floorplan check. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. `make place` gives the placed timing, in about 30 minutes on eight threads.
 
 | Target | Does |
 |---|---|
