@@ -302,9 +302,12 @@ module cru_locator
     end
   end
 
+  // written slot by slot, because Yosys turns a variable part-select write into a negative
+  // offset that Verilator reads as zero on the netlist the mutation check simulates
   always_comb begin
-    v1_new_word = v1_word;
-    v1_new_word[16 * v1_addr[16:15] +: 16] = v1_new_slot;
+    for (int slot = 0; slot < 4; slot++) begin
+      v1_new_word[16*slot +: 16] = (v1_addr[16:15] == 2'(slot)) ? v1_new_slot : v1_word[16*slot +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -168,6 +168,8 @@ package cru_ref_model;
     longint marked_at = -1;
     bit poison_allowed;
     bit poison_required;
+    bit data_poison_seen;
+    bit meta_poison_seen;
     longint newest_from = -1;
     string label;
   endclass
@@ -481,6 +483,11 @@ package cru_ref_model;
           fail($sformatf("tag %h line %h (%s) delivered with dc_poison but no poisoned beat reached it",
                          tag, read.address, read.label));
         end
+        // only a poisoned metadata beat reached the read, so its line was completed by the refill
+        if (read.meta_poison_seen && !read.data_poison_seen && data != '0) begin
+          fail($sformatf("tag %h line %h (%s) completed by a poisoned refill is delivered with nonzero dc_data",
+                         tag, read.address, read.label));
+        end
       end else if (read.poison_required) begin
         fail($sformatf("tag %h line %h (%s) delivered without dc_poison after a poisoned return",
                        tag, read.address, read.label));
@@ -639,6 +646,8 @@ package cru_ref_model;
         read_record read = reads[tag];
         if (metadata ? (meta_base + {6'b0, read.page[26:1]} == address) : pages[read.page].holds_beat(address)) begin
           read.poison_allowed = 1;
+          read.data_poison_seen |= !metadata;
+          read.meta_poison_seen |= metadata;
         end
       end
     endfunction

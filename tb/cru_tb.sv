@@ -50,10 +50,17 @@ module cru_tb;
 
   assign pins.clk = clk;
   assign pins.reg_clk = reg_clk;
-  assign pins.rq_ready = rq_ready;
-  assign pins.dc_valid = dc_valid;
-  assign pins.rg_ack = rg_ack;
-  assign pins.rg_rdata = rg_rdata;
+
+  // the outputs are copied into the interface only when they change. Verilator wakes every reader
+  // of the interface at each write to a member, so an assign of rq_ready that it merges with the
+  // logic reading rst_n wakes itself and the time step never converges.
+  always begin
+    pins.rq_ready = rq_ready;
+    pins.dc_valid = dc_valid;
+    pins.rg_ack = rg_ack;
+    pins.rg_rdata = rg_rdata;
+    @(rq_ready or dc_valid or rg_ack or rg_rdata);
+  end
 
   cru dut (
     .clk          (clk),

@@ -52,6 +52,8 @@ package cru_tb_scheduler;
     memory_command on_wire;
     memory_command last_part_zero[64];
     bit part_one_sent[64];
+    longint part_zero_order[64];
+    longint ordered_commands;
     int on_wire_beat;
     return_rule rules[$];
 
@@ -187,15 +189,21 @@ package cru_tb_scheduler;
       schedule(command, now + latency);
     endfunction
 
-    // part 1 of a split line follows part 0 of the same entry and line, once
+    // part 1 of a split line follows part 0 of the same entry and line, once, in the next command slot
+    // that a speculative command does not take. An entry marked in between sends no part 1.
     function void check_split_order(memory_command command, bit [31:0] address, bit [7:0] id);
       memory_command first = last_part_zero[id[5:0]];
       if (!id[6]) begin
         if (!command.two_beats) begin
           last_part_zero[id[5:0]] = command;
           part_one_sent[id[5:0]] = 0;
+          part_zero_order[id[5:0]] = ordered_commands;
         end
         return;
+      end
+      if (first != null && ordered_commands != part_zero_order[id[5:0]] + 1) begin
+        fail($sformatf("part 1 ID %h at %h is not the next command after its part 0 of cycle %0d", id, address,
+                       first.sent));
       end
       if (first == null) begin
         fail($sformatf("part 1 ID %h at %h is sent with no part 0 before it", id, address));
@@ -228,6 +236,9 @@ package cru_tb_scheduler;
       end
       if (open_ids.exists(id)) begin
         fail($sformatf("%s sent while the command of cycle %0d with that ID is open", what, open_ids[id].sent));
+      end
+      if (kind == METADATA || kind == VERIFIED) begin
+        ordered_commands++;
       end
       case (kind)
         METADATA: begin

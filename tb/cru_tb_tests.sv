@@ -1452,6 +1452,213 @@ package cru_tb_tests;
       finish_checks("formats");
     endtask
 
+    // a read held by each of the 32 relocation slots, with pages that change only after a read that
+    // ignored its hold would have returned
+    task every_relocation_slot();
+      engine_operation operations[32];
+      page_t pages[32];
+      for (int index = 0; index < 32; index++) begin
+        int codes[64];
+        pages[index] = add_page(-1);
+        mixed_codes(codes);
+        operations[index] = engine.relocate(pages[index], codes, now);
+        operations[index].first_delay = 300;
+      end
+      cycles(40);
+      if (engine.open_relocations() != 32) begin
+        fail($sformatf("every relocation slot: %0d relocations open, not 32", engine.open_relocations()));
+      end
+      foreach (pages[index]) begin
+        void'(read_line(pages[index], $urandom_range(63, 0), "held by one of 32 relocations"));
+      end
+      settle("every relocation slot");
+    endtask
+
+    // six misses on one page, the first of them the owner of the refill, and no verdict check for -1
+    task misses_on_one_page(page_t page, string what, int verdict, bit poisoned, int held);
+      return_rule rule;
+      read_request requests[$];
+      longint start;
+      rule = scheduler.add_rule(model.meta_base + {6'b0, page[26:1]}, METADATA, 2);
+      rule.poison = {1'b0, poisoned};
+      for (int k = 0; k < 6; k++) begin
+        requests.push_back(read_line(page, 3 + 7 * k, what));
+        requests[k].poison_required = poisoned;
+      end
+      wait_accepted(requests[5]);
+      cycles(8);
+      foreach (requests[k]) begin
+        if (verdict >= 0 && requests[k].record.verdict != verdict) begin
+          fail($sformatf("%s: tag %h got verdict %0d, not %0d, so the case was not exercised", what,
+                         requests[k].tag, requests[k].record.verdict, verdict));
+        end
+      end
+      foreach (requests[k]) begin
+        wait_delivered(requests[k], 800);
+      end
+      if (rule.matched != 1) begin
+        fail($sformatf("%s: %0d metadata commands for the page instead of one refill", what, rule.matched));
+      end
+      rule.uses = 0;
+
+      // every entry but the held ones is free again before the next case
+      start = now;
+      while (model.reads.size() > held || scheduler.open_ids.size() > held) begin
+        @(negedge pins.clk);
+        if (now - start > 1000) begin
+          fail($sformatf("%s: commands still open after 1000 cycles", what));
+          finish_run();
+        end
+      end
+      cycles(4);
+    endtask
+
+    // a split line whose first part waits in its split register while another entry is marked and a
+    // second split line passes, which must take the other register
+    task split_beside_mark(page_t first_page, page_t second_page, line_address_t marked_line);
+      int line;
+      location_t where;
+      return_rule parts[2];
+      read_request first;
+      read_request second;
+      engine_operation operation;
+      longint start;
+      line = find_line(first_page, SPLIT_LINE, 0);
+      where = model.pages[first_page].layout().locate(first_page, line);
+      parts[0] = scheduler.add_rule(where.address, VERIFIED);
+      parts[1] = scheduler.add_rule(where.second_address, VERIFIED);
+      parts[0].release_at = FOREVER;
+      parts[1].release_at = FOREVER;
+      first = read_line(first_page, line, "split line beside a mark");
+      start = now;
+      while (parts[1].matched == 0) begin
+        @(negedge pins.clk);
+        if (now - start > 300) begin
+          fail("split beside a mark: the two parts were not sent");
+          finish_run();
+        end
+      end
+      operation = engine.post_write(marked_line, now);
+      while (operation.state == WAITING) begin
+        @(negedge pins.clk);
+      end
+      cycles(2);
+      scheduler.release_rule(parts[0], 1);
+      cycles(6);
+      second = read_line(second_page, find_line(second_page, SPLIT_LINE, 0), "second split line beside a mark");
+      wait_delivered(second, 600);
+      scheduler.release_rule(parts[1], 1);
+      wait_delivered(first, 600);
+    endtask
+
+    // six hits in consecutive cycles, each with another size code
+    task mixed_hits(page_t page, int held);
+      read_request requests[$];
+      longint start;
+      for (int k = 0; k < 6; k++) begin
+        requests.push_back(read_line(page, 9 * k + 1, "hit beside hits of other sizes"));
+      end
+      foreach (requests[k]) begin
+        wait_delivered(requests[k], 800);
+      end
+      start = now;
+      while (model.reads.size() > held || scheduler.open_ids.size() > held) begin
+        @(negedge pins.clk);
+        if (now - start > 1000) begin
+          fail("hits of other sizes: commands still open after 1000 cycles");
+          finish_run();
+        end
+      end
+      cycles(4);
+    endtask
+
+    // the refill cases with entries 0 to base - 1 held in DRAM by reads of one line, so that each case
+    // runs in every entry of the read table. Training is off, so the aliases of each target keep their
+    // prediction of code 2 through the mispredicted misses. Both targets are in predictor bank 1.
+    task every_entry();
+      page_t filler;
+      page_t mixed;
+      page_t targets[2];
+      page_t split_pages[2];
+      int codes[64];
+      location_t where;
+      read_request request;
+      filler = add_page(7);
+      request = read_line(filler, 0, "entry filler");
+      wait_delivered(request);
+      where = model.pages[filler].layout().locate(filler, 0);
+      foreach (codes[line]) begin
+        codes[line] = line % 7 + 1;
+      end
+      mixed = fresh_page();
+      void'(model.install_page(mixed, codes));
+      request = read_line(mixed, 0, "mixed page fill");
+      wait_delivered(request);
+      for (int k = 0; k < 2; k++) begin
+        codes_with_split(codes, k);
+        split_pages[k] = fresh_page();
+        void'(model.install_page(split_pages[k], codes));
+        request = read_line(split_pages[k], 63, "split page fill");
+        wait_delivered(request);
+      end
+      targets[0] = add_page(2, 2 * $urandom_range(255, 1) + 1);
+      targets[1] = add_page(2, targets[0][10:0] ^ 11'h2);
+      train_predictor(targets[0], 2);
+      train_predictor(targets[1], 2);
+      write_register(CONTROL, 1);
+
+      for (int base = 0; base < 64; base = (base == 54) ? 58 : base + 6) begin
+        return_rule hold;
+        page_t page;
+        longint start;
+        hold = scheduler.add_rule(where.address, -1, base);
+        hold.release_at = FOREVER;
+        for (int k = 0; k < base; k++) begin
+          void'(read_line(filler, 0, "entry filler held in DRAM"));
+        end
+        start = now;
+        while (hold.matched < base) begin
+          @(negedge pins.clk);
+          if (now - start > 1000) begin
+            fail($sformatf("every entry: %0d of %0d filler reads reached DRAM", hold.matched, base));
+            finish_run();
+          end
+        end
+
+        page = alias_of(targets[0]);
+        uniform_codes(2, codes);
+        void'(model.install_page(page, codes));
+        misses_on_one_page(page, "speculated miss served from the refill", PROCEED, 0, base);
+        page = alias_of(targets[1]);
+        uniform_codes(6, codes);
+        void'(model.install_page(page, codes));
+        misses_on_one_page(page, "mispredicted miss replayed after the refill", PROCEED, 0, base);
+        misses_on_one_page(add_page(-1), "miss waiting on a poisoned refill", -1, 1, base);
+        mixed_hits(mixed, base);
+
+        scheduler.release_rule(hold, 1);
+        settle("every entry");
+      end
+      write_register(CONTROL, 3);
+
+      // the split line in each entry in turn, with one more filler read held below it each time
+      begin
+        return_rule hold;
+        hold = scheduler.add_rule(where.address, -1, 0);
+        hold.release_at = FOREVER;
+        for (int owner = 0; owner < 63; owner++) begin
+          split_beside_mark(split_pages[owner % 2], split_pages[1 - owner % 2], {filler, 6'd0});
+          hold.uses++;
+          void'(read_line(filler, 0, "entry filler held in DRAM"));
+          while (hold.matched < owner + 1) begin
+            @(negedge pins.clk);
+          end
+        end
+        scheduler.release_rule(hold, 1);
+        settle("split line in every entry");
+      end
+    endtask
+
     // every table full
     task test_full();
       page_t relocated[32];
@@ -1462,20 +1669,23 @@ package cru_tb_tests;
       bit [31:0] status;
       int reads_in_flight;
       longint quiet;
-      cycle_limit = 20000;
+      cycle_limit = 40000;
       age_limit = 6000;
       power_on(32'he000_0000);
+      // the lines change only after a read that ignored its hold would have returned, so a lost hold shows
       for (int index = 0; index < 32; index++) begin
         int codes[64];
         relocated[index] = add_page(-1);
         mixed_codes(codes);
         operations.push_back(engine.relocate(relocated[index], codes, now));
         operations[index].hold_close = 1;
+        operations[index].first_delay = 1000;
       end
       for (int index = 0; index < 48; index++) begin
         written[index] = add_page(1 + index % 7);
         operations.push_back(engine.post_write({written[index], 6'(index)}, now));
         operations[32 + index].hold_close = 1;
+        operations[32 + index].first_delay = 1000;
       end
       for (int index = 0; index < 16; index++) begin
         other[index] = add_page(-1);
@@ -1486,13 +1696,16 @@ package cru_tb_tests;
                        engine.open_relocations(), engine.open_writes()));
       end
 
-      // no credits, so nothing leaves the read table
-      for (int k = 0; k < 100; k++) begin
-        case (k % 3)
-          0: requests.push_back(read_line(relocated[k % 32], $urandom_range(63, 0), "held by a relocation"));
-          1: requests.push_back(read_line(written[k % 48], k % 48, "held by a write"));
-          default: requests.push_back(read_line(other[k % 16], $urandom_range(63, 1), "waiting for a credit"));
-        endcase
+      // no credits, so nothing leaves the read table, and the 64 reads that fill it meet every write slot
+      for (int index = 0; index < 48; index++) begin
+        requests.push_back(read_line(written[index], index, "held by a write"));
+      end
+      for (int k = 0; k < 52; k++) begin
+        if (k % 4 == 0) begin
+          requests.push_back(read_line(other[k % 16], $urandom_range(63, 1), "waiting for a credit"));
+        end else begin
+          requests.push_back(read_line(relocated[k % 32], $urandom_range(63, 0), "held by a relocation"));
+        end
       end
       quiet = 0;
       while (quiet < 200) begin
@@ -1523,6 +1736,13 @@ package cru_tb_tests;
         engine.release_close(operations[index]);
         cycles(3);
       end
+      settle("full");
+
+      scheduler.use_fixed_latency = 1;
+      scheduler.fixed_latency = 40;
+      every_relocation_slot();
+      every_entry();
+      scheduler.use_fixed_latency = 0;
       finish_checks("full");
     endtask
 
