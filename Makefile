@@ -6,10 +6,9 @@ PLACE_TIMING ?= 1
 RTL_FILES ?= rtl/cru_pkg.sv $(filter-out rtl/cru_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 MACROS := fakeram7_64x256 fakeram_256x64
 SDC_FUNC := constraints/cru_func.sdc
-SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 OPENROAD := openroad -no_init -exit -threads $(THREADS)
 
-export TOP THREADS OUTSTANDING FLOW_DIR PLACE_TIMING RTL_FILES MACROS SDC_FUNC SCAN_STITCH
+export TOP THREADS OUTSTANDING FLOW_DIR PLACE_TIMING RTL_FILES MACROS SDC_FUNC
 export KIT_TCL := $(FLOW_DIR)/kit.tcl
 
 # included makefiles add their own CI targets to this list
@@ -23,6 +22,9 @@ all: place
 
 -include tb/bench.mk
 -include model/model.mk
+-include scripts/scan.mk
+-include scripts/checks.mk
+-include flow/backend.mk
 
 # CI places without timing, in a folder of its own, since its checks are
 # structural; placed timing is judged from make place
@@ -91,12 +93,12 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.hash
 	$(call openroad,4_scan,flow/scan.tcl)
 
 # checks
-early: $(FLOW_DIR)/4_place.odb
+early: $(FLOW_DIR)/4_scan.odb
 	signoff run signoff/cru.toml --early $<
 
-check-slvt: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_place.odb
+check-slvt: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_scan.odb
 	tclsh scripts/check_slvt.tcl $(FLOW_DIR)/1_synth.v
-	tclsh scripts/check_slvt.tcl $(FLOW_DIR)/4_place.v
+	tclsh scripts/check_slvt.tcl $(FLOW_DIR)/4_scan.v
 	@tclsh scripts/check_slvt.tcl tests/cases/slvt_bad.v > $(FLOW_DIR)/logs/check_slvt_bad.log; \
 	status=$$?; cat $(FLOW_DIR)/logs/check_slvt_bad.log; \
 	if [ $$status -eq 1 ] && grep -q 'SLVT instance' $(FLOW_DIR)/logs/check_slvt_bad.log; then \
@@ -105,7 +107,7 @@ check-slvt: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_place.odb
 	  echo "check-slvt: the bad netlist was not caught"; exit 1; \
 	fi
 
-check-floorplan: $(FLOW_DIR)/4_place.odb
+check-floorplan: $(FLOW_DIR)/4_scan.odb
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 	$(call openroad,move_pin,tests/cases/move_pin.tcl)
@@ -118,7 +120,7 @@ check-floorplan: $(FLOW_DIR)/4_place.odb
 	  echo "check-floorplan: the moved pin was not caught"; exit 1; \
 	fi
 
-ci-flow: place check-floorplan
+ci-flow: scan check-floorplan check-scan-bad scan-shift
 
 ci-signoff:
 	signoff run signoff/cru.toml --only $(CI_CHECKS) --out build/signoff_ci

@@ -1,7 +1,7 @@
 source flow/config.tcl
 
 # CHECK_ODB names a damaged copy for the check's own test
-set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(FLOW_DIR)/4_place.odb"}]
+set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(FLOW_DIR)/4_scan.odb"}]
 read_db $odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -251,53 +251,143 @@ foreach net [$block getNets] {
 result [expr {!$high_wires}] layers "$high_wires signal wire shapes above [lindex $signal_layers 1]"
 
 # scan chains, traced from each scan_in through buffers and lockup latches
-if {$::env(SCAN_STITCH) eq ""} {
-  puts "NOTE scan: not checked, the chains are not stitched yet"
-} else {
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      dict set flops [$inst getName] 0
+proc clock_root {net} {
+  if {[dict exists $::clock_roots $net]} {
+    return [dict get $::clock_roots $net]
+  }
+  set start $net
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return none
     }
   }
-  set lengths {}
-  set broken {}
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
-    set net [$bterm getNet]
-    set length 0
-    set ended 0
-    while {$net ne "NULL" && $length <= [dict size $flops]} {
-      if {[lsearch -exact [lmap term [$net getBTerms] {$term getName}] "scan_out\[$chain\]"] >= 0} {
-        set ended 1
-        break
-      }
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {$pin eq "SI" && [dict exists $flops [$inst getName]]} {
-          dict incr flops [$inst getName]
-          incr length
-          set next [[$inst findITerm QN] getNet]
-          break
-        }
-        if {[regexp {^(BUF|HB|INV|DLL)} $master] && [$iterm isInputSignal]} {
-          set next [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
-        }
-      }
-      set net $next
-    }
-    if {!$ended} {
-      lappend broken $chain
-    }
-    dict set lengths $chain $length
-  }
-  set unchained [llength [lmap {name count} $flops {expr {$count == 1 ? [continue] : $name}}]]
-  result [expr {[dict size $lengths] == 16 && ![llength $broken] && !$unchained}] scan \
-    "[dict size $lengths] chains, lengths [dict values $lengths], broken [llength $broken], flops not in exactly one chain $unchained"
+  set root [expr {$net eq "NULL" ? "none" : [[lindex [$net getBTerms] 0] getName]}]
+  dict set ::clock_roots $start $root
+  return $root
 }
+set clock_roots {}
+
+proc plain {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+# scan inputs and scan_out ports that a net reaches through buffers,
+# inverters and latches, with the latches passed on the way
+proc scan_successors {net} {
+  set found {}
+  set latches {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" && [string match SDF* $master]} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend latches $inst
+        lappend queue [[$inst findITerm Q] getNet]
+      }
+    }
+  }
+  list $found $latches
+}
+
+# scan chains
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set flops [$inst getName] 0
+  }
+}
+set lengths {}
+set problems {}
+set crossings 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set length 0
+  set previous ""
+  while 1 {
+    lassign [scan_successors $net] found latches
+    if {[llength $found] != 1} {
+      lappend problems "chain $chain splits or stops after $length flops ([llength $found] successors)"
+      break
+    }
+    lassign [lindex $found 0] kind item
+    set synchronizer [expr {$previous ne "" && [regexp {(^|[./])stage1_q([\[$]|$)} [$previous getName]]}]
+    if {$synchronizer && ($kind eq "port" || [llength $latches])} {
+      lappend problems "synchronizer first stage [plain $previous] ends chain $chain or feeds its lockup latch"
+    }
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$chain\]"} {
+        lappend problems "chain $chain ends on $item"
+      }
+      break
+    }
+    set domain [clock_root [[$item findITerm CLK] getNet]]
+    if {$domain ni {clk reg_clk}} {
+      lappend problems "[plain $item] is clocked from $domain"
+    }
+    if {$previous ne ""} {
+      set launch [clock_root [[$previous findITerm CLK] getNet]]
+      set lockups [lmap latch $latches {expr {[clock_root [[$latch findITerm CLK] getNet]] eq $launch ? $latch : [continue]}}]
+      if {$launch ne $domain} {
+        incr crossings
+        if {[llength $lockups] != 1 || [llength $latches] != 1} {
+          lappend problems "chain $chain crosses from $launch to $domain after [plain $previous] without one lockup latch on $launch"
+        }
+      }
+    }
+    if {[dict get $flops [$item getName]]} {
+      lappend problems "chain $chain comes back to [plain $item]"
+      break
+    }
+    dict incr flops [$item getName]
+    incr length
+    set previous $item
+    set net [[$item findITerm QN] getNet]
+  }
+  dict set lengths $chain $length
+}
+foreach problem [lrange $problems 0 9] {
+  result 0 scan $problem
+}
+set unchained [lmap {name count} $flops {expr {$count == 1 ? [continue] : [string map {\\ {}} $name]}}]
+set sizes [lsort -integer [dict values $lengths]]
+result [expr {[dict size $lengths] == 16 && ![llength $problems]}] scan \
+  "[dict size $lengths] chains from scan_in to scan_out of the same index, [llength $problems] faults"
+result [expr {![llength $unchained]}] scan \
+  "[dict size $flops] scan flops, [llength $unchained] not in exactly one chain[expr {[llength $unchained] ? ", among them [join [lrange $unchained 0 2] {, }]" : ""}]"
+result [expr {[llength $sizes] && [lindex $sizes end] - [lindex $sizes 0] <= 1}] scan \
+  "lengths [lindex $sizes 0] to [lindex $sizes end] flops"
+puts "NOTE scan: clock crossings checked for a lockup latch $crossings, chain ends and lockup inputs checked against the synchronizer first stages"
 
 puts [expr {$failures ? "check_floorplan: FAIL, $failures items" : "check_floorplan: PASS"}]
 exit [expr {$failures ? 1 : 0}]

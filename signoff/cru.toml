@@ -19,14 +19,19 @@ model = ["rtl/models/fakeram_256x64.sv"]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/4_place.odb"
+odb = "build/flow/4_scan.odb"
 
 # scan flops and their enables come in at the floorplan, chains after placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the functional flops before placement and the chains are stitched after it, so functional mode holds scan_en low"
+reason = "scan flops replace the functional flops at the floorplan and the chains are stitched after placement, so functional mode holds scan_en low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chain that holds the reg_clk flops, each a negative-level latch on the clock of the flop before it, which holds its bit through the high phase in shift"
 
 # resets
 [[crossing]]

@@ -1,6 +1,6 @@
 # dc_valid moved from the north edge to the south-west, in a copy
 
-read_db $::env(FLOW_DIR)/4_place.odb
+read_db $::env(FLOW_DIR)/4_scan.odb
 set block [ord::get_db_block]
 set pin [lindex [[$block findBTerm dc_valid] getBPins] 0]
 set box [lindex [$pin getBoxes] 0]

@@ -1,0 +1,21 @@
+# clock tree
+# Clock wires are estimated as M5 because the platform's default clock
+# resistance (51 ohm/um) is that of the thinnest layers.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set macro_clock_reach 50.0
+set setup_margin 0
+set setup_repair_tns 100
+set hold_margin 20
+
+# global and detailed routing
+# Capacity held back on each layer, most on M2 and M3, where the pins and
+# the followpins crowd the tracks.
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+set route_end_iteration 64
+
+# finish
+# Filler cells go in after routing, so they carry no metal but the rails.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set empty_gds_cells {fakeram.*}

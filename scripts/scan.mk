@@ -1,0 +1,52 @@
+SCAN_STAGE := 4_scan
+SCAN_ODB := $(FLOW_DIR)/$(SCAN_STAGE).odb
+SCAN_NETLIST ?= $(FLOW_DIR)/$(SCAN_STAGE).v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_DIR ?= $(FLOW_DIR)/scan
+SCAN_JOBS ?= 3
+export SCAN_JOBS
+
+# the flow's own netlist is brought up to date first, any other is taken as it is
+SCAN_PLACED := $(if $(filter $(FLOW_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),$(SCAN_ODB))
+
+.PHONY: scan-shift scan-shift-bad check-scan-bad
+
+scan-shift: $(SCAN_PLACED)
+	tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/shift
+
+# a missing netlist, and a copy with two scan inputs swapped and the lockup
+# latches bypassed, must both fail, the swap in chains 0 and 1 and the
+# bypass in chain 2 only while one clock is late
+scan-shift-bad: $(SCAN_PLACED)
+	@mkdir -p $(SCAN_DIR)/bad
+	@tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad/none.v $(SCAN_CHAINS) $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/missing.log 2>&1; \
+	status=$$?; cat $(SCAN_DIR)/bad/missing.log; \
+	if [ $$status -ne 0 ] && grep -q 'scan_shift: FAIL, no netlist' $(SCAN_DIR)/bad/missing.log; then \
+	  echo "scan-shift-bad: the missing netlist fails as it should"; \
+	else \
+	  echo "scan-shift-bad: the missing netlist was not caught"; exit 1; \
+	fi
+	tclsh tests/cases/scan_break.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/bad/broken.v
+	@tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad/broken.v $(SCAN_CHAINS) $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/broken.log 2>&1; \
+	status=$$?; log=$(SCAN_DIR)/bad/broken.log; grep -E 'bits wrong|mismatches|FAIL' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^scan_shift: clocks aligned, chain 0,' $$log && grep -q '^scan_shift: clocks aligned, chain 1,' $$log \
+	  && grep -q '^scan_shift: clk late, chain 2,' $$log && grep -q '^scan_shift: reg_clk late, chain 2,' $$log \
+	  && ! grep -q '^scan_shift: clocks aligned, chain 2,' $$log; then \
+	  echo "scan-shift-bad: the broken chains fail as they should"; \
+	else \
+	  echo "scan-shift-bad: the broken chains were not caught as expected"; exit 1; \
+	fi
+
+# the chain part of the floorplan check on a copy with a cut chain and no lockup latch
+check-scan-bad: $(SCAN_ODB)
+	@mkdir -p $(SCAN_DIR)
+	SCAN_ODB=$(SCAN_ODB) SCAN_BAD_ODB=$(SCAN_DIR)/check_scan_bad.odb $(OPENROAD) tests/cases/scan_cut.tcl > $(SCAN_DIR)/scan_cut.log 2>&1 \
+	  || { tail -n 20 $(SCAN_DIR)/scan_cut.log; exit 1; }
+	@CHECK_ODB=$(SCAN_DIR)/check_scan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(SCAN_DIR)/check_scan_bad.log 2>&1; \
+	status=$$?; log=$(SCAN_DIR)/check_scan_bad.log; grep -E '^(FAIL|NOTE) scan' $$log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL scan: chain [0-9]* splits or stops' $$log \
+	  && grep -q '^FAIL scan: chain [0-9]* crosses from' $$log; then \
+	  echo "check-scan-bad: the cut chain and the missing lockup latch fail as they should"; \
+	else \
+	  echo "check-scan-bad: the cut chain or the missing lockup latch was not caught"; exit 1; \
+	fi
