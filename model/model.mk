@@ -1,18 +1,24 @@
 MODEL_OUTPUT := build/model
-MODEL_NAMES := cru_messages cru_pipeline
-MODEL_THREADS := 4
+MODEL_THREADS := 2
+VARIANT_THREADS := 1
 MODEL_SECONDS := 300
+PIPELINE_CONFIGS := 0 1 2 3 4 5
+MODEL_NAMES := cru_messages $(PIPELINE_CONFIGS:%=cru_pipeline-config%)
 MODEL_VARIANTS := $(foreach variant,1 2 3 4 5,variant/cru_messages-$(variant)) \
-                  $(foreach variant,1 2 3 4 5 6 7 8 9 10,variant/cru_pipeline-$(variant))
+                  $(foreach variant,$(shell seq 1 20),variant/cru_pipeline-$(variant))
+
+# configuration in which a pipeline variant is run, 0 unless listed
+PIPELINE_VARIANT_CONFIGS := 11:1 13:4 16:5 17:1
+pipeline_config = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(PIPELINE_VARIANT_CONFIGS))),0)
 
 .PHONY: model model-broken model-variants
 .SECONDARY: $(foreach name,$(MODEL_NAMES) $(MODEL_VARIANTS),$(MODEL_OUTPUT)/$(name).c $(MODEL_OUTPUT)/$(name).verifier) \
-            $(MODEL_VARIANTS:%=$(MODEL_OUTPUT)/%.m)
+            $(MODEL_VARIANTS:%=$(MODEL_OUTPUT)/%.m) $(PIPELINE_CONFIGS:%=$(MODEL_OUTPUT)/cru_pipeline-config%.m)
 
 model: $(MODEL_NAMES:%=$(MODEL_OUTPUT)/%.pass)
 
 # variant 1 removes the relocation start mark, so both checks must fail here
-model-broken: $(MODEL_NAMES:%=$(MODEL_OUTPUT)/variant/%-1.pass)
+model-broken: $(MODEL_OUTPUT)/variant/cru_messages-1.pass $(MODEL_OUTPUT)/variant/cru_pipeline-1.pass
 
 model-variants: $(MODEL_VARIANTS:%=$(MODEL_OUTPUT)/%.fail)
 	@cat $^
@@ -21,30 +27,40 @@ model-variants: $(MODEL_VARIANTS:%=$(MODEL_OUTPUT)/%.fail)
 $(MODEL_OUTPUT)/%.c: model/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found: apt-get install rumur"; exit 1; }
 	mkdir -p $(@D)
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
 
+$(MODEL_OUTPUT)/%.c: $(MODEL_OUTPUT)/%.m
+	@command -v rumur > /dev/null || { echo "rumur not found: apt-get install rumur"; exit 1; }
+	rumur --threads $(MODEL_THREADS) --pack-state off --output $@ $<
+
+# one thread searches breadth first, so a variant ends in its shortest trace
 $(MODEL_OUTPUT)/variant/%.c: $(MODEL_OUTPUT)/variant/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found: apt-get install rumur"; exit 1; }
-	rumur --threads $(MODEL_THREADS) --output $@ $<
+	rumur --threads $(VARIANT_THREADS) --pack-state off --output $@ $<
 
 $(MODEL_OUTPUT)/%.verifier: $(MODEL_OUTPUT)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-# variants are edited copies, and the grep fails when the edit found no line
-define model_set_variant
-mkdir -p $(@D)
-sed 's/^  VARIANT: 0;$$/  VARIANT: $*;/' $< > $@
-grep -q '^  VARIANT: $*;$$' $@
-endef
+# configurations and variants are edited copies, and the grep fails when an
+# edit found no line
+$(MODEL_OUTPUT)/cru_pipeline-config%.m: model/cru_pipeline.m
+	mkdir -p $(@D)
+	sed 's/^  CONFIG: 0;$$/  CONFIG: $*;/' $< > $@
+	grep -q '^  CONFIG: $*;$$' $@
 
 $(MODEL_OUTPUT)/variant/cru_messages-%.m: model/cru_messages.m
-	$(model_set_variant)
+	mkdir -p $(@D)
+	sed 's/^  VARIANT: 0;$$/  VARIANT: $*;/' $< > $@
+	grep -q '^  VARIANT: $*;$$' $@
 
 $(MODEL_OUTPUT)/variant/cru_pipeline-%.m: model/cru_pipeline.m
-	$(model_set_variant)
+	mkdir -p $(@D)
+	sed -e 's/^  VARIANT: 0;$$/  VARIANT: $*;/' -e 's/^  CONFIG: 0;$$/  CONFIG: $(call pipeline_config,$*);/' $< > $@
+	grep -q '^  VARIANT: $*;$$' $@
+	grep -q '^  CONFIG: $(call pipeline_config,$*);$$' $@
 
 # a run passes only on exit 0 with the verifier's own all-clear line, and a
-# time-out, crash or error trace fails
+# time-out, crash, error trace or missed cover fails
 $(MODEL_OUTPUT)/%.pass: $(MODEL_OUTPUT)/%.verifier
 	@echo "checking $*"
 	@status=0; timeout $(MODEL_SECONDS) $< > $(MODEL_OUTPUT)/$*.log 2>&1 || status=$$?; \
