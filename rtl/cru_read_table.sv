@@ -444,7 +444,7 @@ module cru_read_table
         count_d = count_q[e] - 2'd1;
       end
       if (sent_data) begin
-        count_d = count_q[e] + ((two_q[e] & !split_q[e]) ? 2'd2 : 2'd1);
+        count_d = count_d + ((two_q[e] & !split_q[e]) ? 2'd2 : 2'd1);
         part_d = split_q[e];
       end
       if (result & speculated_open) begin

@@ -1407,12 +1407,155 @@ package cru_tb_tests;
       end
     endtask
 
+    // part 1 of a split line sent by a late credit in the cycle that part 0's beat is checked (R1).
+    // The unit must hold exactly one credit before each read, so the bench tops it up to one and
+    // no more, and speculation must be off, so that the credit goes to part 0.
+    task split_with_late_credit(page_t page, page_t filler, bit through_buffer);
+      int line;
+      location_t where;
+      read_request request;
+      string what;
+      bit exercised;
+      longint start;
+      what = through_buffer ? "late credit for part 1 through the hold buffer" : "late credit for part 1";
+      line = find_line(page, SPLIT_LINE, 0);
+      if (line < 0) begin
+        fail($sformatf("%s: the page has no split line", what));
+        return;
+      end
+      where = model.pages[page].layout().locate(page, line);
+      scheduler.credit_target = 1;
+      scheduler.credits_enabled = 1;
+      request = read_line(page, (line + 32) % 64, {what, ", fill"});
+      wait_delivered(request, 600);
+
+      // part 0's beat follows the credit by 0, 1 or 2 cycles, and the check below asks that one of
+      // them meets part 1 in R1
+      exercised = 0;
+      for (int delay = 1; delay <= 3; delay++) begin
+        return_rule parts[2];
+        read_request stalled[$];
+        bit [31:0] status;
+        longint granted;
+
+        // three lines in the output stage and one in the hold buffer, with the decompressor stalled
+        scheduler.credits_enabled = 1;
+        if (through_buffer) begin
+          return_rule fillers;
+          fillers = scheduler.add_rule(model.pages[filler].layout().locate(filler, 8 * delay).address, VERIFIED, 4);
+          sink.stalled = 1;
+          for (int k = 0; k < 4; k++) begin
+            stalled.push_back(read_line(filler, 8 * delay + k, {what, ", output stage filler"}));
+          end
+          start = now;
+          while (fillers.matched < 4 || !scheduler.idle()) begin
+            @(negedge pins.clk);
+            if (now - start > 1000) begin
+              fail($sformatf("%s: %0d of 4 filler lines returned in 1000 cycles", what, fillers.matched));
+              finish_run();
+            end
+          end
+          cycles(10);
+        end
+
+        // one credit in the unit
+        start = now;
+        while (scheduler.credits_in_unit + scheduler.credit < 1) begin
+          @(negedge pins.clk);
+          if (now - start > 100) begin
+            fail($sformatf("%s: the unit got no credit in 100 cycles", what));
+            finish_run();
+          end
+        end
+        scheduler.credits_enabled = 0;
+        cycles(2);
+        if (scheduler.credits_in_unit != 1) begin
+          fail($sformatf("%s: the unit holds %0d credits, not 1, so the case was not exercised", what,
+                         scheduler.credits_in_unit));
+        end
+
+        // part 0 takes the credit and part 1 waits
+        parts[0] = scheduler.add_rule(where.address, VERIFIED);
+        parts[1] = scheduler.add_rule(where.second_address, VERIFIED);
+        parts[0].release_at = FOREVER;
+        parts[1].release_at = FOREVER;
+        request = read_line(page, line, what);
+        start = now;
+        while (parts[0].matched == 0) begin
+          @(negedge pins.clk);
+          if (now - start > 300) begin
+            fail($sformatf("%s: part 0 was not sent", what));
+            finish_run();
+          end
+        end
+        cycles(4);
+        if (parts[1].matched != 0) begin
+          fail($sformatf("%s: part 1 was sent before the credit came back, so the case was not exercised", what));
+        end
+
+        // one credit, then part 0's beat
+        granted = now;
+        scheduler.credits_enabled = 1;
+        scheduler.release_rule(parts[0], delay);
+        cycles(1);
+        scheduler.credits_enabled = 0;
+        start = now;
+        while (parts[1].matched == 0) begin
+          @(negedge pins.clk);
+          if (now - start > 100) begin
+            fail($sformatf("%s: part 1 was not sent after the credit came back", what));
+            finish_run();
+          end
+        end
+
+        // the unit samples part 0's beat at granted + delay + 1, and a command sent in the next cycle
+        // is on sc_cmd_ one edge after that
+        if (parts[1].held[0].sent == granted + delay + 3) begin
+          exercised = 1;
+        end
+        scheduler.credits_enabled = 1;
+        scheduler.release_rule(parts[1], 10);
+        if (through_buffer) begin
+          cycles(30);
+          sink.stalled = 0;
+        end
+        wait_delivered(request, 600);
+        foreach (stalled[k]) begin
+          wait_delivered(stalled[k], 600);
+        end
+
+        // every entry free again
+        settle(what, 2000);
+        cycles(10);
+        register_access(0, STATUS, 0, status);
+        if (status[6:0] != 0) begin
+          fail($sformatf("%s: STATUS reads %0d, not 0, after the split line was delivered (gap of %0d between the credit and part 0's beat)",
+                         what, status[6:0], delay - 1));
+        end
+      end
+      if (!exercised) begin
+        fail($sformatf("%s: part 1 was never sent in the cycle that part 0's beat was checked, so the case was not exercised",
+                       what));
+      end
+    endtask
+
     task test_formats();
       page_t pages[$];
       page_t page;
       int codes[64];
       cycle_limit = 20000;
       power_on(32'he000_0000);
+
+      // late credits, run while the unit holds no credit yet
+      codes_with_split(codes, 0);
+      page = fresh_page();
+      void'(model.install_page(page, codes));
+      write_register(CONTROL, 2);
+      split_with_late_credit(page, add_page(2), 0);
+      split_with_late_credit(page, add_page(2), 1);
+      write_register(CONTROL, 3);
+      scheduler.credit_target = 63;
+
       scheduler.credits_enabled = 1;
       sink.ready_percent = 70;
 
