@@ -15,7 +15,7 @@ export KIT_TCL := $(FLOW_DIR)/kit.tcl
 CI_TARGETS := ci-signoff ci-flow early check-slvt
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all setup synth floorplan pdn place scan early check-slvt check-floorplan ci-flow ci-signoff ci ci-checks clean-flow FORCE
+.PHONY: all setup synth floorplan pdn place scan early check-slvt check-floorplan ci-flow ci-signoff ci ci-checks signoff clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -96,9 +96,10 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.hash
 early: $(FLOW_DIR)/4_scan.odb
 	signoff run signoff/cru.toml --early $<
 
+SLVT_NETLISTS ?= $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_scan.v
+
 check-slvt: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_scan.odb
-	tclsh scripts/check_slvt.tcl $(FLOW_DIR)/1_synth.v
-	tclsh scripts/check_slvt.tcl $(FLOW_DIR)/4_scan.v
+	for netlist in $(SLVT_NETLISTS); do tclsh scripts/check_slvt.tcl $$netlist || exit 1; done
 	@tclsh scripts/check_slvt.tcl tests/cases/slvt_bad.v > $(FLOW_DIR)/logs/check_slvt_bad.log; \
 	status=$$?; cat $(FLOW_DIR)/logs/check_slvt_bad.log; \
 	if [ $$status -eq 1 ] && grep -q 'SLVT instance' $(FLOW_DIR)/logs/check_slvt_bad.log; then \
@@ -121,6 +122,18 @@ check-floorplan: $(FLOW_DIR)/4_scan.odb
 	fi
 
 ci-flow: scan check-floorplan check-scan-bad scan-shift
+
+# the whole sign-off: every stage to GDS, the command, then the project's own
+# scripts on the final database and netlist; any failure fails the target,
+# after every script has run
+SIGNOFF_SCRIPTS := check-slvt check-floorplan check-scan-bad scan-shift scan-shift-bad \
+  four-state four-state-bad idle-power idle-power-bad check-clock
+
+signoff: $(FLOW_DIR)/8_final.gds
+	status=0; signoff run signoff/cru.toml --out build/signoff_full || status=1; \
+	$(MAKE) -k $(SIGNOFF_SCRIPTS) SLVT_NETLISTS="$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_scan.v $(FLOW_DIR)/8_final.v" \
+	  SCAN_NETLIST=$(FLOW_DIR)/8_final.v POWER_ODB=$(FLOW_DIR)/8_final.odb POWER_SPEF=$(FLOW_DIR)/8_final.spef || status=1; \
+	exit $$status
 
 ci-signoff:
 	signoff run signoff/cru.toml --only $(CI_CHECKS) --out build/signoff_ci

@@ -204,7 +204,7 @@ relocation land        held entries of the page                       replay
 write retire           held entries of the line                       replay
 ====================== ============================================ ====================================================
 
-A mark applies in every state of the entry, a wait for a refill included, and to an entry whose replay is in I1 or L1. A start also sets the discard flag of an owner whose metadata command is open and clears its owner flag. A mark also discards any unverified data of the entry, so its replay is treated as a read that was never speculated. A marked entry whose lookup is still in the pipeline waits for that lookup's result edge (E5), ignores the result and then replays, so that an entry is never in the pipeline twice. When a mark and the last beat of a line arrive in the same cycle, the mark wins. A zero line and a line completed by a poisoned refill count as complete and verified, except that a read still waiting for its beats after a poisoned refill is marked like any other. A split register is freed when its line completes or its data is dropped. A marked entry's replay is matched again in I1, so it is held until the land or retire and then looks up the metadata anew. A marked owner's refill is discarded when it returns, and because the mark cleared nothing else, a new miss on the page finds no owner and starts a new refill (design-review finding DR-9). A line that was complete and verified when the mark arrived keeps its data and is delivered once (DR-8).
+A mark applies in every state of the entry, a wait for a refill included, and to an entry whose replay is in I1 or L1. A start also sets the discard flag of an owner whose metadata command is open and clears its owner flag. A mark also discards any unverified data of the entry, so its replay is treated as a read that was never speculated. A marked entry whose lookup is still in the pipeline waits for that lookup's result edge (E6), ignores the result and then replays, so that an entry is never in the pipeline twice. When a mark and the last beat of a line arrive in the same cycle, the mark wins. A zero line and a line completed by a poisoned refill count as complete and verified, except that a read still waiting for its beats after a poisoned refill is marked like any other. A split register is freed when its line completes or its data is dropped. A marked entry's replay is matched again in I1, so it is held until the land or retire and then looks up the metadata anew. A marked owner's refill is discarded when it returns, and because the mark cleared nothing else, a new miss on the page finds no owner and starts a new refill (design-review finding DR-9). A line that was complete and verified when the mark arrived keeps its data and is delivered once (DR-8).
 
 Replays. One entry in the replay state is offered to I1 each cycle on ``rp_*``, chosen by a rotating priority. A replay is never speculated.
 

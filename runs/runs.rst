@@ -6,6 +6,10 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+2026-12-21   none      scan chains  -7.0     -0.072   -5.6     not run    not                2026-12-21-scan.rst
+                                                                          run
+2026-12-21   none      placement    +3.7     0.0      +18.4    not run    not   24,170       2026-12-21-scan.rst
+                                                                          run
 2026-12-21   d965197   placement    -0.4     -0.0004  +18.3    not run    not   24,178       2026-12-21-placement.rst
                                                                           run
 2026-12-20   5b1af5a   placement    -413     -17.3    +18.2    not run    not   24,107       2026-12-20-placement.rst

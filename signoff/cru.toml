@@ -19,7 +19,8 @@ model = ["rtl/models/fakeram_256x64.sv"]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/4_scan.odb"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 # scan flops and their enables come in at the floorplan, chains after placement
 [[inserted]]
