@@ -1,11 +1,15 @@
 Runs
 ====
 
-Every run of the full design that reached a stage, newest first. Timing is at SS before the clock tree, with ideal clocks and estimated wires, so hold is only indicative. Overflow and DRC count come from global and detailed routing, which no run has reached yet.
+Every run of the full design that reached a stage, newest first. Timing is at SS with estimated wires. Before the clock tree the clocks are ideal and hold is at SS, so it is only indicative. From the clock tree on the clocks are propagated and hold is at FF. Overflow comes from global routing. No run has finished detailed routing, so no DRC count is given.
 
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+2026-12-21   none      global route -437     -166     -127     0          not   24,913       2026-12-21-first-pass.rst
+                                                                          run
+2026-12-21   none      clock tree   -385     -105     -129     not run    not                2026-12-21-first-pass.rst
+                                                                          run
 2026-12-21   none      scan chains  -7.0     -0.072   -5.6     not run    not                2026-12-21-scan.rst
                                                                           run
 2026-12-21   none      placement    +3.7     0.0      +18.4    not run    not   24,170       2026-12-21-scan.rst

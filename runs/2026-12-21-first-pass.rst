@@ -1,0 +1,47 @@
+First pass through clock tree and routing
+=========================================
+
+The stitched placement of the RTL of commit d965197 (``4_scan.odb``, see the scan record) was taken through the clock tree, global routing and into detailed routing with the stage scripts of commit c0151e1 on eight threads. The pass was cut short in three places to reach routing within the session, and it did not reach a GDS or a sign-off run.
+
+Clock tree
+----------
+
+The flow's tree stage was stopped during its repair (see the clock-tree record), and the tree as built, with no timing repair, was legalised by hand and taken on. The project's clock report on the globally routed database, at SS with estimated wires::
+
+    clock clk, period 1250.0 ps
+      registers: 16726 sinks, insertion min 617.5, max 785.9, mean 696.3 ps, spread 168.4 ps
+      SRAM clock pins: 8
+        u_metadata.u_way0.u_ram/clk        719.6 ps
+        u_return.u_hold0.u_ram/clk         574.3 ps
+        u_return.u_hold1.u_ram/clk         780.3 ps
+    clock reg_clk, period 10000.0 ps
+      registers: 83 sinks, insertion min 155.6, max 176.3, mean 165.7 ps, spread 20.7 ps
+
+Global routing
+--------------
+
+Global routing with the capacity held back on M2 (45%) and M3 (30%) ended without overflow at 29% use of the routing resources, and no net broke the antenna rules. Its timing repair was left out, so the figures show the tree as built::
+
+    grt: overflow 0
+    grt: 0 nets break the antenna rules
+    grt: setup WNS -436.9 ps, TNS -165724.4 ps (SS), hold WNS -127.0 ps (FF), -146.4 ps (SS)
+    Design area 24913 um^2 57% utilization.
+
+The worst setup endpoints are the enables of two leaf clock gates, reached from ``ret_valid`` (-437 and -406 ps), which the clock-tree record explains. The worst hold paths are scan inputs at the ``reg_clk`` chain segment (-146 ps) and paths into the output stage's tag registers (-134 ps), which the hold repair that was left out would mend. No slew, capacitance or fanout limit was broken.
+
+Detailed routing
+----------------
+
+Detailed routing ran 10% of its first iteration in 13.5 minutes, with no violation so far and 13.4 GB of memory, so the whole route would have taken more than two hours. It was stopped, since it could not end within the session, and with it the fill, the GDS, the final views and ``signoff run`` in full.
+
+=================== ============ ========== ========== =========== ==========
+Stage               WNS, ps (SS) TNS, ns    Hold, ps   Overflow    Area, um2
+                                            (FF)
+=================== ============ ========== ========== =========== ==========
+scan chains         -7.0         -0.072     -5.6 (SS)  not run     24,170
+clock tree, no      -385         -105       -129       not run
+repair
+global route        -437         -166       -127       0           24,913
+=================== ============ ========== ========== =========== ==========
+
+Not run: timing repair after the tree and after global routing, detailed routing to the end, fill, GDS, the final views and every sign-off check that needs them.

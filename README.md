@@ -4,29 +4,36 @@ Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 cha
 
 ![Placed design](runs/place.png)
 
-The placed block (RTL of commit d965197, `make place`): predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, and the hold buffer flush with the east edge.
+The placed block (RTL of commit d965197, `make place` of commit 36b1ecb): predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, and the hold buffer flush with the east edge.
 
 ## Status
 
-The design is not signed off. This is a trial netlist: the full RTL and testbench, constraints for both modes and the flow through placement. Clock tree, routing, GDS and a full sign-off run have not been done yet.
+The design is not signed off. The full RTL, testbench, models, constraints for both modes and the flow through scan stitching are in place, and a first pass has taken the stitched placement through the clock tree and global routing. Detailed routing, GDS and a full sign-off run have not been done, and the RTL is not frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -0.4 ps, TNS -0.4 ps | runs/2026-12-21-placement.rst |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +3.7 ps, -7.0 ps once the chains are stitched | runs/2026-12-21-scan.rst |
+| Core clock at SS, after the tree | 1.25 ns | -437 ps, TNS -166 ns at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
+| Hold at FF, after the tree | no violation | -127 ps at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
+| Global routing | no overflow | 0 | runs/2026-12-21-first-pass.rst |
 | Reads per cycle, workload | at least 0.6 | 0.580 (open) | runs/2026-12-20-bench.rst |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst |
-| Testbench runs | all pass | 12 of 12 | runs/2026-12-20-bench.rst |
-| Coverage | 90% of lines and branches | 99.46% and 98.95% | runs/2026-12-20-bench.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | not run: the runs stop on the Yosys netlist (open) | runs/2026-12-20-bench.rst |
-| Cells | about 50,000 | 84,154 at 64 entries (81,982 and 75,276 at 64 and 53 before the timing changes) | runs/2026-12-21-placement.rst |
+| Testbench runs | all pass | 12 of 12 | runs/2026-12-21-mutants.rst |
+| Coverage | 90% of lines and branches | 99.4% and 98.9% | runs/2026-12-21-mutants.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
+| Cells | about 50,000 | 84,154 at 64 entries | runs/2026-12-21-placement.rst |
 | Outline | 1.6:1, 53% starting utilization | 267.8 x 167.4 um, 52.9% | runs/2026-12-21-placement.rst |
-| SLVT instances | none | none (`make check-slvt`) | runs/2026-12-20-placement.rst |
-| Return column | about 49 um | 92.6 um | runs/2026-12-20-placement.rst |
-| Hold at FF, IR drop, idle power, routing, DRC, LVS | limits file | not run yet | |
+| Return column | about 49 um | 92.6 um | runs/2026-12-21-placement.rst |
+| Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,049 to 1,050 flops, 2 lockups, shift simulation passes | runs/2026-12-21-scan.rst |
+| Idle power | at most 15% of full load | 4.44% at TT, placed, estimated wires | runs/2026-12-21-power.rst |
+| SLVT instances | none | none (`make check-slvt`) | runs/2026-12-21-placement.rst |
+| Setup and hold at sign-off, IR drop, DRC, LVS | limits file | not run | |
 
-Closed: the specification, interface and design review documents, the Murphi models of the messages and of the pipeline, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through placement with placed timing at SS met to within 0.4 ps, and the SLVT and floorplan checks.
+Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through scan stitching with placed timing met, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: the workload's throughput (0.580 against 0.6), the mutation check, which stops on the Yosys netlist of the RTL before it draws a mutant, scan stitching, clock tree, routing and everything after it. Each open sign-off item stands in `signoff/pending` with its figure. The figures in this file come from the RTL of commit d965197, except the cell counts at 53 entries (94f4105) and coverage (5b1af5a).
+Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, the workload's throughput (0.580 against 0.6), and two mutants of the first bar. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
+
+The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the testbench, coverage and mutant figures (commit e7d6af3) and the clock tree and global routing (stage scripts of commit c0151e1, cut short as runs/2026-12-21-first-pass.rst says).
 
 ## Use
 
