@@ -31,33 +31,54 @@ proc read_constraints {sdc} {
 
 # unconstrained endpoints, unclocked registers and loops stop the stage;
 # until the chains are stitched every scan input is open and unconstrained,
-# so those endpoints are counted apart, and only then
+# and once they are, the first scan input of each chain is reached only
+# from scan_in, which the functional constraints exclude, so those endpoints
+# are counted apart, and only then
 proc check_constrained {report stitched} {
-  set open_inputs 0
-  foreach inst [[ord::get_db_block] getInsts] {
+  set block [ord::get_db_block]
+  set excused_inputs 0
+  foreach inst [$block getInsts] {
     set iterm [$inst findITerm SI]
     if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
-      incr open_inputs
+      incr excused_inputs
+    }
+  }
+  if {$stitched} {
+    foreach bterm [$block getBTerms] {
+      if {![string match scan_in* [$bterm getName]]} continue
+      set nets [list [$bterm getNet]]
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+            incr excused_inputs
+          }
+        }
+      }
     }
   }
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   set lines [split [string trim [sta::redirect_string_end]] \n]
   set scan_inputs [llength [lsearch -all -regexp $lines {^\s+\S+/SI$}]]
-  if {!$stitched && $scan_inputs <= $open_inputs} {
+  if {$scan_inputs <= $excused_inputs} {
     set lines [lsearch -all -inline -not -regexp $lines {^\s+\S+/SI$}]
     set lines [lsearch -all -inline -not -regexp $lines "^Warning: There are $scan_inputs unconstrained endpoints\\.\$"]
   } else {
     set scan_inputs 0
   }
   set channel [open $report w]
-  puts $channel "unstitched scan inputs set aside: $scan_inputs"
+  puts $channel "scan inputs set aside, open or fed by scan_in: $scan_inputs"
   puts $channel [join $lines \n]
   close $channel
   if {[llength $lines]} {
     error "check_setup is not clean, see $report:\n[join [lrange $lines 0 20] \n]"
   }
-  puts "check_setup: clean, $scan_inputs unstitched scan inputs set aside"
+  puts "check_setup: clean, $scan_inputs scan inputs set aside, open or fed by scan_in"
 }
 
 # supply pins are counted by master, which is far quicker than a walk over

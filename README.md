@@ -4,7 +4,7 @@ Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 cha
 
 ![Placed design](runs/place.png)
 
-The placed block (RTL of commit d965197, `make place` of commit 36b1ecb): predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, and the hold buffer flush with the east edge.
+The placed and stitched block (RTL of commit d965197, `make scan` of commit 36b1ecb): predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, and the hold buffer flush with the east edge.
 
 ## Status
 
