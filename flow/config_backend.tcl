@@ -17,5 +17,7 @@ set route_end_iteration 64
 
 # finish
 # Filler cells go in after routing, so they carry no metal but the rails.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Both flavours are listed, because the filler placer matches each gap to
+# the threshold-voltage implant of the cells beside it.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set empty_gds_cells {fakeram.*}

@@ -1,0 +1,54 @@
+.PHONY: cts grt route finish gds check-clock
+
+cts: $(FLOW_DIR)/5_cts.odb
+grt: $(FLOW_DIR)/6_grt.odb
+route: $(FLOW_DIR)/7_route.odb
+finish gds: $(FLOW_DIR)/8_final.gds
+
+# insertion and skew of every clock, one corner a session
+define clock_report
+	@CLOCK_ODB=$(1) CLOCK_CORNER=$(2) $(OPENROAD) scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/logs/clock_$(basename $(notdir $(1)))_$(2).log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/clock_$(basename $(notdir $(1)))_$(2).log; exit 1; }
+	@grep -E '^(clock|  )' $(FLOW_DIR)/logs/clock_$(basename $(notdir $(1)))_$(2).log
+endef
+
+$(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_scan.odb FORCE
+	$(call stamp,flow/cts.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
+	$(call openroad,5_cts,flow/cts.tcl)
+	$(call clock_report,$@,SS)
+	$(call clock_report,$@,FF)
+
+$(FLOW_DIR)/6_grt.hash: $(FLOW_DIR)/5_cts.odb FORCE
+	$(call stamp,flow/grt.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
+	$(call openroad,6_grt,flow/grt.tcl)
+
+$(FLOW_DIR)/7_route.hash: $(FLOW_DIR)/6_grt.odb FORCE
+	$(call stamp,flow/route.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
+	$(call openroad,7_route,flow/route.tcl)
+
+# final database, DEF, netlists, SPEF, SDC and GDS; the GDS is written last
+$(FLOW_DIR)/8_final.hash: $(FLOW_DIR)/7_route.odb FORCE
+	$(call stamp,flow/finish.tcl flow/stream.py scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.hash
+	$(call openroad,8_final,flow/finish.tcl)
+	$(call clock_report,$(FLOW_DIR)/8_final.odb,SS)
+	$(call clock_report,$(FLOW_DIR)/8_final.odb,FF)
+
+# the clock report must fail on a clock that reaches no register
+check-clock: $(FLOW_DIR)/5_cts.odb
+	@CLOCK_ODB=$< CLOCK_SDC=tests/cases/clock_no_sinks.sdc CLOCK_REPORT=$(FLOW_DIR)/reports/clock_no_sinks.txt \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/logs/clock_no_sinks.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'clock stray has no sinks' $(FLOW_DIR)/logs/clock_no_sinks.log; then \
+	  echo "check-clock: the clock without sinks fails as it should"; \
+	else \
+	  echo "check-clock: the clock without sinks was not caught"; exit 1; \
+	fi

@@ -1,0 +1,138 @@
+source flow/common.tcl
+source flow/config_backend.tcl
+
+# SS for setup, FF for hold; the SRAMs have one view for both
+define_corners slow fast
+foreach lib [concat $kit_libs(SS) $kit_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $kit_libs(FF) $kit_macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $flow_dir/4_scan.odb
+read_constraints $::env(SDC_FUNC)
+
+source $kit_platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $kit_dont_use_place
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+
+set block [ord::get_db_block]
+
+# clock root in the centre channel, just south of the root gates
+set gates {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_gate_\w+[./]u_icg$} [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 5} {
+  error "expected five root clock gates, found [llength $gates]"
+}
+set root_x [tcl::mathfunc::min {*}[lmap gate $gates {[$gate getBBox] xMin}]]
+set root_y [tcl::mathfunc::min {*}[lmap gate $gates {[$gate getBBox] yMin}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+insert_buffer -net clk -buffer_cell $clock_root_buffer -buffer_name clock_root -net_name clk_root \
+  -location [list [microns $root_x] [microns [expr {$root_y - $row_height}]]]
+
+# The SRAM clock pins come off before the tree and go back onto the
+# register tree after it. Left on, the tree builder gives the macros a tree
+# of their own that clocks them well ahead of the flops around them.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  dict set macro_clocks $inst [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "cts: [dict size $macro_clocks] SRAM clock pins set aside"
+
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -repair_clock_nets
+
+# nets below a clock net, through the tree's own buffers and no clock gate
+proc tree_nets {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend found {*}[tree_nets $output]
+    }
+  }
+  return $found
+}
+
+# Each SRAM goes onto the nearest leaf net of its own register tree. Where
+# none lies within reach, it takes the nearest net of that tree that feeds
+# any sink, whose earlier clock makes up for the longer wire.
+dict for {inst name} $macro_clocks {
+  set iterm [$inst findITerm clk]
+  set pin [$iterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set leaf ""
+  set branch ""
+  foreach net [tree_nets [$block findNet $name]] {
+    set masters [lmap load [$net getITerms] {
+      expr {[$load isInputSignal] ? [[[$load getInst] getMaster] getName] : [continue]}
+    }]
+    if {![llength [lsearch -all -inline -not -glob $masters BUF*]]} continue
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$branch eq "" || $distance < [lindex $branch 0]} {
+      set branch [list $distance $net]
+    }
+    if {[llength [lsearch -all -regexp $masters {^(DFF|SDF)}]] && ($leaf eq "" || $distance < [lindex $leaf 0])} {
+      set leaf [list $distance $net]
+    }
+  }
+  if {$leaf ne "" && [microns [lindex $leaf 0]] <= $macro_clock_reach} {
+    set best $leaf
+  } elseif {$branch ne ""} {
+    set best $branch
+  } else {
+    error "no net of the $name tree can clock [$inst getName]"
+  }
+  lassign $best distance net
+  $iterm connect $net
+  puts [format "cts: %-28s on %-32s %6.1f um from its driver" [$inst getName] [$net getName] [microns $distance]]
+}
+
+# port budgets follow the tree once the clocks are propagated
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(SDC_FUNC)
+
+# timing repair at both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
+
+# The functional constraints hold scan_en low, which leaves the chains
+# untimed. It is freed for hold repair, so that shift paths are repaired
+# too, and held again after it.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies 0
+
+# timing with estimated wires
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/5_cts_setup.rpt
+report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/5_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_cts_electrical.rpt
+report_clock_skew -setup > $report_dir/5_cts_skew.rpt
+report_design_area
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+puts [format "cts: setup WNS %.1f ps, TNS %.1f ps (SS), hold WNS %.1f ps (FF), %.1f ps (SS)" \
+  [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+  [expr {1e12 * [sta::worst_slack_scene $fast min]}] [expr {1e12 * [sta::worst_slack_scene $slow min]}]]
+puts "cts: [llength [$block getInsts]] instances"
+
+write_db $flow_dir/5_cts.odb

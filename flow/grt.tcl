@@ -1,0 +1,87 @@
+source flow/common.tcl
+source flow/config_backend.tcl
+
+define_corners slow fast
+foreach lib [concat $kit_libs(SS) $kit_macro_libs] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $kit_libs(FF) $kit_macro_libs] {
+  read_liberty -corner fast $lib
+}
+read_db $flow_dir/5_cts.odb
+
+source $kit_platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $kit_dont_use_place
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(SDC_FUNC)
+
+# global_route stops on overflow by itself; its total is taken from the
+# final congestion table, and a table that can't be read stops the stage too
+proc route_globally {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route -verbose {*}$args} message]
+  set log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
+    set overflow "unknown"
+  }
+  puts "grt: overflow $overflow"
+  if {$failed || $overflow ne "0"} {
+    write_db $::flow_dir/6_grt_failed.odb
+    error "global routing failed with overflow $overflow: $message"
+  }
+}
+
+route_globally -congestion_report_file $report_dir/6_grt_congestion.rpt
+
+# repair on global-route parasitics, rerouting the nets that moved
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
+
+# hold on the shift paths too, with scan_en free
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+route_globally -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+check_placement -verbose
+
+# antennas
+# ASAP7's technology LEF has no antenna rules and its library no diode, so
+# nothing is expected here, and jumpers are the only repair there could be.
+set antenna_nets [check_antennas -report_file $report_dir/6_grt_antennas.rpt]
+if {$antenna_nets} {
+  repair_antennas -jumper_only -iterations 3
+  set antenna_nets [check_antennas -report_file $report_dir/6_grt_antennas.rpt]
+}
+puts "grt: $antenna_nets nets break the antenna rules"
+if {$antenna_nets} {
+  error "$antenna_nets nets still break the antenna rules"
+}
+global_connect
+check_supplies 0
+
+# timing with global-route parasitics
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/6_grt_setup.rpt
+report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/6_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_grt_electrical.rpt
+report_design_area
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+puts [format "grt: setup WNS %.1f ps, TNS %.1f ps (SS), hold WNS %.1f ps (FF), %.1f ps (SS)" \
+  [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+  [expr {1e12 * [sta::worst_slack_scene $fast min]}] [expr {1e12 * [sta::worst_slack_scene $slow min]}]]
+
+write_db $flow_dir/6_grt.odb

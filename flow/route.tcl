@@ -1,0 +1,29 @@
+source flow/common.tcl
+source flow/config_backend.tcl
+
+read_db $flow_dir/6_grt.odb
+if {![grt::have_routes]} {
+  error "6_grt.odb holds no global routes"
+}
+
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+
+# violations left after the last iteration stop the stage
+set violations [drt::detailed_route_num_drvs]
+puts "route: $violations violations after the last iteration"
+if {$violations} {
+  write_db $flow_dir/7_route_failed.odb
+  error "detailed routing left $violations violations, see $report_dir/7_route_drc.rpt"
+}
+if {![design_is_routed]} {
+  error "detailed routing left nets unrouted"
+}
+set antenna_nets [check_antennas -report_file $report_dir/7_route_antennas.rpt]
+puts "route: $antenna_nets nets break the antenna rules"
+if {$antenna_nets} {
+  error "$antenna_nets nets break the antenna rules after detailed routing"
+}
+report_design_area
+
+write_db $flow_dir/7_route.odb
