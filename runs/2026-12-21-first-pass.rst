@@ -1,7 +1,7 @@
 First pass through clock tree and routing
 =========================================
 
-The stitched placement of the RTL of commit d965197 (``4_scan.odb``, see the scan record) was taken through the clock tree, global routing and into detailed routing with the stage scripts of commit c0151e1 on eight threads. The pass was cut short in three places to reach routing within the session, and it did not reach a GDS or a sign-off run.
+The stitched placement of the RTL of commit d965197 (``4_scan.odb``, see the scan record) was taken through the clock tree, global routing and into detailed routing on eight threads, with copies of the stage scripts of commit 911cf38 taken before their last changes to the fill cells and the stream. The pass was cut short in three places to reach routing within the session, and it did not reach a GDS or a sign-off run. In the copies, the tree stage's setup repair was capped at 400 iterations and the repairs of the global-routing stage were taken out.
 
 Clock tree
 ----------

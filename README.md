@@ -33,20 +33,25 @@ Closed: the specification, interface and design review documents, both Murphi mo
 
 Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, the workload's throughput (0.580 against 0.6), and two mutants of the first bar. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
 
-The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the testbench, coverage and mutant figures (commit e7d6af3) and the clock tree and global routing (stage scripts of commit c0151e1, cut short as runs/2026-12-21-first-pass.rst says).
+The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the testbench, coverage and mutant figures (commit e7d6af3) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through placement, and then `signoff run --early` on the placed database, the SLVT check and the floorplan check. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. `make place` gives the placed timing, in about 30 minutes on eight threads.
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural, and takes about 30 minutes. `make place` gives the placed timing, in about 30 minutes on eight threads.
 
 | Target | Does |
 |---|---|
 | `make sim` | builds the testbench with Verilator and runs every run of `design.json` |
 | `make model` | runs both Murphi models (outside CI, needs the Debian package rumur) |
-| `make synth`, `floorplan`, `pdn`, `place` | the flow stages, each redone only when its inputs' content changes |
-| `make early`, `check-slvt`, `check-floorplan` | the flow's checks |
+| `make synth`, `floorplan`, `pdn`, `place`, `scan` | the front-end stages, each redone only when its inputs' content changes |
+| `make cts`, `grt`, `route`, `gds` | the back-end stages to the final database and GDS |
+| `make signoff` | every stage to GDS, `signoff run signoff/cru.toml` in full, then the project's own scripts |
+| `make early`, `check-slvt`, `check-floorplan`, `check-scan-bad`, `check-clock` | the flow's checks |
+| `make scan-shift`, `scan-shift-bad` | shifts a pattern through every scan chain of the netlist |
+| `make idle-power`, `idle-power-bad` | the ratio of idle to full-load standard-cell power |
+| `make four-state`, `four-state-bad` | the four-state simulation of the synthesized netlist in Icarus |
 
-Tools that the project needs: `signoff` (the sign-off command), OpenROAD, Yosys with `read_slang`, Verilator, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, `jq` and `bc`, and rumur for `make model`. Build outputs go to `build/`.
+Tools that the project needs: `signoff` (the sign-off command), OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, `jq` and `bc`, and rumur for `make model`. Build outputs go to `build/`.
 
 ## Documents
 
