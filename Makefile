@@ -129,7 +129,7 @@ ci-flow: scan check-floorplan check-scan-bad scan-shift
 SIGNOFF_SCRIPTS := check-slvt check-floorplan check-scan-bad scan-shift scan-shift-bad \
   four-state four-state-bad idle-power idle-power-bad check-clock
 
-signoff: $(FLOW_DIR)/8_final.gds
+signoff: $(FLOW_DIR)/8_final.gds views
 	status=0; signoff run signoff/cru.toml --out build/signoff_full || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SLVT_NETLISTS="$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_scan.v $(FLOW_DIR)/8_final.v" \
 	  SCAN_NETLIST=$(FLOW_DIR)/8_final.v POWER_ODB=$(FLOW_DIR)/8_final.odb POWER_SPEF=$(FLOW_DIR)/8_final.spef || status=1; \

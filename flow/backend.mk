@@ -1,9 +1,12 @@
-.PHONY: cts grt route finish gds check-clock
+.PHONY: cts grt route finish gds views check-clock
 
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
 finish gds: $(FLOW_DIR)/8_final.gds
+
+VIEW_CORNERS := SS TT FF
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/8_final_$(corner).lib)
 
 # insertion and skew of every clock, one corner a session
 define clock_report
@@ -41,6 +44,17 @@ $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.hash
 	$(call openroad,8_final,flow/finish.tcl)
 	$(call clock_report,$(FLOW_DIR)/8_final.odb,SS)
 	$(call clock_report,$(FLOW_DIR)/8_final.odb,FF)
+
+# timing views, one corner a session; the SS session writes the LEF abstract
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/8_final_$(corner).hash)
+
+$(FLOW_DIR)/8_final_%.hash: $(FLOW_DIR)/8_final.gds FORCE
+	$(call stamp,flow/views.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,$*)
+
+$(FLOW_DIR)/8_final_%.lib: $(FLOW_DIR)/8_final_%.hash
+	@VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/8_final_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/8_final_$*.log; exit 1; }
+	@grep -E '^[a-z_]+: ' $(FLOW_DIR)/logs/8_final_$*.log
 
 # the clock report must fail on a clock that reaches no register
 check-clock: $(FLOW_DIR)/5_cts.odb

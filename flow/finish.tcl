@@ -9,7 +9,6 @@ foreach lib [concat $kit_libs(FF) $kit_macro_libs] {
   read_liberty -corner fast $lib
 }
 read_db $flow_dir/7_route.odb
-set block [ord::get_db_block]
 
 # filler cells and supplies
 filler_placement $fill_cells
