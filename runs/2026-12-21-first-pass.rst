@@ -32,7 +32,12 @@ The worst setup endpoints are the enables of two leaf clock gates, reached from 
 Detailed routing
 ----------------
 
-Detailed routing ran 10% of its first iteration in 13.5 minutes, with no violation so far and 13.4 GB of memory, so the whole route would have taken more than two hours. It was stopped, since it could not end within the session, and with it the fill, the GDS, the final views and ``signoff run`` in full.
+Detailed routing ran 10% of its first iteration in 13.5 minutes, with no violation so far and 13.4 GB of memory, while CI ran beside it, and was stopped. A second start on the same database reached 30% of the first iteration in 22 minutes, with 10,801 violations and 24.5 GB of memory::
+
+    Completing 30% with 10801 violations.
+    elapsed time = 00:22:12, memory = 24469.46 (MB).
+
+At that rate the first iteration alone takes more than an hour, and the later ones must then clear the violations, so the route could not end within the session. It was stopped when the session ended, and with it the fill, the GDS, the final views and ``signoff run`` in full. Detailed routing of this design needs more than 16 GB of memory and more than two hours on eight threads.
 
 =================== ============ ========== ========== =========== ==========
 Stage               WNS, ps (SS) TNS, ns    Hold, ps   Overflow    Area, um2
@@ -45,3 +50,5 @@ global route        -437         -166       -127       0           24,913
 =================== ============ ========== ========== =========== ==========
 
 Not run: timing repair after the tree and after global routing, detailed routing to the end, fill, GDS, the final views and every sign-off check that needs them.
+
+The FF Liberty of the kit's RVT simple cells has arcs for XOR2, XNOR2 and HAxp5 that the SS Liberty lacks (STA-1111 when both are read), so hold at FF through those cells may be optimistic in the flow's two-corner sessions. Sign-off reads one corner at a time.
