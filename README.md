@@ -33,11 +33,11 @@ Closed: the specification, interface and design review documents, both Murphi mo
 
 Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, the workload's throughput (0.580 against 0.6), and two mutants of the first bar. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
 
-The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the testbench, coverage and mutant figures (commit e7d6af3) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
+The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the testbench, coverage and mutant figures (commit e7d6af3, and the same mutant figures in CI on commit 6af1614) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural, and takes about 30 minutes. `make place` gives the placed timing, in about 30 minutes on eight threads.
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 24 minutes on commit 6af1614. `make place` gives the placed timing, in about 30 minutes on eight threads.
 
 | Target | Does |
 |---|---|
