@@ -14,6 +14,18 @@ proc read_timing_views {corner} {
   }
 }
 
+# SS for setup and FF for hold, from the clock tree on; the SRAMs have one
+# view for both
+proc read_corner_views {} {
+  define_corners slow fast
+  foreach lib [concat $::kit_libs(SS) $::kit_macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::kit_libs(FF) $::kit_macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
 # any warning while the constraints are read (a name that matches nothing,
 # an unknown option) stops the stage, because the tools would only log it
 proc read_constraints {sdc} {

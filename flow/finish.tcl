@@ -1,13 +1,7 @@
 source flow/common.tcl
 source flow/config_backend.tcl
 
-define_corners slow fast
-foreach lib [concat $kit_libs(SS) $kit_macro_libs] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $kit_libs(FF) $kit_macro_libs] {
-  read_liberty -corner fast $lib
-}
+read_corner_views
 read_db $flow_dir/7_route.odb
 
 # filler cells and supplies
