@@ -49,7 +49,7 @@ First review
      - medium
      - Eight miss registers cap four reads per page over 1,024 pages at 0.38 reads per cycle.
      - Miss state in the read-table entry; misses to one page wait for one refill.
-     - ``test=workload``: four reads per page over 1,024 pages, whose figure ``reads_per_cycle`` must be at least 0.6 (the sign-off goal). It reads 0.580, so this finding is still open.
+     - ``test=workload``: four reads per page over 1,024 pages, whose figure ``reads_per_cycle`` must be at least 0.6 (the sign-off goal). It reads 0.606 (runs/2026-12-21-throughput.rst).
    * - DR-8
      - medium
      - A land while a line waits in the output register under back-pressure withdraws it or delivers it twice.

@@ -149,7 +149,11 @@ page                                             metadata command
 two reads of one line                            independent; delivered in either order
 lookup slot                                      a refill write first, then the intake register (replays before new
                                                  requests)
-command channel                                  the speculative command first, then other commands in rotating order
+command channel                                  the speculative command first, then part 1 of a split line after
+                                                 its part 0, then a verified or metadata command that a read sends
+                                                 four cycles after its acceptance, then the command of the newest
+                                                 lookup result, then other commands in rotating order (the
+                                                 specification, Issue)
 hold buffer port                                 writes of returned lines first, then reads for delivery
 ID reuse                                         only after every beat has returned or a cancel was sent earlier
 =============================================== ====================================================================

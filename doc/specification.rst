@@ -80,8 +80,10 @@ E0     I1     request in the intake register; 81-way match; predictor and metada
 E1     L1     macros read; read-table entry allocated; tag compares on the macro outputs, way select,
               predictor slot select
 E2     L2     predicted offset L × size and predicted beats; first half of the prefix sum
-E3     L3     speculative command built and its credit taken; second half of the prefix sum
-E4     V1     speculative command on ``sc_cmd_*``; true offset, size and beats; comparison
+E3     L3     speculative command built and its credit taken; second half of the prefix sum; owner
+              search
+E4     V1     speculative command on ``sc_cmd_*``; true offset, size and beats; comparison; verified
+              command of a hit that was not speculated, or metadata command of a miss, taken
 E5     V2     verdict chosen, including relocation and write marks on the entry
 E6     out    verdict on ``sc_vrd_*``, sampled by the scheduler at E7
 ====== ====== ==========================================================================================
@@ -91,7 +93,7 @@ Nothing after I1 stalls, so a speculative command always leaves three edges afte
 Intake and ordering (``cru_intake``)
 ------------------------------------
 
-Requests enter a one-entry skid register and then the intake register (I1). ``rq_ready`` is a flop output, gated by the internal core reset so that it falls with ``rst_n`` at once. It is high only while the skid has room and the read table has a free entry for the request beyond those already promised to requests in the skid and in I1 (``free_count``, a registered count from the read table). A new request therefore never waits inside the unit for an entry, and a full table holds requests back in the transaction layer, where their wait does not count against the verdict bound. A request accepted while I1 is free and the skid is empty goes straight into I1.
+Requests enter a one-entry skid register and then the intake register (I1). ``rq_ready`` is a flop output, gated by the internal core reset so that it falls with ``rst_n`` at once. It is high only while the skid has room and the read table has a free entry for the request beyond those already promised to requests in the skid and in I1 (``free_count``, a registered count from the read table, and ``free_soon``). A request accepted at the next edge takes its entry two edges later at the earliest, so an entry that is delivered in this cycle with no beat and no metadata command left open already counts for it. The read table announces such an entry on ``free_soon`` in the cycle of its delivery and adds it to ``free_count`` from the edge that frees it, a cycle before its count of free entries sees it. Both leave out a line that meets a relocation start or a write post in the same cycle, which keeps the notice compare off ``rq_ready``. A new request therefore never waits inside the unit for an entry, and a full table holds requests back in the transaction layer, where their wait does not count against the verdict bound. A request accepted while I1 is free and the skid is empty goes straight into I1.
 
 I1 is the single way into the lookup. It holds either a new request or a replay of a read-table entry. A new request is allocated the entry offered on ``free_entry`` at the edge that it leaves I1. I1 takes, in order of priority, the request in the skid, a replay, and a request arriving on ``rq_``. A replay is offered only while the skid is empty (``rp_ready``), so it delays a new request by one cycle at most, and the skid empties at every edge. A refill write does not take the lookup from I1 (see Metadata cache), so I1 leaves at every edge.
 
@@ -180,12 +182,12 @@ Its main states are: held, waiting for a refill, replay (asking for I1), issue (
 
 Allocation. A new read is given its entry at E1 and the entry is written from the L1 register (``lk_*``) at E2. In cycle E1 the L1 register is compared with N as if it were an entry already, for marks and for releases by a land or retire alike, so that no notice falls between I1 and the table, and ``free_entry`` never offers the entry in L1 again. A replay is written back into its entry the same way.
 
-Lookup results. A held read (``lk_held``) enters the held state at E2. It waits until N shows a land of its page or a retire of its line, and then replays. The result of every other lookup is written into its entry at E6, together with the verdict and any mark seen at V2, so a verified command of a cancelled read leaves at E8 at the earliest:
+Lookup results. A held read (``lk_held``) enters the held state at E2. It waits until N shows a land of its page or a retire of its line, and then replays. The result of every other lookup is written into its entry at E6, together with the verdict and any mark seen at V2, so a verified command of a cancelled read leaves at E7 at the earliest:
 
 * hit, zero line: the line is complete with zero data.
-* hit, not speculated or cancelled: the entry sends verified commands for the true location.
+* hit, not speculated or cancelled: the entry sends verified commands for the true location. A hit that was not speculated sends its verified command from V1 already, so that it is on ``sc_cmd_*`` at E5, when no speculative command takes the channel, a credit is held, its entry has no beat in DRAM and no unverified data, its line is neither a zero line nor split, and no mark reached it before V1. Otherwise it sends it from the issue state. The beats of a command sent from V1 are counted with the result at E6, and a mark seen at V1 or V2 sets the drop flag then.
 * hit of a replay after a proceed: the true location is compared with the prediction. If it matches, the entry becomes verified, and a line whose beats have all returned is ready for delivery. Otherwise the drop flag is set, and once the beat count is 0 the entry sends verified commands.
-* miss: the entry looks for an owner of the page. If there is one it waits for that refill. Otherwise it becomes the owner and sends a metadata command (ID {1, 0, entry}, address ``META_BASE`` + P[26:1], one beat) once its own metadata ID is free. An owner that waits for its own ID to close is still the owner, and the refill that it waits for is never one marked for discard (DR-9).
+* miss: the entry looks for an owner of the page. If there is one it waits for that refill. Otherwise it becomes the owner and sends a metadata command (ID {1, 0, entry}, address ``META_BASE`` + P[26:1], one beat) once its own metadata ID is free. An owner that waits for its own ID to close is still the owner, and the refill that it waits for is never one marked for discard (DR-9). The search compares the page with the owners in the table at L3, borrowing the notice comparators, so a notice in that cycle leaves it without an owner. The result of a read ahead that makes its entry the owner of the same page is added at each later edge. A new read that missed sends its metadata command from V1 already, so that it is on ``sc_cmd_*`` at E5, when the search found no owner and no notice took it, the read at V2 is not a miss of the same page, no mark reached the read before V1, no speculative command takes the channel and a credit is held. It is then the owner at E6, and a start from V1 on discards its refill as for any owner.
 
 Refills. When the owner's metadata beat returns, its owner flag is cleared and one of three things happens:
 
@@ -211,7 +213,14 @@ Replays. One entry in the replay state is offered to I1 each cycle on ``rp_*``, 
 Issue (``cru_issue``)
 ---------------------
 
-The credit counter starts at 0 after reset, counts ``sc_credit`` pulses and is decremented by each command sent. It holds up to 63 credits. One command is sent per cycle. The speculative command of the read at L3 takes the channel first. Otherwise one entry in the issue state is chosen by a rotating priority and sends its next command: a metadata command, a one-region verified command, or part 0 or part 1 of a split line. A command is sent only with a credit in hand, so it never waits once sent.
+The credit counter starts at 0 after reset, counts ``sc_credit`` pulses and is decremented by each command sent. It holds up to 63 credits. One command is sent per cycle. A command is sent only with a credit in hand, so it never waits once sent. The channel is taken in this order:
+
+#. the speculative command of the read at L3
+#. the verified command of a hit that was not speculated, or the metadata command of a new read that missed, at V1 (see Lookup results)
+#. the command of the newest lookup result that needs one, which is the metadata command of a new owner or the one-region verified command of a hit
+#. one entry in the issue state, chosen by a rotating priority, with its next command (a metadata command, a one-region verified command, or part 0 or part 1 of a split line)
+
+The newest result's command is held from E6 in a register of the read table, while its entry still asks for that command, until it is sent or a newer result replaces it. The rotating choice skips that entry meanwhile. Unlike the rotating choice, this register and the command from V1 need no cycle to read the entry, so a command from the register can be on ``sc_cmd_*`` at E7 and one from V1 at E5. Part 1 of a split line still takes the slot after its part 0, which only a speculative command can take before it.
 
 A command ID is {metadata flag, part, entry}. The count of beats in DRAM rises by the command's beats when a data command is sent, falls by one for each returned beat, and is set to 0 when a cancel is sent. An ID is therefore reused only after every beat of its earlier command has returned or a cancel for it was sent in an earlier cycle (DR-3).
 
@@ -222,7 +231,7 @@ The read return port is registered on the free-running clock behind a leaf gate.
 
 Each line is aligned on arrival. The beat is rotated down by O mod 64 bytes, where O is the true offset, or the predicted offset while the line is unverified. For a line that spans two beats, line bytes 0 to 63 - (O mod 64) come from the first beat and the rest from the second. The two beats of one command return on consecutive cycles and merge in a staging register. The two parts of a split line are sent in consecutive command slots and return in either order and far apart, so they merge in one of two split registers, taken when part 0 is sent and freed when the line is complete. A split line waits to send until a split register is free. Bytes of the line from its size on are zero.
 
-A returned beat is checked against its entry in the cycle after it is registered (R1), and aligned, merged and written to the hold buffer or the output one cycle later (R2), so a line that goes straight leaves on ``dc_*`` three cycles after its last beat on ``rr_``. A complete, verified line goes straight to the output when no read of the hold buffer is arriving and the output stage, with any line already on its way there, holds at most two lines, even while other lines wait in the buffer, because a line that always passed through the buffer would cost a write and a read and cap delivery near half a line per cycle. Any other complete line is written into its entry's slot in the hold buffer, and lines leave the buffer in rotating order. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait.
+A returned beat is checked against its entry in the cycle after it is registered (R1), and aligned, merged and written to the hold buffer or the output one cycle later (R2), so a line that goes straight leaves on ``dc_*`` three cycles after its last beat on ``rr_``. A complete, verified line goes straight to the output when the output stage, with any line already on its way there from R2 or from a hold-buffer read, holds at most two lines, even while other lines wait in the buffer, because a line that always passed through the buffer would cost a write and a read and cap delivery near half a line per cycle. Any other complete line is written into its entry's slot in the hold buffer, and lines leave the buffer in rotating order. The hold buffer is two ``fakeram7_64x256`` macros, together one 512-bit slot per entry, so that it adds no limit and cannot deadlock (DR-2). A write has priority over a read for the delivery queue, since returns cannot wait. The tag of a line in R1 is read from its entry by a port of its own, apart from the tag of a hold-buffer read, so a read arriving in the same cycle does not send the line to the buffer.
 
 Lines ready for delivery are read from the hold buffer into a three-entry output stage, which drives ``dc_*`` and absorbs ``dc_ready``. A hold read is started only when the output stage has room for it without counting the line that leaves in the same cycle, so ``dc_ready`` stops at the output stage and never reaches the macro enables. The buffer still delivers one line a cycle to a decompressor that takes one a cycle. ``dc_size`` is the line's size code. A poisoned line, or a line completed by a poisoned refill, is delivered with ``dc_poison`` set; such a line's data is zero when the refill was poisoned. An entry is delivered exactly once, and counts as delivered when its line enters the output stage.
 
@@ -264,7 +273,7 @@ The derivations below use the figures of the first synthesis where they exist, a
 
 Throughput. An entry lives from allocation to delivery, about 4 + 80 + 4 = 88 cycles with an 80-cycle memory round trip. With ``OUTSTANDING`` entries the read table sustains ``OUTSTANDING`` / 88 reads per cycle: 0.73 at 64 entries and 0.55 at 48. The floor of 0.6 reads per cycle needs at least 53 entries. A miss holds its entry for a second round trip, so the workload's miss share lowers this figure, and the testbench's workload states its mix. The memory delivers one beat per cycle, so at 0.6 reads per cycle the mix may average at most 1.6 beats per read.
 
-The testbench's workload, with one metadata read in 3.5 reads, measured a mean entry life of 108 cycles, so 64 entries give 0.58 reads per cycle there (Bench record of 2026-12-20). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries gave 81,982 cells and 53 gave 75,276 in the first synthesis, both above the planned 50,000 (First synthesis record of 2026-12-20).
+The testbench's workload, with one metadata read in 3.5 reads, brings an entry round every 105 cycles, 103 of them from allocation to free, so 64 entries give 0.608 reads per cycle there (Workload throughput record of 2026-12-21). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries gave 81,982 cells and 53 gave 75,276 in the first synthesis, both above the planned 50,000 (First synthesis record of 2026-12-20).
 
 Verdict bound. A clean read is accepted at E0 and its verdict is sampled at E7, or at E8 when a replay delayed it by one cycle in the intake. Both lie within the scheduler's bound of 8 cycles, and every longer wait removes the read from speculation.
 

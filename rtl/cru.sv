@@ -135,6 +135,7 @@ module cru
   logic                  lk_replay;
   logic                  lk_clean;
   logic                  lk_held;
+  logic                  lk_data_clear;
 
   // registered notice
   logic        nt_valid;
@@ -144,6 +145,7 @@ module cru
 
   // entry allocation and replays
   logic [6:0]            free_count;
+  logic                  free_soon;
   logic                  free_valid;
   logic [ENTRY_BITS-1:0] free_entry;
   logic                  rp_valid;
@@ -194,6 +196,7 @@ module cru
     .wn_slot     (wn_slot),
     .wn_addr     (wn_addr),
     .free_count  (free_count),
+    .free_soon   (free_soon),
     .free_valid  (free_valid),
     .free_entry  (free_entry),
     .rp_valid    (rp_valid),
@@ -299,6 +302,18 @@ module cru
   logic [2:0]            result_loc_code;
   logic                  result_loc_two;
   logic                  result_loc_split;
+  logic [25:0]           result_pair;
+  logic                  result_early_sent;
+  logic                  early_request;
+  logic [ENTRY_BITS-1:0] early_entry;
+  logic                  early_meta;
+  logic [25:0]           early_pair;
+  logic                  search_same_l3;
+  logic                  search_done;
+  logic                  owner_seen;
+  logic [31:0]           early_addr;
+  logic                  early_two;
+  logic                  early_sent;
 
   // commands from the read table
   logic [OUTSTANDING-1:0] issue_request;
@@ -313,6 +328,10 @@ module cru
   logic                   pick_stall;
   logic                   sent_valid;
   logic                   sent_meta;
+  logic                   fast_load;
+  logic                   fast_valid;
+  logic                   fast_ready;
+  logic                   fast_sent;
 
   // returned beats
   logic                  ret_valid;
@@ -332,6 +351,7 @@ module cru
   logic                  ret_slot;
   logic [26:0]           ret_page;
   logic                  ret_stale;
+  logic [15:0]           ret_tag;
 
   assign ret_meta_beat = ret_valid & ret_meta;
 
@@ -359,6 +379,7 @@ module cru
     .lk_addr           (lk_addr),
     .lk_clean          (lk_clean),
     .lk_held           (lk_held),
+    .lk_data_clear     (lk_data_clear),
     .pr_word           (pr_word),
     .md_hit            (md_hit),
     .md_codes          (md_codes),
@@ -374,7 +395,17 @@ module cru
     .spec_beats        (spec_beats),
     .spec_grant        (spec_grant),
     .search_page       (search_page),
+    .search_same_l3    (search_same_l3),
     .search_same_page  (search_same_page),
+    .search_done       (search_done),
+    .owner_seen        (owner_seen),
+    .early_request     (early_request),
+    .early_entry       (early_entry),
+    .early_meta        (early_meta),
+    .early_pair        (early_pair),
+    .early_addr        (early_addr),
+    .early_two         (early_two),
+    .early_sent        (early_sent),
     .result_valid      (result_valid),
     .result_entry      (result_entry),
     .result_marked     (result_marked),
@@ -388,6 +419,8 @@ module cru
     .result_loc_code   (result_loc_code),
     .result_loc_two    (result_loc_two),
     .result_loc_split  (result_loc_split),
+    .result_pair       (result_pair),
+    .result_early_sent (result_early_sent),
     .vrd_valid         (vrd_valid),
     .vrd_kind          (vrd_kind),
     .tr_valid          (tr_valid),
@@ -406,10 +439,12 @@ module cru
     .lk_tag            (lk_tag),
     .lk_replay         (lk_replay),
     .lk_held           (lk_held),
+    .lk_data_clear     (lk_data_clear),
     .nt_valid          (nt_valid),
     .nt_kind           (nt_kind),
     .nt_addr           (nt_addr),
     .free_count        (free_count),
+    .free_soon         (free_soon),
     .free_valid        (free_valid),
     .free_entry        (free_entry),
     .rp_valid          (rp_valid),
@@ -417,7 +452,10 @@ module cru
     .rp_addr           (rp_addr),
     .rp_ready          (rp_ready),
     .search_page       (search_page),
+    .search_same_l3    (search_same_l3),
     .search_same_page  (search_same_page),
+    .search_done       (search_done),
+    .owner_seen        (owner_seen),
     .result_valid      (result_valid),
     .result_entry      (result_entry),
     .result_marked     (result_marked),
@@ -431,6 +469,7 @@ module cru
     .result_loc_code   (result_loc_code),
     .result_loc_two    (result_loc_two),
     .result_loc_split  (result_loc_split),
+    .result_early_sent (result_early_sent),
     .issue_request     (issue_request),
     .pick_entry        (pick_entry),
     .pick_meta         (pick_meta),
@@ -443,6 +482,13 @@ module cru
     .pick_stall        (pick_stall),
     .sent_valid        (sent_valid),
     .sent_meta         (sent_meta),
+    .early_sent        (early_sent),
+    .early_meta        (early_meta),
+    .early_entry       (early_entry),
+    .fast_load         (fast_load),
+    .fast_valid        (fast_valid),
+    .fast_ready        (fast_ready),
+    .fast_sent         (fast_sent),
     .ret_valid         (ret_valid),
     .ret_meta          (ret_meta),
     .ret_entry         (ret_entry),
@@ -460,6 +506,7 @@ module cru
     .ret_slot          (ret_slot),
     .ret_page          (ret_page),
     .ret_stale         (ret_stale),
+    .ret_tag           (ret_tag),
     .rf_valid          (rf_valid),
     .rf_codes          (rf_codes),
     .deliver_ready     (deliver_ready),
@@ -495,9 +542,24 @@ module cru
     .spec_addr     (spec_addr),
     .spec_beats    (spec_beats),
     .spec_grant    (spec_grant),
+    .early_request (early_request),
+    .early_entry   (early_entry),
+    .early_meta    (early_meta),
+    .early_pair    (early_pair),
+    .early_addr    (early_addr),
+    .early_two     (early_two),
+    .early_sent    (early_sent),
     .vrd_valid     (vrd_valid),
     .vrd_entry     (result_entry),
     .vrd_kind      (vrd_kind),
+    .result_hit    (result_hit),
+    .result_pair   (result_pair),
+    .result_addr   (result_loc_addr),
+    .result_two    (result_loc_two),
+    .fast_load     (fast_load),
+    .fast_valid    (fast_valid),
+    .fast_ready    (fast_ready),
+    .fast_sent     (fast_sent),
     .issue_request (issue_request),
     .pick_entry    (pick_entry),
     .pick_meta     (pick_meta),
@@ -551,6 +613,7 @@ module cru
     .ret_slot        (ret_slot),
     .ret_page        (ret_page),
     .ret_stale       (ret_stale),
+    .ret_tag         (ret_tag),
     .rf_valid        (rf_valid),
     .rf_page         (rf_page),
     .rf_codes        (rf_codes),

@@ -17,6 +17,7 @@ module cru_intake
   input  logic [32:0]           wn_addr,
 
   input  logic [6:0]            free_count,
+  input  logic                  free_soon,
   // verilator lint_off UNUSEDSIGNAL
   input  logic                  free_valid,
   // verilator lint_on UNUSEDSIGNAL
@@ -203,7 +204,7 @@ module cru_intake
     if (rst) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= free_count > 7'(promised);
+      ready_q <= free_soon ? free_count >= 7'(promised) : free_count > 7'(promised);
     end
   end
 

@@ -24,9 +24,26 @@ module cru_issue
   input  logic [31:0]            spec_addr,
   input  logic                   spec_beats,
   output logic                   spec_grant,
+  input  logic                   early_request,
+  input  logic [ENTRY_BITS-1:0]  early_entry,
+  input  logic                   early_meta,
+  input  logic [25:0]            early_pair,
+  input  logic [31:0]            early_addr,
+  input  logic                   early_two,
+  output logic                   early_sent,
   input  logic                   vrd_valid,
   input  logic [ENTRY_BITS-1:0]  vrd_entry,
   input  logic [1:0]             vrd_kind,
+
+  // command of the newest lookup result
+  input  logic                   result_hit,
+  input  logic [25:0]            result_pair,
+  input  logic [31:0]            result_addr,
+  input  logic                   result_two,
+  input  logic                   fast_load,
+  input  logic                   fast_valid,
+  input  logic                   fast_ready,
+  output logic                   fast_sent,
 
   // read-table entries with a command to send
   input  logic [OUTSTANDING-1:0] issue_request,
@@ -74,13 +91,18 @@ module cru_issue
 
   logic       page_ok;
   logic       needs_page;
+  logic       part_one;
 
   assign has_credit = credits != 6'd0;
   assign spec_grant = spec_request & has_credit;
   assign pick_ready = pick_valid & (pick_meta | pick_data);
   assign needs_page = pick_meta | (pick_split & !pick_part);
-  assign other_send = pick_ready & has_credit & !spec_grant & (page_ok | !needs_page);
-  assign send = spec_grant | other_send;
+  // part 1 of a split line takes the slot after its part 0 unless a speculative command does
+  assign part_one = pick_ready & pick_split & pick_part;
+  assign early_sent = early_request & has_credit & !spec_grant & !part_one;
+  assign fast_sent = fast_ready & has_credit & !spec_grant & !part_one & !early_sent;
+  assign other_send = pick_ready & has_credit & !spec_grant & !early_sent & !fast_sent & (page_ok | !needs_page);
+  assign send = spec_grant | early_sent | fast_sent | other_send;
 
   assign sent_valid = other_send;
   assign sent_meta = pick_meta;
@@ -114,6 +136,21 @@ module cru_issue
   assign meta_addr = meta_base + 32'(page_q[26:1]);
   assign data_addr = (pick_split & !pick_part) ? {1'b0, page_q, 4'hf} : pick_loc_addr;
 
+  // the command of the newest lookup result, built when it is offered
+  logic                  fast_meta;
+  logic [ENTRY_BITS-1:0] fast_entry;
+  logic [31:0]           fast_addr;
+  logic                  fast_two;
+
+  always_ff @(posedge clk_table) begin
+    if (fast_load) begin
+      fast_meta <= !result_hit;
+      fast_entry <= vrd_entry;
+      fast_addr <= result_hit ? result_addr : meta_base + 32'(result_pair);
+      fast_two <= result_hit & result_two;
+    end
+  end
+
   always_ff @(posedge clk_table) begin
     if (rst) begin
       sc_cmd_valid <= 1'b0;
@@ -128,6 +165,16 @@ module cru_issue
         sc_cmd_beats <= spec_beats;
         sc_cmd_id <= {2'b00, spec_entry};
         sc_cmd_kind <= CMD_SPECULATIVE;
+      end else if (early_sent) begin
+        sc_cmd_addr <= early_meta ? meta_base + 32'(early_pair) : early_addr;
+        sc_cmd_beats <= !early_meta & early_two;
+        sc_cmd_id <= {early_meta, 1'b0, early_entry};
+        sc_cmd_kind <= early_meta ? CMD_METADATA : CMD_VERIFIED;
+      end else if (fast_sent) begin
+        sc_cmd_addr <= fast_addr;
+        sc_cmd_beats <= fast_two;
+        sc_cmd_id <= {fast_meta, 1'b0, fast_entry};
+        sc_cmd_kind <= fast_meta ? CMD_METADATA : CMD_VERIFIED;
       end else if (other_send & pick_meta) begin
         sc_cmd_addr <= meta_addr;
         sc_cmd_beats <= 1'b0;
@@ -168,6 +215,9 @@ module cru_issue
     candidates = SLOTS'(issue_request);
     if (pick_valid) begin
       candidates[pick_entry] = 1'b0;
+    end
+    if (fast_valid) begin
+      candidates[fast_entry] = 1'b0;
     end
   end
 

@@ -10,6 +10,7 @@ module cru_locator
   input  logic [32:0]           lk_addr,
   input  logic                  lk_clean,
   input  logic                  lk_held,
+  input  logic                  lk_data_clear,
   input  logic [63:0]           pr_word,
   input  logic                  md_hit,
   input  logic [191:0]          md_codes,
@@ -30,9 +31,19 @@ module cru_locator
   output logic                  spec_beats,
   input  logic                  spec_grant,
 
-  // owner search at V1
+  // owner search from L3, and a command of the read at V1
   output logic [26:0]           search_page,
+  output logic                  search_same_l3,
   output logic                  search_same_page,
+  input  logic                  search_done,
+  input  logic                  owner_seen,
+  output logic                  early_request,
+  output logic [ENTRY_BITS-1:0] early_entry,
+  output logic                  early_meta,
+  output logic [25:0]           early_pair,
+  output logic [31:0]           early_addr,
+  output logic                  early_two,
+  input  logic                  early_sent,
 
   // lookup result at V2
   output logic                  result_valid,
@@ -48,6 +59,8 @@ module cru_locator
   output logic [2:0]            result_loc_code,
   output logic                  result_loc_two,
   output logic                  result_loc_split,
+  output logic [25:0]           result_pair,
+  output logic                  result_early_sent,
 
   // verdict at V2
   output logic                  vrd_valid,
@@ -84,6 +97,7 @@ module cru_locator
   logic [ENTRY_BITS-1:0] l2_entry;
   logic [32:0]           l2_addr;
   logic                  l2_clean;
+  logic                  l2_data_clear;
   logic                  l2_marked;
   logic [63:0]           l2_word;
   logic                  l2_hit;
@@ -103,6 +117,7 @@ module cru_locator
       l2_entry <= lk_entry;
       l2_addr <= lk_addr;
       l2_clean <= lk_clean;
+      l2_data_clear <= lk_data_clear;
       l2_marked <= marks(lk_addr, notice_start, notice_post, nt_addr);
       l2_word <= pr_word;
       l2_hit <= md_hit;
@@ -162,6 +177,8 @@ module cru_locator
   logic                  l3_valid;
   logic [ENTRY_BITS-1:0] l3_entry;
   logic [32:0]           l3_addr;
+  logic                  l3_clean;
+  logic                  l3_data_clear;
   logic                  l3_marked;
   logic                  l3_hit;
   logic [31:0]           l3_ptr;
@@ -187,6 +204,8 @@ module cru_locator
     if (l2_valid) begin
       l3_entry <= l2_entry;
       l3_addr <= l2_addr;
+      l3_clean <= l2_clean;
+      l3_data_clear <= l2_data_clear;
       l3_marked <= l2_marked | marks(l2_addr, notice_start, notice_post, nt_addr);
       l3_hit <= l2_hit;
       l3_ptr <= l2_ptr;
@@ -218,6 +237,8 @@ module cru_locator
   logic                  v1_valid;
   logic [ENTRY_BITS-1:0] v1_entry;
   logic [32:0]           v1_addr;
+  logic                  v1_clean;
+  logic                  v1_data_clear;
   logic                  v1_marked;
   logic                  v1_hit;
   logic [31:0]           v1_ptr;
@@ -243,6 +264,8 @@ module cru_locator
     if (l3_valid) begin
       v1_entry <= l3_entry;
       v1_addr <= l3_addr;
+      v1_clean <= l3_clean;
+      v1_data_clear <= l3_data_clear;
       v1_marked <= l3_marked | marks(l3_addr, notice_start, notice_post, nt_addr);
       v1_hit <= l3_hit;
       v1_ptr <= l3_ptr;
@@ -332,6 +355,7 @@ module cru_locator
   logic                  v2_marked;
   logic                  v2_hit;
   logic                  v2_speculated;
+  logic                  v2_early_sent;
   logic                  v2_equal;
   logic                  v2_zero;
   logic [8:0]            v2_offset;
@@ -356,6 +380,7 @@ module cru_locator
       v2_marked <= v1_marked | marks(v1_addr, notice_start, notice_post, nt_addr);
       v2_hit <= v1_hit;
       v2_speculated <= v1_speculated;
+      v2_early_sent <= early_sent;
       v2_equal <= v1_equal;
       v2_zero <= v1_code == 3'd0;
       v2_offset <= v1_offset;
@@ -367,8 +392,26 @@ module cru_locator
     end
   end
 
-  assign search_page = v1_addr[32:6];
+  assign search_page = l3_addr[32:6];
+  assign search_same_l3 = l3_addr[32:6] == v2_addr[32:6];
   assign search_same_page = v1_addr[32:6] == v2_addr[32:6];
+
+  // A hit that was not speculated offers its verified command at V1 when its entry has no beat
+  // open and no unverified data, and a mark from V1 on makes the entry drop the beats. A new
+  // read that missed offers its metadata command at V1 when the search at L3 found no owner
+  // and the read at V2 is no miss of the same page, which could become the owner at this edge.
+  // A start from V1 on discards the refill. Both come from registered flags.
+  logic v1_data;
+  logic v1_meta;
+
+  assign v1_data = v1_hit & v1_data_clear & !v1_speculated & (v1_code != 3'd0) & !v1_split;
+  assign v1_meta = !v1_hit & v1_clean & search_done & !owner_seen & !(search_same_page & v2_valid & !v2_hit);
+  assign early_request = v1_valid & !v1_marked & (v1_data | v1_meta);
+  assign early_entry = v1_entry;
+  assign early_meta = !v1_hit;
+  assign early_pair = v1_addr[32:7];
+  assign early_addr = v1_true_addr;
+  assign early_two = v1_two;
 
   // verdict, counting a mark applied in this cycle
   assign result_valid = v2_valid;
@@ -384,6 +427,8 @@ module cru_locator
   assign result_loc_code = v2_loc_code;
   assign result_loc_two = v2_loc_two;
   assign result_loc_split = v2_loc_split;
+  assign result_pair = v2_addr[32:7];
+  assign result_early_sent = v2_early_sent;
 
   assign vrd_valid = v2_valid & v2_speculated;
 

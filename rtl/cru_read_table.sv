@@ -11,6 +11,7 @@ module cru_read_table
   input  logic [15:0]            lk_tag,
   input  logic                   lk_replay,
   input  logic                   lk_held,
+  output logic                   lk_data_clear,
 
   // notice register
   input  logic                   nt_valid,
@@ -19,6 +20,7 @@ module cru_read_table
 
   // allocation and replays
   output logic [6:0]             free_count,
+  output logic                   free_soon,
   output logic                   free_valid,
   output logic [ENTRY_BITS-1:0]  free_entry,
   output logic                   rp_valid,
@@ -28,7 +30,10 @@ module cru_read_table
 
   // lookup result and owner search
   input  logic [26:0]            search_page,
+  input  logic                   search_same_l3,
   input  logic                   search_same_page,
+  output logic                   search_done,
+  output logic                   owner_seen,
   input  logic                   result_valid,
   input  logic [ENTRY_BITS-1:0]  result_entry,
   input  logic                   result_marked,
@@ -42,6 +47,7 @@ module cru_read_table
   input  logic [2:0]             result_loc_code,
   input  logic                   result_loc_two,
   input  logic                   result_loc_split,
+  input  logic                   result_early_sent,
 
   // commands
   output logic [OUTSTANDING-1:0] issue_request,
@@ -56,6 +62,13 @@ module cru_read_table
   output logic                   pick_stall,
   input  logic                   sent_valid,
   input  logic                   sent_meta,
+  input  logic                   early_sent,
+  input  logic                   early_meta,
+  input  logic [ENTRY_BITS-1:0]  early_entry,
+  output logic                   fast_load,
+  output logic                   fast_valid,
+  output logic                   fast_ready,
+  input  logic                   fast_sent,
 
   // returned beats
   input  logic                   ret_valid,
@@ -75,6 +88,7 @@ module cru_read_table
   output logic                   ret_slot,
   output logic [26:0]            ret_page,
   output logic                   ret_stale,
+  output logic [15:0]            ret_tag,
 
   // refill presented to the metadata cache
   input  logic                   rf_valid,
@@ -134,7 +148,7 @@ module cru_read_table
   logic [OUTSTANDING-1:0] slot_q;
   logic [ENTRY_BITS-1:0] wait_owner_q [OUTSTANDING];
 
-  // split registers, the refill register and the marks of this cycle
+  // split registers, the refill register, the command offer and the marks of this cycle
   logic [1:0]             split_busy_q;
   logic [ENTRY_BITS-1:0]  split_owner_q [2];
   logic [191:0]           refill_codes_q;
@@ -145,6 +159,8 @@ module cru_read_table
   logic [ENTRY_BITS-1:0]  check_entry_q;
   logic                   check_ok_q;
   logic [OUTSTANDING-1:0] mark;
+  logic                   fast_meta_q;
+  logic [OUTSTANDING-1:0] fast_hot_q;
 
   // notice kinds
   logic notice_post;
@@ -164,13 +180,12 @@ module cru_read_table
   logic [OUTSTANDING-1:0] at_pick;
   logic [OUTSTANDING-1:0] at_page;
   logic [OUTSTANDING-1:0] at_return;
-  logic [OUTSTANDING-1:0] at_info;
   logic [OUTSTANDING-1:0] at_read;
-  logic [ENTRY_BITS-1:0]  info_entry;
   logic [OUTSTANDING-1:0] at_split0;
   logic [OUTSTANDING-1:0] at_split1;
   logic [OUTSTANDING-1:0] at_serve;
   logic [OUTSTANDING-1:0] at_check;
+  logic [OUTSTANDING-1:0] at_early;
 
   always_comb begin
     for (int e = 0; e < OUTSTANDING; e++) begin
@@ -180,17 +195,14 @@ module cru_read_table
       at_pick[e] = pick_entry == ENTRY_BITS'(e);
       at_return[e] = ret_entry == ENTRY_BITS'(e);
       at_page[e] = pick_stall ? ret_entry == ENTRY_BITS'(e) : pick_entry == ENTRY_BITS'(e);
-      at_info[e] = info_entry == ENTRY_BITS'(e);
       at_read[e] = read_entry == ENTRY_BITS'(e);
       at_split0[e] = split_owner_q[0] == ENTRY_BITS'(e);
       at_split1[e] = split_owner_q[1] == ENTRY_BITS'(e);
       at_serve[e] = serve_hot_q[e];
       at_check[e] = check_entry_q == ENTRY_BITS'(e);
+      at_early[e] = early_entry == ENTRY_BITS'(e);
     end
   end
-
-  // entry delivered in this cycle
-  assign info_entry = read_valid ? read_entry : ret_entry;
 
   // free entries outside L1
   logic                   new_in_l1;
@@ -232,10 +244,12 @@ module cru_read_table
 
   assign result_match = (result_offset == {2'b00, stored_prediction[9:3]}) & (result_loc_code == stored_prediction[2:0]);
 
-  // the owner search borrows the notice comparators in a cycle without a notice, and a search
-  // that meets a notice finds no owner, so that miss sends its own metadata read
+  // The owner search borrows the notice comparators at L3 in a cycle without a notice, and a
+  // search that meets a notice finds no owner, so that miss sends its own metadata read. An
+  // owner made by the result of a read ahead of the same page is added at each later edge.
   logic [26:0]            compare_page;
   logic [OUTSTANDING-1:0] page_match;
+  logic [OUTSTANDING-1:0] search_l3_q;
   logic [OUTSTANDING-1:0] search_q;
   logic [OUTSTANDING-1:0] owner_back;
   logic [OUTSTANDING-1:0] owner_live;
@@ -247,11 +261,14 @@ module cru_read_table
   assign owner_live = search_q & owner_q & ~owner_back;
   assign owner_found = |owner_live;
   assign owner_index = lowest(SLOTS'(owner_live));
-  assign new_owner = result_valid & !result_marked & !result_hit & !owner_found;
+  assign new_owner = result_valid & !result_marked & !result_hit & (result_early_sent | !owner_found);
+  assign owner_seen = |(search_l3_q & owner_q);
 
   always_ff @(posedge clk) begin
+    search_done <= !nt_valid;
     for (int e = 0; e < OUTSTANDING; e++) begin
-      search_q[e] <= (!nt_valid & owner_q[e] & page_match[e]) | (new_owner & search_same_page & at_result[e]);
+      search_l3_q[e] <= (!nt_valid & owner_q[e] & page_match[e]) | (new_owner & search_same_l3 & at_result[e]);
+      search_q[e] <= search_l3_q[e] | (new_owner & search_same_page & at_result[e]);
     end
   end
 
@@ -350,6 +367,9 @@ module cru_read_table
   logic [OUTSTANDING-1:0] is_replay;
   logic [OUTSTANDING-1:0] is_busy;
   logic [OUTSTANDING-1:0] meta_mark;
+  logic [OUTSTANDING-1:0] no_beats;
+  logic [OUTSTANDING-1:0] read_frees;
+  logic [OUTSTANDING-1:0] last_beat_frees;
 
   for (genvar e = 0; e < OUTSTANDING; e++) begin : g_entry
     logic         alloc;
@@ -374,6 +394,7 @@ module cru_read_table
     logic         mismatch;
     logic         discard;
     logic         loc_write;
+    logic         early_data;
     entry_state_t state_d;
     logic [1:0]   count_d;
     logic         drop_d;
@@ -396,9 +417,15 @@ module cru_read_table
     assign meta_back = ret_valid & ret_meta & at_return[e];
     assign complete = data_back & !drop_q[e] & (split_q[e] ? half_q[e] : two_q[e] ? ret_beat : 1'b1);
     assign stored = data_back & !drop_q[e] & split_q[e] & !half_q[e];
-    assign sent_data = sent_valid & !sent_meta & at_pick[e];
-    assign sent_meta_here = sent_valid & sent_meta & at_pick[e];
+    assign sent_data = (sent_valid & !sent_meta & at_pick[e]) | (fast_sent & !fast_meta_q & fast_hot_q[e]);
+    assign sent_meta_here = (sent_valid & sent_meta & at_pick[e]) | (fast_sent & fast_meta_q & fast_hot_q[e]) | (early_sent & early_meta & at_early[e]);
     assign delivered = (read_valid & at_read[e]) | (complete & verified_q[e] & out_room & !mark[e]);
+
+    // delivered now with no beat or metadata command left open, so free at the next edge
+    assign no_beats[e] = count_q[e] == 2'd0;
+    assign read_frees[e] = no_beats[e] & !meta_send_q[e] & !meta_open_q[e];
+    assign last_beat_frees[e] = verified_q[e] & !drop_q[e] & (count_q[e] == 2'd1) & !meta_send_q[e] & !meta_open_q[e]
+                              & (split_q[e] ? half_q[e] : two_q[e] ? ret_beat : 1'b1);
 
     // notice compares
     assign page_match[e] = addr_q[e][32:6] == compare_page;
@@ -422,7 +449,8 @@ module cru_read_table
     // the speculative command stays open after a confirm or a proceed
     assign speculated_open = result_speculated & !result_marked & (result_confirm | !result_hit);
     assign mismatch = result & !result_marked & result_hit & unverified_q[e] & !result_match;
-    assign discard = mark[e] | mismatch | (wake_poison & !mark[e]);
+    assign early_data = result & result_hit & result_early_sent;
+    assign discard = mark[e] | mismatch | (wake_poison & !mark[e]) | (early_data & result_marked);
     assign loc_write = result & (result_hit | result_speculated);
 
     always_comb begin
@@ -447,7 +475,8 @@ module cru_read_table
         count_d = count_d + ((two_q[e] & !split_q[e]) ? 2'd2 : 2'd1);
         part_d = split_q[e];
       end
-      if (result & speculated_open) begin
+      // a verified command sent from V1 is counted with the result
+      if ((result & speculated_open) | early_data) begin
         count_d = result_loc_two ? 2'd2 : 2'd1;
       end
 
@@ -511,7 +540,7 @@ module cru_read_table
                 if (done_q[e] | complete) begin
                   state_d = COMPLETE;
                 end
-              end else if (result_confirm) begin
+              end else if (result_confirm | result_early_sent) begin
                 state_d = DATA;
               end else begin
                 state_d = ISSUE;
@@ -600,7 +629,7 @@ module cru_read_table
       end
       if (result & new_owner) begin
         owner_d = 1'b1;
-        meta_send_d = 1'b1;
+        meta_send_d = !result_early_sent;
       end
       if (meta_mark[e]) begin
         owner_d = 1'b0;
@@ -663,7 +692,7 @@ module cru_read_table
         code_q[e] <= 3'd0;
       end
       if (result & !result_hit) begin
-        wait_owner_q[e] <= owner_found ? owner_index : ENTRY_BITS'(e);
+        wait_owner_q[e] <= (owner_found & !result_early_sent) ? owner_index : ENTRY_BITS'(e);
       end
       if (split_take & at_pick[e]) begin
         slot_q[e] <= take_slot;
@@ -681,6 +710,30 @@ module cru_read_table
     assign is_busy[e] = state_q[e] != FREE;
   end
 
+  // The newest lookup result that needs a command offers it to the issue unit from a register
+  // of its own, ahead of the rotating choice. A split line is left to the rotating choice. The
+  // offer stands while the entry still asks for that command, and a newer one replaces it.
+  logic fast_still;
+
+  assign fast_load = result_valid & !result_marked & !result_early_sent & (result_hit ? (!result_zero & !result_confirm & !result_loc_split) : !owner_found);
+  assign fast_still = |(fast_hot_q & (fast_meta_q ? meta_request : data_request));
+  assign fast_ready = fast_valid & fast_still;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fast_valid <= 1'b0;
+    end else begin
+      fast_valid <= fast_load | (fast_ready & !fast_sent);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_load) begin
+      fast_meta_q <= !result_hit;
+      fast_hot_q <= at_result;
+    end
+  end
+
   // a metadata return borrows the command page read for its refill
   assign pick_stall = ret_valid & ret_meta;
 
@@ -693,14 +746,16 @@ module cru_read_table
     ret_code = 3'd0;
     info_tag = 16'd0;
     info_code = 3'd0;
+    ret_tag = 16'd0;
     for (int e = 0; e < OUTSTANDING; e++) begin
       rp_addr = rp_addr | ({33{at_replay[e]}} & addr_q[e]);
       pick_page = pick_page | ({27{at_page[e]}} & addr_q[e][32:6]);
       pick_loc_addr = pick_loc_addr | ({32{at_pick[e]}} & loc_addr_q[e]);
       ret_lanes = ret_lanes | ({3{at_return[e]}} & lanes_q[e]);
       ret_code = ret_code | ({3{at_return[e]}} & code_q[e]);
-      info_tag = info_tag | ({16{at_info[e]}} & tag_q[e]);
-      info_code = info_code | ({3{at_info[e]}} & code_q[e]);
+      info_tag = info_tag | ({16{at_read[e]}} & tag_q[e]);
+      info_code = info_code | ({3{at_read[e]}} & code_q[e]);
+      ret_tag = ret_tag | ({16{at_return[e]}} & tag_q[e]);
     end
   end
 
@@ -721,7 +776,7 @@ module cru_read_table
   // the returning owner is never free, so its page from the borrowed read stands for its mark
   assign ret_stale = stale_back | (notice_start & (ret_page == nt_addr[32:6]));
 
-  assign info_poison = |(poison_q & at_info);
+  assign info_poison = |(poison_q & at_read);
   // A zero line is only ever delivered from a hold read, so its flag is looked up by the read
   // entry alone, which keeps the return entry out of the 512-bit output select.
   logic [OUTSTANDING-1:0] zero_code;
@@ -733,6 +788,9 @@ module cru_read_table
   end
 
   assign info_zero = |(zero_code & at_read);
+
+  // an entry in L1 with no beat open and no unverified data may send a verified command from V1
+  assign lk_data_clear = |(at_lookup & no_beats & ~unverified_q);
 
   // free entry offer outside L1
   assign free_valid = |free_left;
@@ -767,6 +825,10 @@ module cru_read_table
   logic [6:0]             in_use;
   logic [6:0]             free_left_count;
   logic [6:0]             free_q;
+  logic                   read_freed_q;
+  logic                   return_freed_q;
+  logic                   read_freeing;
+  logic                   return_freeing;
 
   assign free_left = is_free & ~({OUTSTANDING{new_in_l1}} & at_lookup);
 
@@ -783,13 +845,24 @@ module cru_read_table
     if (rst) begin
       occupancy <= 7'd0;
       free_q <= 7'd0;
+      read_freed_q <= 1'b0;
+      return_freed_q <= 1'b0;
     end else begin
       occupancy <= in_use;
       free_q <= free_left_count;
+      read_freed_q <= read_freeing;
+      return_freed_q <= return_freeing;
     end
   end
 
-  assign free_count = free_q - 7'(new_in_l1);
+  // An entry freed by its delivery is announced on free_soon in the delivery cycle, since a
+  // request accepted at the next edge takes its entry two edges later, and counted through its
+  // own flop from the edge that frees it. A line that meets a start or a post is left out, which
+  // keeps the notice compare off rq_ready.
+  assign read_freeing = read_valid & |(at_read & read_frees);
+  assign return_freeing = ret_valid & !ret_meta & out_room & !notice_start & !notice_post & |(at_return & last_beat_frees);
+  assign free_count = free_q + 7'(read_freed_q) + 7'(return_freed_q) - 7'(new_in_l1);
+  assign free_soon = read_freeing | return_freeing;
 
   assign busy = nt_valid | (|is_replay) | (|is_serve) | serve_valid_q | check_valid_q | (|issue_request) | (|deliver_ready);
 

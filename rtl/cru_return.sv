@@ -38,6 +38,7 @@ module cru_return
   input  logic                   ret_slot,
   input  logic [26:0]            ret_page,
   input  logic                   ret_stale,
+  input  logic [15:0]            ret_tag,
 
   // metadata refill
   output logic                   rf_valid,
@@ -170,8 +171,8 @@ module cru_return
       r2_slot_q <= ret_slot;
       r2_entry_q <= rr_id_q[ENTRY_BITS-1:0];
       r2_poison_q <= ret_line_poison;
-      r2_tag_q <= info_tag;
-      r2_size_q <= info_code;
+      r2_tag_q <= ret_tag;
+      r2_size_q <= ret_code;
     end
   end
 
@@ -244,9 +245,10 @@ module cru_return
   assign arrive = r2_straight_q | read_valid;
 
   // A line sent straight in R1 lands one cycle later, so it needs a free output entry after
-  // this cycle's arrival even if nothing leaves. A read arriving now also takes the entry
-  // lookup for its tag, so the line waits in the hold buffer then.
-  assign out_room = !read_valid & ((3'(out_count) + 3'(r2_straight_q)) <= 3'd2);
+  // this cycle's arrival even if nothing leaves. Its tag has its own lookup, so a hold read
+  // arriving in the same cycle does not send it to the hold buffer. The read comes last in the
+  // room check, because read_valid also selects the 512-bit arrival.
+  assign out_room = read_valid ? (out_count <= 2'd1) : ((3'(out_count) + 3'(r2_straight_q)) <= 3'd2);
   assign straight = ret_complete & ret_verified & out_room & !ret_marked;
   assign hold_write = ret_complete & !straight;
 

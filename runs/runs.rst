@@ -6,6 +6,8 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+2026-12-21   none      placement    +1.4     0.0      +18.4    not run    not   24,717       2026-12-21-throughput.rst
+                                                                          run
 2026-12-21   none      global route -437     -166     -127     0          not   24,913       2026-12-21-first-pass.rst
                                                                           run
 2026-12-21   none      clock tree   -385     -105     -129     not run    not                2026-12-21-first-pass.rst

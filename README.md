@@ -8,20 +8,20 @@ The placed and stitched block (RTL of commit d965197, `make scan` of commit 36b1
 
 ## Status
 
-The design is not signed off. The full RTL, testbench, models, constraints for both modes and the flow through scan stitching are in place, and a first pass has taken the stitched placement through the clock tree and global routing. Detailed routing, GDS and a full sign-off run have not been done, and the RTL is not frozen.
+The design is not signed off. The full RTL, testbench, models, constraints for both modes and the flow through scan stitching are in place, and a first pass has taken the stitched placement through the clock tree and global routing. Detailed routing, GDS and a full sign-off run have not been done, and the RTL is not frozen. The first pass used the RTL of commit d965197, from before the throughput changes, which have only been placed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +3.7 ps, -7.0 ps once the chains are stitched | runs/2026-12-21-scan.rst |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +3.7 ps, -7.0 ps once the chains are stitched; +1.4 ps with the throughput changes | runs/2026-12-21-scan.rst, runs/2026-12-21-throughput.rst |
 | Core clock at SS, after the tree | 1.25 ns | -437 ps, TNS -166 ns at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
 | Hold at FF, after the tree | no violation | -127 ps at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
 | Global routing | no overflow | 0 | runs/2026-12-21-first-pass.rst |
-| Reads per cycle, workload | at least 0.6 | 0.580 (open) | runs/2026-12-20-bench.rst |
+| Reads per cycle, workload | at least 0.6 | 0.606 (0.580 on commit d965197) | runs/2026-12-21-throughput.rst |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst |
 | Testbench runs | all pass | 12 of 12 | runs/2026-12-21-mutants.rst |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | runs/2026-12-21-mutants.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
-| Cells | about 50,000 | 84,154 at 64 entries | runs/2026-12-21-placement.rst |
+| Cells | about 50,000 | 87,574 at 64 entries (84,154 on commit d965197) | runs/2026-12-21-throughput.rst |
 | Outline | 1.6:1, 53% starting utilization | 267.8 x 167.4 um, 52.9% | runs/2026-12-21-placement.rst |
 | Return column | about 49 um | 92.6 um | runs/2026-12-21-placement.rst |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,049 to 1,050 flops, 2 lockups, shift simulation passes | runs/2026-12-21-scan.rst |
@@ -31,9 +31,9 @@ The design is not signed off. The full RTL, testbench, models, constraints for b
 
 Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through scan stitching with placed timing met, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, the workload's throughput (0.580 against 0.6), and two mutants of the first bar. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
+Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, and two mutants of the first bar. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
 
-The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the testbench, coverage and mutant figures (commit e7d6af3, and the same mutant figures in CI on commit 6af1614) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
+The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the throughput and cell count of the throughput changes (runs/2026-12-21-throughput.rst), the testbench, coverage and mutant figures (commit e7d6af3, and the same mutant figures in CI on commit 6af1614) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
 
 ## Use
 
