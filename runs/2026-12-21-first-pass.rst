@@ -32,12 +32,14 @@ The worst setup endpoints are the enables of two leaf clock gates, reached from 
 Detailed routing
 ----------------
 
-Detailed routing ran 10% of its first iteration in 13.5 minutes, with no violation so far and 13.4 GB of memory, while CI ran beside it, and was stopped. A second start on the same database reached 30% of the first iteration in 22 minutes, with 10,801 violations and 24.5 GB of memory::
+Detailed routing ran 10% of its first iteration in 13.5 minutes, with no violation so far and 13.4 GB of memory, while CI ran beside it, and was stopped. A second start on the same database reached 40% of the first iteration in 36 minutes, with 10,801 violations and 24.4 GB of memory::
 
     Completing 30% with 10801 violations.
     elapsed time = 00:22:12, memory = 24469.46 (MB).
+    Completing 40% with 10801 violations.
+    elapsed time = 00:36:24, memory = 24420.72 (MB).
 
-At that rate the first iteration alone takes more than an hour, and the later ones must then clear the violations, so the route could not end within the session. It was stopped when the session ended, and with it the fill, the GDS, the final views and ``signoff run`` in full. Detailed routing of this design needs more than 16 GB of memory and more than two hours on eight threads.
+At that rate the first iteration alone takes about 90 minutes, and the later ones must then clear the violations, so the route could not end within the session. It was stopped to leave the machine to CI, and with it the fill, the GDS, the final views and ``signoff run`` in full. Detailed routing of this design needs more than 16 GB of memory and more than two hours on eight threads.
 
 =================== ============ ========== ========== =========== ==========
 Stage               WNS, ps (SS) TNS, ns    Hold, ps   Overflow    Area, um2
