@@ -45,3 +45,20 @@ Mutant  Why no output changes
 ======= ========================================================================================
 
 The control-logic survivors 95, 99 and 110 change no output either. The item stays in ``signoff/pending`` with these figures. Gate-level simulation was not run.
+
+After the throughput changes
+----------------------------
+
+The throughput changes (runs/2026-12-21-throughput.rst) moved the draw. ``.ci/run`` on commit 0738087 caught 20 of 30 over all modules and 17 of 20 in control logic. Five survivors are new, and no test answers them yet:
+
+======= ========================================================================================
+Mutant  Change
+======= ========================================================================================
+0       the owner-search term ``!nt_valid & owner_q[e]`` stuck at 0 (``search_l3_q``)
+18      ``search_same_l3`` inverted in the same search
+23      the lookup result inverted as the condition of the part flag's update
+28      bit 1 of the served entry's size code stuck at 0 in the waiter check
+31      the early free of a delivered entry (``no_beats[e] & !meta_send_q[e]``) stuck at 0
+======= ========================================================================================
+
+Mutant 28 should fail a waiter check whose line has a size code with bit 1 set and whose prefix holds another code, and mutant 0 a second miss on a page whose owner search is the only way to find the refill. Mutant 31 may only slow the free of an entry. Survivors 7, 10, 12, 14 and 20 are those of the table above.
