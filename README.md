@@ -20,7 +20,7 @@ The design is not signed off. The full RTL, testbench, models, constraints for b
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst |
 | Testbench runs | all pass | 12 of 12 | runs/2026-12-21-mutants.rst |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | runs/2026-12-21-mutants.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | 20 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
 | Cells | about 50,000 | 87,574 at 64 entries (84,154 on commit d965197) | runs/2026-12-21-throughput.rst |
 | Outline | 1.6:1, 53% starting utilization | 267.8 x 167.4 um, 52.9% | runs/2026-12-21-placement.rst |
 | Return column | about 49 um | 92.6 um | runs/2026-12-21-placement.rst |
@@ -31,9 +31,9 @@ The design is not signed off. The full RTL, testbench, models, constraints for b
 
 Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through scan stitching with placed timing met, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, and two mutants of the first bar. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
+Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, and six mutants of the first bar, five of them new since the throughput changes. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
 
-The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the throughput and cell count of the throughput changes (runs/2026-12-21-throughput.rst), the testbench, coverage and mutant figures (commit e7d6af3, and the same mutant figures in CI on commit 6af1614) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
+The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the throughput and cell count of the throughput changes (runs/2026-12-21-throughput.rst), the testbench and coverage figures (commit e7d6af3), the mutant figures (CI on commit 0738087) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
 
 ## Use
 
