@@ -273,7 +273,7 @@ The derivations below use the figures of the first synthesis where they exist, a
 
 Throughput. An entry lives from allocation to delivery, about 4 + 80 + 4 = 88 cycles with an 80-cycle memory round trip. With ``OUTSTANDING`` entries the read table sustains ``OUTSTANDING`` / 88 reads per cycle: 0.73 at 64 entries and 0.55 at 48. The floor of 0.6 reads per cycle needs at least 53 entries. A miss holds its entry for a second round trip, so the workload's miss share lowers this figure, and the testbench's workload states its mix. The memory delivers one beat per cycle, so at 0.6 reads per cycle the mix may average at most 1.6 beats per read.
 
-The testbench's workload, with one metadata read in 3.5 reads, brings an entry round every 105 cycles, 103 of them from allocation to free, so 64 entries give 0.608 reads per cycle there (Workload throughput record of 2026-12-21). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries gave 81,982 cells and 53 gave 75,276 in the first synthesis, both above the planned 50,000 (First synthesis record of 2026-12-20).
+The testbench's workload, with one metadata read in 3.5 reads, brings an entry round every 106 cycles, 103 of them from allocation to free, so 64 entries give 0.606 reads per cycle there (Workload throughput record of 2026-12-21). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries gave 81,982 cells and 53 gave 75,276 in the first synthesis, both above the planned 50,000 (First synthesis record of 2026-12-20).
 
 Verdict bound. A clean read is accepted at E0 and its verdict is sampled at E7, or at E8 when a replay delayed it by one cycle in the intake. Both lie within the scheduler's bound of 8 cycles, and every longer wait removes the read from speculation.
 

@@ -6,7 +6,7 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
-2026-12-21   none      placement    +1.4     0.0      +18.4    not run    not   24,717       2026-12-21-throughput.rst
+2026-12-21   none      placement    +2.2     0.0      +18.4    not run    not   24,697       2026-12-21-throughput.rst
                                                                           run
 2026-12-21   none      global route -437     -166     -127     0          not   24,913       2026-12-21-first-pass.rst
                                                                           run

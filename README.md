@@ -12,7 +12,7 @@ The design is not signed off. The full RTL, testbench, models, constraints for b
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +3.7 ps, -7.0 ps once the chains are stitched; +1.4 ps with the throughput changes | runs/2026-12-21-scan.rst, runs/2026-12-21-throughput.rst |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +3.7 ps, -7.0 ps once the chains are stitched; +2.2 ps with the throughput changes | runs/2026-12-21-scan.rst, runs/2026-12-21-throughput.rst |
 | Core clock at SS, after the tree | 1.25 ns | -437 ps, TNS -166 ns at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
 | Hold at FF, after the tree | no violation | -127 ps at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
 | Global routing | no overflow | 0 | runs/2026-12-21-first-pass.rst |
@@ -21,7 +21,7 @@ The design is not signed off. The full RTL, testbench, models, constraints for b
 | Testbench runs | all pass | 12 of 12 | runs/2026-12-21-mutants.rst |
 | Coverage | 90% of lines and branches | 99.4% and 98.9% | runs/2026-12-21-mutants.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | 20 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
-| Cells | about 50,000 | 87,574 at 64 entries (84,154 on commit d965197) | runs/2026-12-21-throughput.rst |
+| Cells | about 50,000 | 87,891 at 64 entries (84,154 on commit d965197) | runs/2026-12-21-throughput.rst |
 | Outline | 1.6:1, 53% starting utilization | 267.8 x 167.4 um, 52.9% | runs/2026-12-21-placement.rst |
 | Return column | about 49 um | 92.6 um | runs/2026-12-21-placement.rst |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,049 to 1,050 flops, 2 lockups, shift simulation passes | runs/2026-12-21-scan.rst |
