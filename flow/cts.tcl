@@ -101,13 +101,14 @@ estimate_parasitics -placement
 read_constraints $::env(SDC_FUNC)
 
 # timing repair at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+  -max_iterations $setup_repair_iterations -verbose
 
 # The functional constraints hold scan_en low, which leaves the chains
 # untimed. It is freed for hold repair, so that shift paths are repaired
 # too, and held again after it.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -41,11 +41,12 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+  -max_iterations $setup_repair_iterations -verbose
 
 # hold on the shift paths too, with scan_en free
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 route_globally -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt

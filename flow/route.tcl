@@ -9,12 +9,17 @@ if {![grt::have_routes]} {
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
-# violations left after the last iteration stop the stage
+# Violations left after the last iteration are reported and the stage goes
+# on, so that the GDS is written and sign-off's DRC lists them; the
+# ROUTE_STRICT setting stops the stage on them instead.
 set violations [drt::detailed_route_num_drvs]
 puts "route: $violations violations after the last iteration"
 if {$violations} {
-  write_db $flow_dir/7_route_failed.odb
-  error "detailed routing left $violations violations, see $report_dir/7_route_drc.rpt"
+  if {[info exists ::env(ROUTE_STRICT)] && $::env(ROUTE_STRICT)} {
+    write_db $flow_dir/7_route_failed.odb
+    error "detailed routing left $violations violations, see $report_dir/7_route_drc.rpt"
+  }
+  puts "route: WARNING $violations routing violations left, see $report_dir/7_route_drc.rpt"
 }
 if {![design_is_routed]} {
   error "detailed routing left nets unrouted"
