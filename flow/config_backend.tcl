@@ -8,12 +8,14 @@ set macro_clock_reach 50.0
 set setup_margin 0
 set setup_repair_tns 100
 set hold_margin 20
-# Repair after the tree and at global route is bounded, so that a tree
-# that misses by hundreds of picoseconds cannot hold up the stages behind
-# it: setup repair gained about 1 ps for each ten iterations once past
-# -130 ps, and hold repair once added 12,800 buffers without ending.
-set setup_repair_iterations 400
+# Hold repair is held to a budget of added buffers, because it once added
+# 12,800 without ending while the tree left gated and free branches 100 ps
+# apart at FF.
 set hold_buffer_percent 6
+
+# Repair runs once, after the tree. The second round at global route is
+# left out of the first full pass to shorten it; 1 turns it back on.
+set repair_at_global_route 0
 
 # global and detailed routing
 # Capacity held back on each layer, most on M2 and M3, where the pins and

@@ -101,14 +101,17 @@ estimate_parasitics -placement
 read_constraints $::env(SDC_FUNC)
 
 # timing repair at both corners
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
-  -max_iterations $setup_repair_iterations -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
 
 # The functional constraints hold scan_en low, which leaves the chains
 # untimed. It is freed for hold repair, so that shift paths are repaired
 # too, and held again after it.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
+# hold repair stops with an error once it reaches its buffer budget; the
+# buffers placed by then stay, and the misses left are reported below
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+  puts "cts: WARNING hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

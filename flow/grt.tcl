@@ -37,20 +37,23 @@ proc route_globally {args} {
 route_globally -congestion_report_file $report_dir/6_grt_congestion.rpt
 
 # repair on global-route parasitics, rerouting the nets that moved
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
-  -max_iterations $setup_repair_iterations -verbose
+if {$repair_at_global_route} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
 
-# hold on the shift paths too, with scan_en free
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-route_globally -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
-check_placement -verbose
+  # hold on the shift paths too, with scan_en free
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
+    puts "grt: WARNING hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  route_globally -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+  check_placement -verbose
+}
 
 # antennas
 # ASAP7's technology LEF has no antenna rules and its library no diode, so
