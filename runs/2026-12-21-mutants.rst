@@ -61,4 +61,35 @@ Mutant  Change
 31      the early free of a delivered entry (``no_beats[e] & !meta_send_q[e]``) stuck at 0
 ======= ========================================================================================
 
-Mutant 28 should fail a waiter check whose line has a size code with bit 1 set and whose prefix holds another code, and mutant 0 a second miss on a page whose owner search is the only way to find the refill. Mutant 31 may only slow the free of an entry. Survivors 7, 10, 12, 14 and 20 are those of the table above.
+In this draw, survivors 7, 10, 12 and 14 are those of the table above, and survivor 20 is the ``!drop_q`` mutant that the table lists as 18.
+
+After the new checks
+--------------------
+
+Three cases from the specification were added to ``tb/cru_tb_tests.sv``, and each failed on its mutant, both on the check's own mutated netlist and on a hand-mutated copy of the RTL, before it passed on the design:
+
+======= ============ ==========================================================================================
+Mutant  Run          Case
+======= ============ ==========================================================================================
+0, 18   ``full``     Misses of eight new pages in consecutive cycles become owners, moved through entries 0 to 61
+                     by spacer reads with a long return. Each must send its own metadata command while the other
+                     refills are held, and a later miss of each page must wait on its open refill.
+28      ``ordering`` Speculated misses whose predicted code differs from the page's codes in bit 1 alone must
+                     replay after the refill, so the delivered line matches the reference model.
+31      ``full``     With 63 entries held, a read waiting on the full table must be taken no later than the edge
+                     that puts the zero line of the one free entry on ``dc_valid``, in each of the 64 entries.
+======= ============ ==========================================================================================
+
+The first failures were ``misses from entry 12: 2 metadata commands for page 22a0a56 while its refill was open, not one`` (mutant 0), ``misses from entry 0: no metadata command for page 244a209 in 100 cycles`` (18), six line mismatches in ``ordering`` (28) and ``the waiting read was taken 2 cycles after the zero line in it reached dc_valid`` (31).
+
+``signoff run signoff/cru.toml --only bench,coverage,mutants -j 4`` on the design with these tests then gave:
+
+=============================== ==========
+Bar                             Result
+=============================== ==========
+All modules, 26 of 30 needed    24 of 30
+Control logic, 14 of 20 needed  17 of 20
+Coverage, lines and branches    99.2% and 98.7%
+=============================== ==========
+
+Survivor 23, the lookup result inverted as the condition of the part flag's update, changes no output. The flag then clears during the lookup cycles rather than at the result, and it is read in between only when an owner entry is picked for a metadata command after a second owner of the same page has refilled it; even there, only the mutant follows the order that the specification gives. With 7, 10, 12, 14, 20 and 23 all unable to change an output, no test can reach 26 of 30 on this draw, and the item stays open.

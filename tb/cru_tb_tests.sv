@@ -613,6 +613,38 @@ package cru_tb_tests;
       end
     endtask
 
+    // the predicted code differs from the codes of lines 0 to L in bit 1 alone, so the refill must
+    // send the speculated misses to replay rather than verify them
+    task refill_check_of_near_code(int predicted, int actual);
+      page_t page;
+      int codes[64];
+      return_rule rule;
+      read_request requests[$];
+      string what;
+      what = $sformatf("speculated miss predicting code %0d on lines of code %0d", predicted, actual);
+      mixed_codes(codes);
+      for (int line = 0; line < 20; line++) begin
+        codes[line] = actual;
+      end
+      page = fresh_page();
+      void'(model.install_page(page, codes));
+      train_predictor(page, predicted);
+      rule = scheduler.add_rule(model.meta_base + {6'b0, page[26:1]}, METADATA);
+      rule.latency = 60;
+      for (int k = 0; k < 3; k++) begin
+        requests.push_back(read_line(page, 5 + 7 * k, what));
+      end
+      wait_accepted(requests[2]);
+      cycles(8);
+      foreach (requests[k]) begin
+        if (requests[k].record.verdict != PROCEED) begin
+          fail($sformatf("%s: tag %h got verdict %0d, not proceed, so the case was not exercised", what,
+                         requests[k].tag, requests[k].record.verdict));
+        end
+      end
+      settle(what);
+    endtask
+
     // reads held at intake, refills beside a stream of hits, and reads that wait a cycle in intake
     task test_ordering();
       page_t trained[4];
@@ -683,6 +715,8 @@ package cru_tb_tests;
 
       same_beat_stream();
       misses_on_one_refill();
+      refill_check_of_near_code(3, 1);
+      refill_check_of_near_code(6, 4);
       finish_checks("ordering");
     endtask
 
@@ -1802,6 +1836,153 @@ package cru_tb_tests;
       end
     endtask
 
+    // Misses of eight new pages in consecutive cycles become owners in eight entries in a row, with
+    // every refill held, and each sends its own metadata command. A later miss of each page comes
+    // after its owner has left the pipeline and must wait on that refill. Spacer reads with a long
+    // return move the owners six entries on in each round.
+    task misses_in_every_entry();
+      page_t spacer;
+      page_t pages[$];
+      return_rule rules[$];
+      read_request later[$];
+      location_t where;
+      read_request request;
+      spacer = add_page(7);
+      request = read_line(spacer, 0, "spacer fill");
+      wait_delivered(request);
+      where = model.pages[spacer].layout().locate(spacer, 0);
+      for (int base = 0; base < 57; base = (base == 54) ? 56 : base + 6) begin
+        return_rule hold;
+        longint start;
+        int missing;
+        pages.delete();
+        rules.delete();
+        later.delete();
+        hold = scheduler.add_rule(where.address, -1, base);
+        hold.latency = 150;
+        for (int k = 0; k < base; k++) begin
+          void'(read_line(spacer, 0, "spacer with a long return"));
+        end
+        start = now;
+        while (hold.matched < base) begin
+          @(negedge pins.clk);
+          if (now - start > 1000) begin
+            fail($sformatf("misses in every entry: %0d of %0d spacer reads reached DRAM", hold.matched, base));
+            finish_run();
+          end
+        end
+
+        for (int k = 0; k < 8; k++) begin
+          pages.push_back(add_page(-1));
+        end
+        foreach (pages[k]) begin
+          rules.push_back(scheduler.add_rule(model.meta_base + {6'b0, pages[k][26:1]}, METADATA, 2));
+          rules[k].release_at = FOREVER;
+          void'(read_line(pages[k], 4 + k, "first miss of a page"));
+        end
+        start = now;
+        missing = 8;
+        while (missing > 0 && now - start < 100) begin
+          @(negedge pins.clk);
+          missing = 0;
+          foreach (rules[k]) begin
+            missing += (rules[k].matched == 0);
+          end
+        end
+        foreach (rules[k]) begin
+          if (rules[k].matched == 0) begin
+            fail($sformatf("misses from entry %0d: no metadata command for page %h in 100 cycles while the refills of other pages were held",
+                           base, pages[k]));
+          end
+        end
+
+        foreach (pages[k]) begin
+          later.push_back(read_line(pages[k], 40 + k, "miss after the owner left the pipeline", (k == 0) ? 6 : 0));
+        end
+        wait_accepted(later[7], 400);
+        cycles(12);
+
+        // a replay that looks up before the refill is written may fetch the page again, so only
+        // the commands sent while the refill was held count
+        foreach (rules[k]) begin
+          if (rules[k].matched > 1) begin
+            fail($sformatf("misses from entry %0d: %0d metadata commands for page %h while its refill was open, not one",
+                           base, rules[k].matched, pages[k]));
+          end
+          scheduler.release_rule(rules[k], 1 + k);
+        end
+        settle("misses in every entry");
+      end
+    endtask
+
+    // Every entry but one holds a filler line in DRAM, and the free entry moves through the table.
+    // A zero line in it leaves through the hold buffer with no ID open, so the entry counts for
+    // rq_ready from the edge that puts the line into the empty output stage and onto dc_valid.
+    task entry_freed_at_delivery();
+      page_t filler;
+      page_t zeros;
+      return_rule holds[64];
+      read_request request;
+      longint start;
+      filler = add_page(7);
+      zeros = add_page(0);
+      request = read_line(filler, 0, "entry filler, fill");
+      wait_delivered(request);
+      request = read_line(zeros, 0, "zero page fill");
+      wait_delivered(request);
+      settle("entry freed at delivery, fill");
+
+      for (int line = 0; line < 64; line++) begin
+        holds[line] = scheduler.add_rule(model.pages[filler].layout().locate(filler, line).address);
+        holds[line].release_at = FOREVER;
+        void'(read_line(filler, line, "entry filler held in DRAM"));
+      end
+      start = now;
+      foreach (holds[line]) begin
+        while (holds[line].matched == 0) begin
+          @(negedge pins.clk);
+          if (now - start > 1000) begin
+            fail($sformatf("entry freed at delivery: the filler read of line %0d did not reach DRAM", line));
+            finish_run();
+          end
+        end
+      end
+
+      for (int entry = 0; entry < 64; entry++) begin
+        return_rule old;
+        read_request zero_read;
+        read_request waiting;
+        longint delivered_at;
+        old = holds[entry];
+        holds[entry] = scheduler.add_rule(old.address);
+        holds[entry].release_at = FOREVER;
+        zero_read = read_line(zeros, entry, "zero line in the only free entry");
+        waiting = read_line(filler, entry, "entry filler waiting for a free entry");
+        cycles(4);
+        scheduler.release_rule(old, 1);
+        wait_accepted(zero_read, 400);
+        while (in_flight(zero_read)) begin
+          @(negedge pins.clk);
+          if (now - zero_read.accepted_at > 200) begin
+            fail("entry freed at delivery: the zero line was not delivered in 200 cycles");
+            finish_run();
+          end
+        end
+        delivered_at = now;
+        wait_accepted(waiting, 200);
+        if (waiting.accepted_at <= zero_read.accepted_at + 2) begin
+          fail("entry freed at delivery: the waiting read was taken beside the zero line, so the table was not full");
+        end else if (waiting.accepted_at > delivered_at) begin
+          fail($sformatf("entry freed at delivery: with one free entry, the waiting read was taken %0d cycles after the zero line in it reached dc_valid",
+                         waiting.accepted_at - delivered_at));
+        end
+      end
+      foreach (holds[line]) begin
+        scheduler.release_rule(holds[line], 1 + line);
+      end
+      settle("entry freed at delivery");
+    endtask
+
     // every table full
     task test_full();
       page_t relocated[32];
@@ -1885,6 +2066,8 @@ package cru_tb_tests;
       scheduler.fixed_latency = 40;
       every_relocation_slot();
       every_entry();
+      misses_in_every_entry();
+      entry_freed_at_delivery();
       scheduler.use_fixed_latency = 0;
       finish_checks("full");
     endtask
