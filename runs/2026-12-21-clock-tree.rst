@@ -39,3 +39,26 @@ Next
 ----
 
 The leaf gates' enables must come from registers or from short logic, or the gated registers must be clocked late by design (useful skew), so that a gate and the registers that drive its enable are clocked within about 100 ps of each other. The root gates' enable registers already sit beside their gates, and their paths met.
+
+Balancing trials
+----------------
+
+A closer look at the split trial showed that the tree builder does not balance the gated branches against each other either. A leaf gate behind ``u_gate_meta`` was clocked at 358 ps and its registers soon after, while the free-running registers sat at 710 ps, so its enable lost 350 ps even with 32 registers or fewer on the gate. ``flow/clock_balance.tcl`` (run by the trials, not yet by the flow) adds BUFx12 stages at the head of every branch that ends early (ahead of its clock gate where there is one, and ahead of single sinks), top down, until each sink of a clock is within a stage and 10 ps of the latest. ``-balance_levels`` was also tried and changed nothing.
+
+Each row is the tree as built, before any repair, on three threads. The first three rows use the stitched placement of d965197, the last three the placement of the current RTL from the full pass. In the last two, placement split the leaf gates to 32 registers and timed their enables with the gates' clock pins 150 ps early (``set_clock_latency -150`` on each leaf gate's CLK, placement only), which placement repair brought to -29.4 ps with ideal clocks.
+
+================================================ ============ ============ ============= ============= ================
+Tree                                             WNS, ps (SS) TNS, ns (SS) Hold, ps (FF) Buffers added Hold misses (FF)
+================================================ ============ ============ ============= ============= ================
+d965197, as built                                -385         -105         -129                        8,250
+d965197, as built and balanced                   -284         -83          -96           7,079         8,991
+d965197, gates split to 32, balanced             -353         -73          -74           1,301         5,912
+current RTL, as built (full pass, before repair) -352         -143
+current RTL, early-enable placement, as built    -263         -157         -118
+current RTL, early-enable placement, balanced    -204         -83          -95           1,543         1,816
+================================================ ============ ============ ============= ============= ================
+
+Balancing cuts the setup TNS by a fifth to a half and takes hold to between -74 and -96 ps. The worst paths are still leaf-gate enables, whose logic (24 cells from ``ret_valid`` or ``pick_entry`` to ``ENA``, about 1,160 ps) leaves nothing for the gate's own subtree. After balancing, 1,400 of 1,460 failing setup endpoints are D pins whose capture clock is within 50 ps of the launch clock, and most hold misses are scan inputs fed from a register on another branch: the branches match at SS and differ by about 100 ps at FF.
+
+The full pass was started before these trials and uses the tree as built. The next pass should split the leaf gates and time their enables early at placement, balance the tree, and order each scan chain by clock branch so that shift paths cross branches only a few hundred times.
+
