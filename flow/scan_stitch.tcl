@@ -48,8 +48,8 @@ foreach inst [$block getInsts] {
   set root [dict get $roots $clock]
   lassign [$inst getLocation] x y
   switch $root {
-    clk {lappend core_flops [list $x $y $inst]}
-    reg_clk {lappend register_flops [list $x $y $inst]}
+    clk {lappend core_flops [list $x $y $inst $clock]}
+    reg_clk {lappend register_flops [list $x $y $inst $clock]}
     default {error "scan: the clock of [$inst getName] leads to no clock port"}
   }
   if {[$inst findITerm SI] eq "NULL" || [[$inst findITerm SI] getNet] ne "NULL"} {
@@ -88,21 +88,27 @@ if {[llength $register_flops]} {
   lset sizes $host [expr {[lindex $sizes $host] - [llength $register_flops]}]
 }
 
-# nearest neighbour from a point, for the small reg_clk group
+# index of the flop nearest a point
+proc scan_nearest {flops x y} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# nearest neighbour walk from a point
 proc scan_nearest_order {flops x y} {
   set order {}
   while {[llength $flops]} {
-    set best 0
-    set best_distance -1
-    set index 0
-    foreach flop $flops {
-      set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
-      if {$best_distance < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [scan_nearest $flops $x $y]
     lassign [lindex $flops $best] x y
     lappend order [lindex $flops $best]
     set flops [lreplace $flops $best $best]
@@ -125,17 +131,30 @@ proc scan_end_clear {flops} {
   return [concat [lreplace $flops $index $index] [list $last]]
 }
 
-# each band runs east along its southern half and back west along its
-# northern half, so both ends lie by the west edge and its scan ports
+# Flops on one clock net, as it is before the tree, are kept together,
+# because after the tree a gated branch and a free-running one can be 100 ps
+# apart at FF and a hop between them then fails hold in shift. A band is
+# walked from its west end net by net, each time to the net of the nearest
+# flop left.
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $core_flops $start [expr {$start + [lindex $sizes $chain] - 1}]]
   incr start [lindex $sizes $chain]
-  set half [expr {[llength $band] / 2}]
-  set south [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
-  set north [lsort -integer -decreasing -index 0 [lrange $band $half end]]
-  set order [scan_end_clear [concat $south $north]]
+  set groups {}
+  foreach flop $band {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  lassign [lindex [lsort -integer -index 0 $band] 0] x y
+  set order {}
+  while {[dict size $groups]} {
+    set left [concat {*}[dict values $groups]]
+    set clock [lindex $left [scan_nearest $left $x $y] 3]
+    lappend order {*}[scan_nearest_order [dict get $groups $clock] $x $y]
+    dict unset groups $clock
+    lassign [lindex $order end] x y
+  }
+  set order [scan_end_clear $order]
 
   # The reg_clk flops follow the first clk flop, with a lockup latch on each
   # side. A scan input on a reg_clk flop would make scan_in, which is timed
@@ -170,6 +189,7 @@ proc scan_place_at {inst flop} {
 }
 
 # hookup, scan_in[i] through the chain to scan_out[i]
+set hop_limit [dbu 20]
 set record [open $flow_dir/scan_chains.txt w]
 puts $record "# flop NAME CLOCK POLARITY, where polarity 1 means that the flop holds the inverse of the bit shifted in"
 set chain 0
@@ -189,6 +209,9 @@ foreach order $chains {
   set lockups 0
   set domains {}
   set previous ""
+  set shared 0
+  set changes 0
+  set hop_buffers 0
   set index 0
   foreach entry $order {
     incr index
@@ -205,17 +228,38 @@ foreach order $chains {
       scan_place_at $latch [lindex $order $index 2]
       lappend lines "lockup [$latch getName] $domain"
       set net $output
+      set shared 0
       incr lockups
       continue
     }
     set flop [lindex $entry 2]
+
+    # A hop of more than 20 um from a flop with functional loads starts at a
+    # buffer beside that flop. The grouping leaves hops of up to 190 um, whose
+    # wire on the functional net costs up to 80 ps of setup at SS.
+    if {$shared} {
+      lassign [$previous getLocation] x y
+      lassign [$flop getLocation] next_x next_y
+      if {abs($next_x - $x) + abs($next_y - $y) > $hop_limit} {
+        set buffer [odb::dbInst_create $block $buffer_master "scan_hop_${chain}_$position"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "scan_hop_${chain}_${position}_y"]
+        [$buffer findITerm Y] connect $net
+        scan_place_at $buffer $previous
+        incr hop_buffers
+      }
+    }
     [$flop findITerm SI] connect $net
+    if {$previous ne "" && [[$previous findITerm CLK] getNet] ne [lindex $entry 3]} {
+      incr changes
+    }
     set domain [expr {[lsearch -exact -index 2 $register_flops $flop] >= 0 ? "reg_clk" : "clk"}]
     if {$domain ni $domains} {
       lappend domains $domain
     }
     lappend lines "flop [string map {\\ {}} [$flop getName]] $domain [expr {$position % 2}]"
     set net [[$flop findITerm QN] getNet]
+    set shared [expr {$net ne "NULL"}]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_${chain}_$position"]
       [$flop findITerm QN] connect $net
@@ -256,8 +300,8 @@ foreach order $chains {
 
   puts $record "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops $position lockups $lockups inverted [expr {$position % 2}] domains [join $domains ,]"
   puts $record [join $lines \n]
-  puts [format "scan: chain %2d, %4d flops, domains %-11s lockups %d, ends on %s" \
-    $chain $position [join $domains ,] $lockups [string map {\\ {}} [[lindex $order end 2] getName]]]
+  puts [format "scan: chain %2d, %4d flops, domains %-11s lockups %d, clock net changes %3d, hop buffers %2d, ends on %s" \
+    $chain $position [join $domains ,] $lockups $changes $hop_buffers [string map {\\ {}} [[lindex $order end 2] getName]]]
   incr chain
 }
 close $record

@@ -15,8 +15,8 @@ scan-shift: $(SCAN_PLACED)
 	tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/shift
 
 # a missing netlist, and a copy with two scan inputs swapped and the lockup
-# latches bypassed, must both fail, the swap in chains 0 and 1 and the
-# bypass in chain 2 only while one clock is late
+# latches bypassed, must both fail, the two swapped chains always and the
+# chain with the lockup latches only while one clock is late
 scan-shift-bad: $(SCAN_PLACED)
 	@mkdir -p $(SCAN_DIR)/bad
 	@tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad/none.v $(SCAN_CHAINS) $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/missing.log 2>&1; \
@@ -26,12 +26,15 @@ scan-shift-bad: $(SCAN_PLACED)
 	else \
 	  echo "scan-shift-bad: the missing netlist was not caught"; exit 1; \
 	fi
-	tclsh tests/cases/scan_break.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/bad/broken.v
-	@tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad/broken.v $(SCAN_CHAINS) $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/broken.log 2>&1; \
+	tclsh tests/cases/scan_break.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/bad/broken.v | tee $(SCAN_DIR)/bad/break.log
+	@set -- $$(sed -n 's/^scan_break: chains \([0-9]*\) and \([0-9]*\) swapped, lockup latches in chain \([0-9]*\)$$/\1 \2 \3/p' $(SCAN_DIR)/bad/break.log); \
+	a=$$1; b=$$2; c=$$3; \
+	if [ -z "$$c" ]; then echo "scan-shift-bad: no chain numbers from scan_break"; exit 1; fi; \
+	tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad/broken.v $(SCAN_CHAINS) $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/broken.log 2>&1; \
 	status=$$?; log=$(SCAN_DIR)/bad/broken.log; grep -E 'bits wrong|mismatches|FAIL' $$log; \
-	if [ $$status -ne 0 ] && grep -q '^scan_shift: clocks aligned, chain 0,' $$log && grep -q '^scan_shift: clocks aligned, chain 1,' $$log \
-	  && grep -q '^scan_shift: clk late, chain 2,' $$log && grep -q '^scan_shift: reg_clk late, chain 2,' $$log \
-	  && ! grep -q '^scan_shift: clocks aligned, chain 2,' $$log; then \
+	if [ $$status -ne 0 ] && grep -q "^scan_shift: clocks aligned, chain $$a," $$log && grep -q "^scan_shift: clocks aligned, chain $$b," $$log \
+	  && grep -q "^scan_shift: clk late, chain $$c," $$log && grep -q "^scan_shift: reg_clk late, chain $$c," $$log \
+	  && ! grep -q "^scan_shift: clocks aligned, chain $$c," $$log; then \
 	  echo "scan-shift-bad: the broken chains fail as they should"; \
 	else \
 	  echo "scan-shift-bad: the broken chains were not caught as expected"; exit 1; \

@@ -1,6 +1,6 @@
-# A copy of the netlist with two faults: the scan inputs of flop 100 of
-# chain 0 and flop 200 of chain 1 swapped, and every lockup latch bypassed,
-# which only skew between the clocks shows.
+# A copy of the netlist with two faults: the scan inputs of flop 100 and
+# flop 200 of the first two chains without a lockup latch swapped, and every
+# lockup latch bypassed, which only skew between the clocks shows.
 
 lassign $argv netlist chains copy
 
@@ -13,15 +13,26 @@ proc read_file {path} {
 
 # flops by chain and position
 set chain -1
+set plain {}
+set latched {}
 foreach line [split [read_file $chains] \n] {
-  if {[regexp {^chain (\d+) } $line -> chain]} {
+  if {[regexp {^chain (\d+) .* lockups (\d+) } $line -> chain lockups]} {
     set position 0
+    if {$lockups} {
+      lappend latched $chain
+    } else {
+      lappend plain $chain
+    }
   } elseif {[regexp {^flop (\S+) } $line -> name]} {
     set flop($chain,$position) $name
     incr position
   }
 }
-foreach key {0,100 1,200} {
+if {[llength $plain] < 2 || [llength $latched] != 1} {
+  error "expected two chains without lockup latches and one with them in $chains"
+}
+lassign $plain chain_a chain_b
+foreach key [list $chain_a,100 $chain_b,200] {
   if {![info exists flop($key)]} {
     error "no flop $key in $chains"
   }
@@ -49,15 +60,16 @@ proc scan_input_span {text name} {
 }
 
 # swap, the later span first so the earlier one keeps its place
-lassign [scan_input_span $text $flop(0,100)] first_a last_a
-lassign [scan_input_span $text $flop(1,200)] first_b last_b
+lassign [scan_input_span $text $flop($chain_a,100)] first_a last_a
+lassign [scan_input_span $text $flop($chain_b,200)] first_b last_b
 set net_a [string range $text $first_a $last_a]
 set net_b [string range $text $first_b $last_b]
 foreach span [lsort -integer -decreasing -index 0 [list [list $first_a $last_a $net_b] [list $first_b $last_b $net_a]]] {
   lassign $span first last net
   set text [string replace $text $first $last $net]
 }
-puts "scan_break: SI of $flop(0,100) and $flop(1,200) swapped"
+puts "scan_break: SI of $flop($chain_a,100) and $flop($chain_b,200) swapped"
+puts "scan_break: chains $chain_a and $chain_b swapped, lockup latches in chain [lindex $latched 0]"
 
 # lockup latches bypassed
 set latches [regexp -all -inline {DLLx\d_ASAP7_75t_[LR]\s+(\S+)\s*\(([^;]*)\);} $text]
