@@ -1,6 +1,9 @@
 include = "signoff/cru.limits.toml"
 design = "design.json"
 
+# about 100,000 instances and eight SRAMs after routing
+patience = 3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cru_func.sdc"]
