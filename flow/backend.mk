@@ -17,7 +17,7 @@ define clock_report
 endef
 
 $(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,flow/cts.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call openroad,5_cts,flow/cts.tcl)

@@ -3,7 +3,7 @@
 # Buffers are added at the head of each early branch, above its clock gate
 # where there is one, until every register of a clock is within about one
 # buffer delay of the latest. A leaf gate then loses only its own subtree
-# against its enable, and hold between gated and free registers closes.
+# against its enable, and hold between gated and free registers improves.
 set balance_block [ord::get_db_block]
 
 proc clock_children {net} {

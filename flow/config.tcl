@@ -59,3 +59,10 @@ set place_density 0.60
 set signal_layers {M1 M7}
 set route_layers {M2 M7}
 set clock_layers {M4 M7}
+
+# A leaf gate is clocked ahead of its registers by its own subtree once the
+# tree is built, so placement repair times each gate's enable against a
+# clock that much earlier. 150 ps is a first estimate of a gate and one
+# buffer level over 32 registers at SS.
+set gate_split_size 32
+set leaf_gate_latency -150

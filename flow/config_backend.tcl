@@ -8,6 +8,9 @@ set macro_clock_reach 50.0
 set setup_margin 0
 set setup_repair_tns 100
 set hold_margin 20
+set clock_balance_roots {clk reg_clk}
+set balance_step 23.5
+set balance_margin 10.0
 # Hold repair is held to a budget of added buffers, because it once added
 # 12,800 without ending while the tree left gated and free branches 100 ps
 # apart at FF.

@@ -100,6 +100,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FUNC)
 
+# gated branches brought level with the latest registers
+source flow/clock_balance.tcl
+
 # timing repair at both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
 

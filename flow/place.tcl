@@ -21,6 +21,14 @@ if {$place_timing} {
   global_placement -density $place_density
 }
 
+# leaf clock gates split among their registers, and timed early
+source flow/gate_split.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    set_clock_latency $leaf_gate_latency [get_pins [$inst getName]/CLK]
+  }
+}
+
 # port buffers and electrical repair
 # Case analysis holds scan_en and scan_mode in both modes, which keeps
 # buffer_ports and repair_design off them, yet scan_en reaches every flop
