@@ -7,6 +7,12 @@ if {![grt::have_routes]} {
 }
 
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+
+# ROUTE_END_ITERATION cuts the search-and-repair iterations short, for a
+# pass that needs a routed database sooner than a clean one
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set route_end_iteration $::env(ROUTE_END_ITERATION)
+}
 detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # Violations left after the last iteration are reported and the stage goes
