@@ -1,34 +1,47 @@
 Runs
 ====
 
-Every run of the full design that reached a stage, newest first. Timing is at SS with estimated wires. Before the clock tree the clocks are ideal and hold is at SS, so it is only indicative. From the clock tree on the clocks are propagated and hold is at FF. Overflow comes from global routing. No run has finished detailed routing, so no DRC count is given.
+Every run of the full design that reached a stage, newest first. Timing is at SS with estimated wires. Before the clock tree the clocks are ideal and hold is at SS, so it is only indicative. From the clock tree on the clocks are propagated and hold is at FF. Overflow comes from global routing. For detailed routing the DRC column gives the router's own count of violations; no run has reached the DRC deck.
 
-============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
-Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   Area, um2    Record
-============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
-2026-12-21   none      placement    +2.2     0.0      +18.4    not run    not   24,697       2026-12-21-throughput.rst
+============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
+============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-21   3f4417c   detailed                                           45,784              2026-12-21-full-pass.rst
+                       route, 1st
+                       iteration
+2026-12-21   3f4417c   global route -135.6   -25.3    -122.6   0          not    25,933       2026-12-21-full-pass.rst
                                                                           run
-2026-12-21   none      global route -437     -166     -127     0          not   24,913       2026-12-21-first-pass.rst
+2026-12-21   3f4417c   clock tree   -75.8    -0.19    -134     not run    not    25,933       2026-12-21-full-pass.rst
                                                                           run
-2026-12-21   none      clock tree   -385     -105     -129     not run    not                2026-12-21-first-pass.rst
+2026-12-21   3d5621c   placement    -29.4    -0.36    -115.7   not run    not                 2026-12-21-clock-tree.rst
                                                                           run
-2026-12-21   none      scan chains  -7.0     -0.072   -5.6     not run    not                2026-12-21-scan.rst
+2026-12-21   3f4417c   scan chains  -15.2    -0.26    +18.3    not run    not                 2026-12-21-full-pass.rst
                                                                           run
-2026-12-21   none      placement    +3.7     0.0      +18.4    not run    not   24,170       2026-12-21-scan.rst
+2026-12-21   3f4417c   placement    +1.4     0.0      +18.3    not run    not    24,668       2026-12-21-full-pass.rst
                                                                           run
-2026-12-21   d965197   placement    -0.4     -0.0004  +18.3    not run    not   24,178       2026-12-21-placement.rst
+2026-12-21   none      placement    +2.2     0.0      +18.4    not run    not    24,697       2026-12-21-throughput.rst
                                                                           run
-2026-12-20   5b1af5a   placement    -413     -17.3    +18.2    not run    not   24,107       2026-12-20-placement.rst
+2026-12-21   none      global route -437     -166     -127     0          not    24,913       2026-12-21-first-pass.rst
                                                                           run
-2026-12-20   none      placement    -292     -106     +17.3    not run    not                2026-12-20-placement.rst
+2026-12-21   none      clock tree   -385     -105     -129     not run    not                 2026-12-21-first-pass.rst
                                                                           run
-2026-12-20   94f4105   placement    -490     -715     +18.3    not run    not   24,000       2026-12-20-placement.rst
+2026-12-21   none      scan chains  -7.0     -0.072   -5.6     not run    not                 2026-12-21-scan.rst
                                                                           run
-2026-12-20   none      placement    -346     -335     +18.4    not run    not   23,817       2026-12-20-placement.rst
+2026-12-21   none      placement    +3.7     0.0      +18.4    not run    not    24,170       2026-12-21-scan.rst
                                                                           run
-2026-12-20   none      placement    -191     -207     +17.8    not run    not   23,345       2026-12-20-placement.rst
+2026-12-21   d965197   placement    -0.4     -0.0004  +18.3    not run    not    24,178       2026-12-21-placement.rst
                                                                           run
-2026-12-20   94f4105   synthesis                                                  21,365       2026-12-20-first-synthesis.rst
-============ ========= ============ ======== ======== ======== ========== ===== ============ ===============================
+2026-12-20   5b1af5a   placement    -413     -17.3    +18.2    not run    not    24,107       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   none      placement    -292     -106     +17.3    not run    not                 2026-12-20-placement.rst
+                                                                          run
+2026-12-20   94f4105   placement    -490     -715     +18.3    not run    not    24,000       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   none      placement    -346     -335     +18.4    not run    not    23,817       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   none      placement    -191     -207     +17.8    not run    not    23,345       2026-12-20-placement.rst
+                                                                          run
+2026-12-20   94f4105   synthesis                                                 21,365       2026-12-20-first-synthesis.rs
+============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 
-Commit "none" marks a run on RTL that was changed before it was committed. The area is that of standard cells and macros together.
+Commit "none" marks a run on RTL that was changed before it was committed. The full pass of 3f4417c and the trial placement of 3d5621c use the frozen RTL of 0738087. The area is that of standard cells and macros together.

@@ -2,42 +2,45 @@
 
 Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 channel of a CXL memory expander. It accepts one read per 800 MHz cycle from the CXL.mem transaction layer, predicts where the compressed line lies in DRAM, sends a speculative read to the memory scheduler while the metadata lookup runs, then confirms, cancels or lets that read proceed, and passes the returned line, aligned to byte zero, to the decompressor. It is built in ASAP7 from LVT and RVT cells, without SLVT, with eight SRAM macros.
 
-![Placed design](runs/place.png)
+![Design after global routing](runs/grt.png)
 
-The placed and stitched block (RTL of commit d965197, `make scan` of commit 36b1ecb): predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, and the hold buffer flush with the east edge.
+The full pass after global routing (frozen RTL, flow of commit 3f4417c), standard cells only: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, the hold buffer flush with the east edge, and the read table filling the west half.
 
 ## Status
 
-The design is not signed off. The full RTL, testbench, models, constraints for both modes and the flow through scan stitching are in place, and a first pass has taken the stitched placement through the clock tree and global routing. Detailed routing, GDS and a full sign-off run have not been done, and the RTL is not frozen. The first pass used the RTL of commit d965197, from before the throughput changes, which have only been placed.
+The design is not signed off. The RTL is frozen at commit 0738087: later RTL changes need a reason from a report, a review or a failing test. Its netlist has 87,658 cells, and the outline that 1.6:1 and 53% starting utilization give from it is a die of 270.432 x 169.020 um (core 268.272 x 166.860 um).
+
+A full pass on the frozen RTL has been through placement, scan stitching, the clock tree and global routing (runs/2026-12-21-full-pass.rst). Its first detailed routing left 45,784 violations after the first iteration and was stopped in the second, which could not end within the session. The route stage is being run again to stop after the first iteration, so that a routed GDS and a full sign-off run exist however dirty they are; neither has been run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +3.7 ps, -7.0 ps once the chains are stitched; +2.2 ps with the throughput changes | runs/2026-12-21-scan.rst, runs/2026-12-21-throughput.rst |
-| Core clock at SS, after the tree | 1.25 ns | -437 ps, TNS -166 ns at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
-| Hold at FF, after the tree | no violation | -127 ps at global route, no repair (open) | runs/2026-12-21-first-pass.rst |
-| Global routing | no overflow | 0 | runs/2026-12-21-first-pass.rst |
-| Reads per cycle, workload | at least 0.6 | 0.606 (0.580 on commit d965197) | runs/2026-12-21-throughput.rst |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +1.4 ps, -15.2 ps once the chains are stitched | runs/2026-12-21-full-pass.rst |
+| Core clock at SS, after the tree | 1.25 ns | -75.8 ps after repair, -135.6 ps and TNS -25.3 ns at global route (open) | runs/2026-12-21-full-pass.rst |
+| Hold at FF, after the tree | no violation | -134 ps after 6,303 hold buffers, -122.6 ps at global route (open) | runs/2026-12-21-full-pass.rst |
+| Global routing | no overflow | 0 | runs/2026-12-21-full-pass.rst |
+| Detailed routing | no violation | 45,784 after the first iteration (open) | runs/2026-12-21-full-pass.rst |
+| Reads per cycle, workload | at least 0.6 | 0.606 | runs/2026-12-21-throughput.rst |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst |
 | Testbench runs | all pass | 12 of 12 | runs/2026-12-21-mutants.rst |
-| Coverage | 90% of lines and branches | 99.4% and 98.9% | runs/2026-12-21-mutants.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | 20 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
-| Cells | about 50,000 | 87,891 at 64 entries (84,154 on commit d965197) | runs/2026-12-21-throughput.rst |
-| Outline | 1.6:1, 53% starting utilization | 267.8 x 167.4 um, 52.9% | runs/2026-12-21-placement.rst |
-| Return column | about 49 um | 92.6 um | runs/2026-12-21-placement.rst |
-| Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,049 to 1,050 flops, 2 lockups, shift simulation passes | runs/2026-12-21-scan.rst |
-| Idle power | at most 15% of full load | 4.44% at TT, placed, estimated wires | runs/2026-12-21-power.rst |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-21-mutants.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
+| Cells | about 50,000 | 87,658 at 64 entries | runs/2026-12-21-full-pass.rst |
+| Outline | 1.6:1, 53% starting utilization | 270.4 x 169.0 um, 52.7% | runs/2026-12-21-full-pass.rst |
+| Return column | about 49 um | 93.9 um | runs/2026-12-21-full-pass.rst |
+| Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,061 flops, 2 lockups; the shift simulation passes in CI on commit 3d5621c | runs/2026-12-21-full-pass.rst |
+| Idle power | at most 15% of full load | 4.44% at TT, placed, estimated wires (RTL of d965197) | runs/2026-12-21-power.rst |
 | SLVT instances | none | none (`make check-slvt`) | runs/2026-12-21-placement.rst |
 | Setup and hold at sign-off, IR drop, DRC, LVS | limits file | not run | |
 
-Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through scan stitching with placed timing met, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
+Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through global routing, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: timing after the clock tree, where the free-running registers are balanced to the deepest gated branch and the leaf clock gates' enables lose up to 450 ps (runs/2026-12-21-clock-tree.rst), hold repair, detailed routing, which needs more than two hours on eight threads, GDS and the full sign-off run, and six mutants of the first bar, five of them new since the throughput changes. The RTL is not frozen, because the clock-gate enables call for RTL changes. Each open sign-off item stands in `signoff/pending` with its figure.
+Open: timing after the clock tree, where the leaf clock gates' enables miss, hold after the tree, detailed routing, the GDS and the full sign-off run, and the first mutant bar, where the six survivors change no output. Trials on the frozen RTL (runs/2026-12-21-clock-tree.rst) led to the flow of commit 3d5621c: placement splits the leaf gates and times their enables 150 ps early, and the clock-tree stage balances the gated branches, which took the tree as built from -352 ps and -143 ns to -204 ps and -83 ns. The scan chains now follow the clock nets, which cut the FF hold misses on scan inputs from 5,674 to 596. No full pass has run on that flow yet. Each open sign-off item stands in `signoff/pending` with its figure.
 
-The figures in this file come from the RTL of commit d965197 placed with the flow of commit 36b1ecb, except the throughput and cell count of the throughput changes (runs/2026-12-21-throughput.rst), the testbench and coverage figures (commit e7d6af3), the mutant figures (CI on commit 0738087) and the clock tree and global routing (stage scripts of commit 911cf38, cut short as runs/2026-12-21-first-pass.rst says).
+The figures in this file come from the full pass on the frozen RTL with the flow of commit 3f4417c, except the throughput (runs/2026-12-21-throughput.rst, same RTL), the testbench, coverage and mutant figures (commit f751b00), the CI figures (commit 3d5621c) and idle power (RTL of d965197, commit 7d9a47d).
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 21 minutes on commit 0738087. `make place` gives the placed timing, in about 30 minutes on eight threads.
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 21 minutes on commit 3d5621c. `make place` gives the placed timing, in about 30 minutes on eight threads.
 
 | Target | Does |
 |---|---|
