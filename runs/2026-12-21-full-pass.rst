@@ -66,4 +66,4 @@ The second iteration had not reached 10% after ten minutes, so the run could not
 Next
 ----
 
-The violations lie on every layer, with most on M2 (13,128 end-of-line keep-out and 4,848 recheck), and where they cluster has not been looked at yet. The next pass keeps the same RTL and takes the flow of commit 3d5621c, whose trials showed fewer hold misses after the tree, together with the scan order by clock net, which cut the FF hold misses on scan inputs from 5,674 to 596 on this placement. Detailed routing there is expected to need more than three hours and must start early in a session.
+The violations lie on every layer, with most on M2 (13,128 end-of-line keep-out and 4,848 recheck), and where they cluster has not been looked at yet. The next pass keeps the same RTL and takes the flow of commit 3d5621c, whose trials showed fewer hold misses after the tree, together with the scan order by clock net, which cut the FF hold misses on scan inputs from 5,674 to 596 on this placement. A run of that flow on the same RTL, on three threads, reached the clock tree's setup repair: the balanced tree started at -222 ps (TNS -122 ns over 1,904 endpoints), and repair had reached -24.0 ps (TNS -2.0 ns) after 1,164 iterations, where the full pass's repair had stopped at -71 ps on a leaf gate's enable. It was stopped there to give detailed routing all the cores, so its hold repair and global routing were not reached. Detailed routing there is expected to need more than three hours and must start early in a session.
