@@ -9,7 +9,9 @@ if {![grt::have_routes]} {
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 
 # ROUTE_END_ITERATION cuts the search-and-repair iterations short, for a
-# pass that needs a routed database sooner than a clean one
+# pass that needs a routed database sooner than a clean one. The router
+# counts from 0 and runs the end iteration too: at 1 it went on into the
+# second iteration.
 if {[info exists ::env(ROUTE_END_ITERATION)]} {
   set route_end_iteration $::env(ROUTE_END_ITERATION)
 }

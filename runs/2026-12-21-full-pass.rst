@@ -61,7 +61,7 @@ The first iteration of detailed routing took 98 minutes on twelve threads and pe
     Short                0      1   2735     89   1002     54   1663    116    660      7    151      2      1
     eolKeepOut           0      0  13128      0   1737      0   2210      0    426      0     48      0      3
 
-The second iteration had not reached 10% after ten minutes, so the run could not have ended within the working session and was stopped. The route stage was then run again with ``ROUTE_END_ITERATION=1``, which stops after the first iteration and passes its violations to sign-off, so that a routed database, GDS and a full sign-off run exist for this RTL however dirty they are.
+The second iteration had not reached 10% after ten minutes, so the run could not have ended within the working session and was stopped. The route stage was then run again with ``ROUTE_END_ITERATION=1`` on fifteen threads, meant to stop after the first iteration and pass its violations to sign-off, so that a routed database and GDS would exist however dirty. The first iteration took 74 minutes and gave the same 45,784 violations, but the router counts the end iteration inclusively and went on into the second, which again had not reached 10% after thirteen minutes. That run was stopped too, for lack of time, so no routed database, GDS or sign-off run exists for this RTL yet. ``ROUTE_END_ITERATION=0`` should stop after the first iteration; it has not been run.
 
 Next
 ----

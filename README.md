@@ -10,7 +10,7 @@ The full pass after global routing (frozen RTL, flow of commit 3f4417c), standar
 
 The design is not signed off. The RTL is frozen at commit 0738087: later RTL changes need a reason from a report, a review or a failing test. Its netlist has 87,658 cells, and the outline that 1.6:1 and 53% starting utilization give from it is a die of 270.432 x 169.020 um (core 268.272 x 166.860 um).
 
-A full pass on the frozen RTL has been through placement, scan stitching, the clock tree and global routing (runs/2026-12-21-full-pass.rst). Its first detailed routing left 45,784 violations after the first iteration and was stopped in the second, which could not end within the session. The route stage is being run again to stop after the first iteration, so that a routed GDS and a full sign-off run exist however dirty they are; neither has been run yet.
+A full pass on the frozen RTL has been through placement, scan stitching, the clock tree and global routing (runs/2026-12-21-full-pass.rst). Detailed routing left 45,784 violations after its first iteration (74 to 98 minutes) and was stopped twice in the second, which could not end within the session. No routed database, GDS or full sign-off run exists for the frozen RTL yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -34,7 +34,7 @@ A full pass on the frozen RTL has been through placement, scan stitching, the cl
 
 Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through global routing, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: timing after the clock tree, where the leaf clock gates' enables miss, hold after the tree, detailed routing, the GDS and the full sign-off run, and the first mutant bar, where the six survivors change no output. Trials on the frozen RTL (runs/2026-12-21-clock-tree.rst) led to the flow of commit 3d5621c: placement splits the leaf gates and times their enables 150 ps early, and the clock-tree stage balances the gated branches, which took the tree as built from -352 ps and -143 ns to -204 ps and -83 ns. The scan chains now follow the clock nets, which cut the FF hold misses on scan inputs from 5,674 to 596. No full pass has run on that flow yet. Each open sign-off item stands in `signoff/pending` with its figure.
+Open: timing after the clock tree, where the leaf clock gates' enables miss, hold after the tree, detailed routing, the GDS and the full sign-off run, and the first mutant bar, where the six survivors change no output. Trials on the frozen RTL (runs/2026-12-21-clock-tree.rst) led to the flow of commit 3d5621c: placement splits the leaf gates and times their enables 150 ps early, and the clock-tree stage balances the gated branches, which took the tree as built from -352 ps and -143 ns to -204 ps and -83 ns, and whose setup repair after the tree reached -24 ps where the full pass's stopped at -71 ps. The scan chains now follow the clock nets, which cut the FF hold misses on scan inputs from 5,674 to 596. No full pass has run on that flow yet. Each open sign-off item stands in `signoff/pending` with its figure.
 
 The figures in this file come from the full pass on the frozen RTL with the flow of commit 3f4417c, except the throughput (runs/2026-12-21-throughput.rst, same RTL), the testbench, coverage and mutant figures (commit f751b00), the CI figures (commit 3d5621c) and idle power (RTL of d965197, commit 7d9a47d).
 
