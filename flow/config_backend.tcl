@@ -15,6 +15,11 @@ set balance_margin 10.0
 # 12,800 without ending while the tree left gated and free branches 100 ps
 # apart at FF.
 set hold_buffer_percent 6
+# The budget did not bind on the balanced tree: hold repair there ran nine
+# passes and more, each after the second taking under a tenth of the total
+# negative slack left while adding buffers. Two passes keep the part that
+# pays; the misses left are reported.
+set hold_max_passes 2
 
 # Repair runs once, after the tree. The second round at global route is
 # left out of the first full pass to shorten it; 1 turns it back on.
