@@ -32,10 +32,19 @@ if {$violations} {
 if {![design_is_routed]} {
   error "detailed routing left nets unrouted"
 }
+# Nets that break the antenna rules get diodes and are routed again, once;
+# any left then stop the stage, after the database is kept for a look.
 set antenna_nets [check_antennas -report_file $report_dir/7_route_antennas.rpt]
 puts "route: $antenna_nets nets break the antenna rules"
 if {$antenna_nets} {
-  error "$antenna_nets nets break the antenna rules after detailed routing"
+  repair_antennas
+  detailed_route -output_drc $report_dir/7_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set antenna_nets [check_antennas -report_file $report_dir/7_route_antennas.rpt]
+  puts "route: $antenna_nets nets break the antenna rules after repair"
+  if {$antenna_nets} {
+    write_db $flow_dir/7_route_failed.odb
+    error "$antenna_nets nets break the antenna rules after detailed routing and repair"
+  }
 }
 report_design_area
 
