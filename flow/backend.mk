@@ -1,4 +1,6 @@
-.PHONY: cts grt route finish gds views check-clock
+.PHONY: cts grt route finish gds views check-clock drc-map drc-map-bad
+
+CI_TARGETS += drc-map-bad
 
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
@@ -65,4 +67,17 @@ check-clock: $(FLOW_DIR)/5_cts.odb
 	  echo "check-clock: the clock without sinks fails as it should"; \
 	else \
 	  echo "check-clock: the clock without sinks was not caught"; exit 1; \
+	fi
+
+# where the router's violations lie, by layer, type and tile; it stops on a
+# line of the report that it cannot read
+drc-map: $(FLOW_DIR)/7_route.odb
+	python3 scripts/drc_map.py $(FLOW_DIR)/reports/7_route_drc.rpt 10 6 | tee $(FLOW_DIR)/reports/7_route_drc_map.txt
+
+drc-map-bad:
+	@python3 scripts/drc_map.py tests/cases/drc_report_good.rpt 4 2 > /dev/null
+	@if python3 scripts/drc_map.py tests/cases/drc_report_bad.rpt > /dev/null 2>&1; then \
+	  echo "drc-map: the garbled report was not caught"; exit 1; \
+	else \
+	  echo "drc-map: the garbled report fails as it should"; \
 	fi
