@@ -15,11 +15,12 @@ set balance_margin 10.0
 # 12,800 without ending while the tree left gated and free branches 100 ps
 # apart at FF.
 set hold_buffer_percent 6
-# The budget did not bind on the balanced tree: hold repair there ran nine
-# passes and more, each after the second taking under a tenth of the total
-# negative slack left while adding buffers. Two passes keep the part that
-# pays; the misses left are reported.
-set hold_max_passes 2
+# The budget did not bind on the balanced tree: hold repair there ran more
+# than 15,000 iterations and left 17,459 buffers. By the 2,500th iteration
+# it had taken the total negative slack from -56.7 to -20.3 ns, and the
+# rest took it only to -16.9 ns. A cap of two passes (-max_passes) changed
+# nothing, so the iterations are capped; the misses left are reported.
+set hold_max_iterations 2500
 
 # Repair runs once, after the tree. The second round at global route is
 # left out of the first full pass to shorten it; 1 turns it back on.
