@@ -37,6 +37,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chain that holds the reg_clk flops, each a negative-level latch on the clock of the flop before it, which holds its bit through the high phase in shift"
 
+[[allow]]
+what = "constant_output"
+names = ["sc_vrd_id[6]", "sc_vrd_id[7]"]
+reason = "a verdict answers a speculative command, which is always a home-chunk data command, so the metadata and part bits of its ID ({metadata, part, entry}) are always 0"
+
 # resets
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,121 @@
+Sign-off pass on the frozen RTL
+===============================
+
+``make signoff THREADS=14 ROUTE_END_ITERATION=0`` ran from a fresh clone of commit 120ee3d, on the frozen RTL of commit 0738087. Its flow is that of commit 3d5621c (leaf gates split and timed early at placement, gated branches balanced after the tree, scan chains by clock net) with the route stage's ``ROUTE_END_ITERATION`` of commit d5d5fc1. ``ROUTE_END_ITERATION=0`` stops detailed routing after its first iteration, so that a routed database and GDS reach the full sign-off run however many violations are left. Timing is at SS for setup and FF for hold, with wires estimated from the placement up to the clock tree and from global routing after it.
+
+Front end
+---------
+
+================= ======= ======== ========= ========== ============
+Stage             Minutes WNS, ps  TNS, ns   Hold, ps   Instances
+================= ======= ======== ========= ========== ============
+synthesis         3                                     87,658 cells
+floorplan and     1
+power grid
+placement         21      -29.4    -0.36     -115.7     101,224
+scan chains       1       -130.9   -16.1     +18.3
+================= ======= ======== ========= ========== ============
+
+Placement times each leaf gate's enable 150 ps early (the flow of commit 3d5621c), and the scan stage drops that offset, so the two stages' figures are not alike. The worst scan-stage path, from ``ret_entry`` to ``u_return.pick_entry``, runs through seven placement buffers. Before the clock tree the clocks are ideal and hold is at SS.
+
+``scripts/density_map.tcl`` on the stitched database gives the standard-cell utilization of each free tile, north at the top::
+
+    density_map: 96494 placed cells, 10 x 6 tiles of 26.8 x 27.8 um, north at the top
+      y  140.1    21%   41%   47%   50%   56%   58%   50%   44%    4%    1%
+      y  112.3    59%   50%   60%   60%   44%   37%   27%   41%   43%   12%
+      y   84.5    54%   58%   61%   64%   46%   32%   42%   55%   53%     -
+      y   56.7    52%   52%   53%   55%   51%   38%   53%   52%   57%     -
+      y   28.9    54%   53%   54%   56%   47%   46%   42%   43%   30%     -
+      y    1.1    50%   46%   48%   59%   60%   48%   10%   10%    9%    3%
+    density_map: 43.7% of the free core area over all tiles
+
+No tile is above 64%; the east edge beside the hold macros and the south-east corner stay nearly empty.
+
+Clock tree
+----------
+
+The stage took 125 minutes: the tree and the balancing of the gated branches (964 buffers in two passes) about 10, setup repair about 45 and hold repair about 70. Setup repair reached +0.03 ps from -83 ps (1,904 endpoints). Hold repair started from 15,544 failing endpoints at -85.8 ps (TNS -56.7 ns) and stopped with RSZ-0064 at -54.0 ps (TNS -16.9 ns). Its budget of 6% of the instances did not stop it, although it added more than that: the counter in its log starts again from zero every few hundred iterations, and the stop never came. Area grew by 4.9% while the total negative slack went from -20.3 ns at iteration 2,500 to -16.9 ns at the end, past iteration 15,000. It left 17,459 hold buffers, against 6,303 in the full pass of runs/2026-12-21-full-pass.rst. The worst hold path left is a scan input whose chain neighbour is clocked 92 ps earlier on a gated branch; next come read-return inputs, whose leaf-gated registers are clocked up to 68 ps after the reference register of the input budget::
+
+    cts: setup WNS -6.1 ps, TNS -44.3 ps (SS), hold WNS -54.7 ps (FF), -34.7 ps (SS)
+    cts: 124507 instances
+    Design area 27153 um^2 61% utilization.
+
+The project's clock report gives:
+
+============ ========== ================ ================ ===========
+Clock        Corner     Insertion, ps    Spread, ps       SRAM pins,
+                        (min to max)                      ps
+============ ========== ================ ================ ===========
+``clk``      SS         699.0 to 757.0   58.0             733 to 747
+``clk``      FF         407.2 to 479.5   72.3             447 to 451
+``reg_clk``  SS         91.9 to 102.0    10.2
+============ ========== ================ ================ ===========
+
+The spread of the ``clk`` registers fell from 193 ps at SS in the full pass to 58 ps.
+
+Global routing
+--------------
+
+Global routing took 6 minutes and left no overflow and no antenna violation. The repair round at global route was off::
+
+    grt: setup WNS -97.6 ps, TNS -27878.3 ps (SS), hold WNS -58.2 ps (FF), -61.2 ps (SS)
+
+    Layer         Resource        Demand        Usage (%)
+    M2              619248        316662           51.14%
+    M3             1109300        545201           49.15%
+    M4             1037967        461466           44.46%
+    M5             1135967        324094           28.53%
+    M6              847812        233097           27.49%
+    M7              909440         52053            5.72%
+
+Detailed routing
+----------------
+
+The first iteration of detailed routing, the only one run, took 110 minutes on fourteen threads (pin access 10 of them) and peaked at 38.9 GB. It left 51,840 violations and no antenna violation::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   1093      0    884      0     78      0     29      0
+    EOL                  0   2393      0    621      0    612      0     93      0     24      0      6
+    Metal Spacing      211   1167      0   3761      0   2681      0    577      0    185      0      6
+    Recheck             15   5136      0   3624      0   1241      0    270      0     32      0      1
+    Short                0   3135    116   1230     47   2111     94    630     15    257      3      5
+    eolKeepOut           0  13683      0   2176      0   3028      0    438      0    114      0     18
+
+The router's report file holds 42,064 of them, the others being counted in the table but not written as records. ``make drc-map`` (``scripts/drc_map.py``) puts those records on the die in tiles of 26.3 x 28.0 um, north at the top::
+
+      y   140.0    331    203    119    722    754    717    900    764    104      2
+      y   112.1   1282    432    664    864    349    281    231    430    499    154
+      y    84.1   1043   2002   2302    693    275    712     76    587    747      0
+      y    56.1    846   1052   1323    627    154    442    353   1398   1116      0
+      y    28.2    903   1177   1797   1846    547    794    325   1081    752      0
+      y     0.2    651    825    921   2190   1726    680    100     83     84     32
+
+``scripts/density_map.tcl`` on the database after global routing, over the same tiles of the core, with the tree, the 17,459 hold buffers and the repairs::
+
+      y  140.1    25%   51%   65%   63%   68%   68%   61%   53%    5%    1%
+      y  112.3    67%   56%   68%   68%   54%   42%   32%   50%   53%   15%
+      y   84.5    57%   65%   71%   73%   64%   45%   54%   66%   65%     -
+      y   56.7    54%   54%   56%   60%   86%   69%   67%   59%   66%     -
+      y   28.9    57%   56%   59%   65%   53%   51%   52%   51%   35%     -
+      y    1.1    59%   52%   55%   70%   73%   57%   14%   14%   13%    5%
+    density_map: 51.0% of the free core area over all tiles
+
+The violations follow the density: the tiles at 65% and over carry 1,000 to 2,300 each, those under 55% a few hundred. The exception is the centre channel at 86%, which holds the clock root, the root gates and the balancing buffers, whose nets have few pins, and has 154. Against the stitched placement the hold buffers raised the densest tiles by 7 to 12 points. Global routing had filled M2 to M4 to 44-51% of the capacity that it was given and M7 to 6%.
+
+Causes and changes for the next pass:
+
+- Hold repair ran past its budget to 17,459 buffers: it now stops after 2,500 iterations (commit 2f31013), by which the unbounded run had taken the total negative slack from -56.7 to -20.3 ns. A cap of two passes (commit 7179fc1) was tried first and changed nothing: a rerun of the tree stage with it followed the unbounded run iteration for iteration to the 3,970th, where it was stopped.
+- The lower layers were crowded while M7 was nearly empty: M2, M3 and M4 now hold back 0.65, 0.5 and 0.3 of their capacity in global routing, against 0.45, 0.3 and 0.15 (commit a6be24e).
+- A route stage that met an antenna violation stopped and lost the routing: it now repairs once and keeps a failed database before stopping (commit a6be24e).
+
+Final database and GDS
+----------------------
+
+The finish stage placed the fillers, wrote the database, DEF, netlists and SPEF, and streamed the GDS with the platform's layer map in about 10 minutes. Extracted timing::
+
+    finish: setup WNS -129.7 ps, TNS -43387.2 ps (SS), hold WNS -55.6 ps (FF), -57.1 ps (SS), extracted
+    stream: build/flow/8_final.gds written, 2143874 instances, 6 vias of the routing drawn
+
+The timing views of SS, TT and FF were each written in a session of their own.
+
+runs/route.png is the picture of the routed database before the fillers (``scripts/layout_picture.tcl``, standard cells and macros without the metal).
