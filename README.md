@@ -2,41 +2,45 @@
 
 Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 channel of a CXL memory expander. It accepts one read per 800 MHz cycle from the CXL.mem transaction layer, predicts where the compressed line lies in DRAM, sends a speculative read to the memory scheduler while the metadata lookup runs, then confirms, cancels or lets that read proceed, and passes the returned line, aligned to byte zero, to the decompressor. It is built in ASAP7 from LVT and RVT cells, without SLVT, with eight SRAM macros.
 
-![Design after global routing](runs/grt.png)
+![Design after detailed routing](runs/route.png)
 
-The full pass after global routing (frozen RTL, flow of commit 3f4417c), standard cells only: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, the hold buffer flush with the east edge, and the read table filling the west half.
+The sign-off pass after detailed routing, before the fillers (frozen RTL, flow of commit 120ee3d), standard cells only: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, the hold macros on the east edge, and the read table filling the west half.
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 0738087: later RTL changes need a reason from a report, a review or a failing test. Its netlist has 87,658 cells, and the outline that 1.6:1 and 53% starting utilization give from it is a die of 270.432 x 169.020 um (core 268.272 x 166.860 um).
 
-A full pass on the frozen RTL has been through placement, scan stitching, the clock tree and global routing (runs/2026-12-21-full-pass.rst). Detailed routing left 45,784 violations after its first iteration (74 to 98 minutes) and was stopped twice in the second, which could not end within the session. No routed database, GDS or full sign-off run exists for the frozen RTL yet.
+`make signoff` has run once on the frozen RTL, from a fresh clone of commit 120ee3d with detailed routing cut to its first iteration (`ROUTE_END_ITERATION=0`), so that a routed GDS reached the full sign-off run (runs/2026-12-21-signoff-pass.rst). The GDS carries 51,840 routing violations, and `signoff run` failed on them and on timing; every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | +1.4 ps, -15.2 ps once the chains are stitched | runs/2026-12-21-full-pass.rst |
-| Core clock at SS, after the tree | 1.25 ns | -75.8 ps after repair, -135.6 ps and TNS -25.3 ns at global route (open) | runs/2026-12-21-full-pass.rst |
-| Hold at FF, after the tree | no violation | -134 ps after 6,303 hold buffers, -122.6 ps at global route (open) | runs/2026-12-21-full-pass.rst |
-| Global routing | no overflow | 0 | runs/2026-12-21-full-pass.rst |
-| Detailed routing | no violation | 45,784 after the first iteration (open) | runs/2026-12-21-full-pass.rst |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -29.4 ps | runs/2026-12-21-signoff-pass.rst |
+| Core clock at SS, after the tree | 1.25 ns | +0.03 ps after repair, -97.6 ps at global route (open) | runs/2026-12-21-signoff-pass.rst |
+| Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints, -43.5 ns (open) | runs/2026-12-21-signoff-pass.rst |
+| Hold at sign-off, FF, functional | no violation | -55.7 ps, 766 endpoints (open) | runs/2026-12-21-signoff-pass.rst |
+| Hold at sign-off, shift | no violation | -552 ps at SS, 224 endpoints (open) | runs/2026-12-21-signoff-pass.rst |
+| Clock spread, `clk` registers | | 58 ps at SS, 72 ps at FF after the tree | runs/2026-12-21-signoff-pass.rst |
+| Global routing | no overflow | 0 | runs/2026-12-21-signoff-pass.rst |
+| Detailed routing | no violation | 51,840 after the first iteration (open) | runs/2026-12-21-signoff-pass.rst |
+| DRC, LVS | limits file | 18 of 21 DRC items fail, 2,546 shorts (open) | runs/2026-12-21-signoff-pass.rst |
+| IR drop | at most 3% | passes | runs/2026-12-21-signoff-pass.rst |
 | Reads per cycle, workload | at least 0.6 | 0.606 | runs/2026-12-21-throughput.rst |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst |
-| Testbench runs | all pass | 12 of 12 | runs/2026-12-21-mutants.rst |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-21-mutants.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 17 of 20 | runs/2026-12-21-mutants.rst |
-| Cells | about 50,000 | 87,658 at 64 entries | runs/2026-12-21-full-pass.rst |
-| Outline | 1.6:1, 53% starting utilization | 270.4 x 169.0 um, 52.7% | runs/2026-12-21-full-pass.rst |
-| Return column | about 49 um | 93.9 um | runs/2026-12-21-full-pass.rst |
-| Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,061 flops, 2 lockups; the shift simulation passes in CI on commit 3d5621c | runs/2026-12-21-full-pass.rst |
+| Testbench runs | all pass | 16 of 16 items | runs/2026-12-21-signoff-pass.rst |
+| Coverage | 90% of lines and branches | passes | runs/2026-12-21-signoff-pass.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 17 of 20 | runs/2026-12-21-signoff-pass.rst |
+| Cells | about 50,000 | 87,658 at 64 entries, within the limit of 100,000 | runs/2026-12-21-signoff-pass.rst |
+| Outline | 1.6:1, 53% starting utilization | 270.4 x 169.0 um, 52.7% | runs/2026-12-21-signoff-pass.rst |
+| Return column | about 49 um | 93.9 um | runs/2026-12-21-signoff-pass.rst |
+| Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,061 flops, 2 lockups | runs/2026-12-21-signoff-pass.rst |
 | Idle power | at most 15% of full load | 4.44% at TT, placed, estimated wires (RTL of d965197) | runs/2026-12-21-power.rst |
 | SLVT instances | none | none (`make check-slvt`) | runs/2026-12-21-placement.rst |
-| Setup and hold at sign-off, IR drop, DRC, LVS | limits file | not run | |
 
-Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow through global routing, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
+Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow from RTL to GDS and timing views, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: timing after the clock tree, where the leaf clock gates' enables miss, hold after the tree, detailed routing, the GDS and the full sign-off run, and the first mutant bar, where the six survivors change no output. Trials on the frozen RTL (runs/2026-12-21-clock-tree.rst) led to the flow of commit 3d5621c: placement splits the leaf gates and times their enables 150 ps early, and the clock-tree stage balances the gated branches, which took the tree as built from -352 ps and -143 ns to -204 ps and -83 ns, and whose setup repair after the tree reached -24 ps where the full pass's stopped at -71 ps. The scan chains now follow the clock nets, which cut the FF hold misses on scan inputs from 5,674 to 596. No full pass has run on that flow yet. Each open sign-off item stands in `signoff/pending` with its figure.
+Open: routing (51,840 violations after one iteration, which the DRC, LVS shorts and the setup miss at sign-off follow), hold after the tree in both modes, the slew limit, the scan inputs' port buffers, the equivalence of the final netlist with the RTL, and the first mutant bar, where the six survivors change no output. The record names the causes found and the flow changes made since the pass (hold repair capped at 2,500 iterations, more capacity held back on M2 to M4, antenna repair in the route stage); no full pass has run on them yet. Each open sign-off item stands in `signoff/pending` with its figure.
 
-The figures in this file come from the full pass on the frozen RTL with the flow of commit 3f4417c, except the throughput (runs/2026-12-21-throughput.rst, same RTL), the testbench, coverage and mutant figures (commit f751b00), the CI figures (commit 3d5621c) and idle power (RTL of d965197, commit 7d9a47d).
+The figures in this file come from the sign-off pass of commit 120ee3d on the frozen RTL, except the throughput (runs/2026-12-21-throughput.rst, same RTL), the request-to-verdict figure (runs/2026-12-20-bench.rst) and idle power (RTL of d965197, commit 7d9a47d).
 
 ## Use
 
@@ -48,8 +52,9 @@ The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run sign
 | `make model` | runs both Murphi models (outside CI, needs the Debian package rumur) |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan` | the front-end stages, each redone only when its inputs' content changes |
 | `make cts`, `grt`, `route`, `gds` | the back-end stages to the final database and GDS |
-| `make signoff` | every stage to GDS, `signoff run signoff/cru.toml` in full, then the project's own scripts |
+| `make signoff` | every stage to GDS, `signoff run signoff/cru.toml` in full, then the project's own scripts; `ROUTE_END_ITERATION=N` stops detailed routing after iteration N |
 | `make early`, `check-slvt`, `check-floorplan`, `check-scan-bad`, `check-clock` | the flow's checks |
+| `make drc-map`, `drc-map-bad` | the router's violations by layer, type and tile of the die |
 | `make scan-shift`, `scan-shift-bad` | shifts a pattern through every scan chain of the netlist |
 | `make idle-power`, `idle-power-bad` | the ratio of idle to full-load standard-cell power |
 | `make four-state`, `four-state-bad` | the four-state simulation of the synthesized netlist in Icarus |
