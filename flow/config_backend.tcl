@@ -18,9 +18,9 @@ set hold_buffer_percent 6
 # The budget did not bind on the balanced tree: hold repair there ran more
 # than 15,000 iterations and left 17,459 buffers. By the 2,500th iteration
 # it had taken the total negative slack from -56.7 to -20.3 ns, and the
-# rest took it only to -16.9 ns. A cap of two passes (-max_passes) changed
-# nothing, so the iterations are capped; the misses left are reported.
-set hold_max_iterations 2500
+# rest took it only to -16.9 ns. Reruns of the tree stage with -max_passes 2
+# and with -max_iterations 2500 followed the same course past both caps, so
+# neither is given; how to bound it is still open.
 
 # Repair runs once, after the tree. The second round at global route is
 # left out of the first full pass to shorten it; 1 turns it back on.

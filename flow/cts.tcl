@@ -112,7 +112,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -
 unset_case_analysis [get_ports scan_en]
 # hold repair stops with an error once it reaches its buffer budget; the
 # buffers placed by then stay, and the misses left are reported below
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_iterations $hold_max_iterations -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
   puts "cts: WARNING hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]

@@ -46,7 +46,7 @@ if {$repair_at_global_route} {
 
   # hold on the shift paths too, with scan_en free
   unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -max_iterations $hold_max_iterations -verbose} message]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     puts "grt: WARNING hold repair stopped: $message"
   }
   set_case_analysis 0 [get_ports scan_en]
