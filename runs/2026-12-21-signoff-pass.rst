@@ -104,7 +104,7 @@ The violations follow the density: the tiles at 65% and over carry 1,000 to 2,30
 
 Causes and changes for the next pass:
 
-- Hold repair ran past its budget to 17,459 buffers: it now stops after 2,500 iterations (commit 2f31013), by which the unbounded run had taken the total negative slack from -56.7 to -20.3 ns. A cap of two passes (commit 7179fc1) was tried first and changed nothing: a rerun of the tree stage with it followed the unbounded run iteration for iteration to the 3,970th, where it was stopped.
+- Hold repair ran past its budget to 17,459 buffers. Two caps were tried on reruns of the tree stage from the same stitched database: ``-max_passes 2`` (commit 7179fc1) and ``-max_iterations 2500`` (commit 2f31013). Both followed the unbounded run's course past the cap (to the 3,970th and 3,310th iteration, where they were stopped), so both were taken out again (commit 041905a), and the bound is open. By the 2,500th iteration the unbounded run had taken the total negative slack from -56.7 to -20.3 ns.
 - The lower layers were crowded while M7 was nearly empty: M2, M3 and M4 now hold back 0.65, 0.5 and 0.3 of their capacity in global routing, against 0.45, 0.3 and 0.15 (commit a6be24e).
 - A route stage that met an antenna violation stopped and lost the routing: it now repairs once and keeps a failed database before stopping (commit a6be24e).
 

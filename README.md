@@ -38,7 +38,7 @@ The design is not signed off. The RTL is frozen at commit 0738087: later RTL cha
 
 Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow from RTL to GDS and timing views, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: routing (51,840 violations after one iteration, which the DRC, LVS shorts and the setup miss at sign-off follow), hold after the tree in both modes, the slew limit, the scan inputs' port buffers, the equivalence of the final netlist with the RTL, and the first mutant bar, where the six survivors change no output. The record names the causes found and the flow changes made since the pass (hold repair capped at 2,500 iterations, more capacity held back on M2 to M4, antenna repair in the route stage); no full pass has run on them yet. Each open sign-off item stands in `signoff/pending` with its figure.
+Open: routing (51,840 violations after one iteration, which the DRC, LVS shorts and the setup miss at sign-off follow), hold after the tree in both modes, the slew limit, the scan inputs' port buffers, the equivalence of the final netlist with the RTL, and the first mutant bar, where the six survivors change no output. The record names the causes found and the flow changes made since the pass (more capacity held back on M2 to M4, antenna repair in the route stage); no full pass has run on them yet. Hold repair after the tree ran past its buffer budget to 17,459 buffers, which crowd the densest tiles, and two caps tried on it did not bind. Each open sign-off item stands in `signoff/pending` with its figure.
 
 The figures in this file come from the sign-off pass of commit 120ee3d on the frozen RTL, except the throughput (runs/2026-12-21-throughput.rst, same RTL), the request-to-verdict figure (runs/2026-12-20-bench.rst) and idle power (RTL of d965197, commit 7d9a47d).
 
