@@ -119,3 +119,43 @@ The finish stage placed the fillers, wrote the database, DEF, netlists and SPEF,
 The timing views of SS, TT and FF were each written in a session of their own.
 
 runs/route.png is the picture of the routed database before the fillers (``scripts/layout_picture.tcl``, standard cells and macros without the metal).
+
+Sign-off run
+------------
+
+``signoff run signoff/cru.toml`` (signoff 1.6d) ran in full on the final database, GDS and netlists, in both modes at SS, TT and FF, and took about 100 minutes::
+
+    SIGNOFF FAIL cru (not signed off): 18 passed; failed: rtl, structure, routing, drc, lvs, slack, clocks, electrical, record; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The clone it ran in had no locked limits beside it, so ``lock`` was not applicable there; ``signoff run --only lock`` in the working repository passed its two items. Passed: size, design, bench (16 of 16), placement, crossings, coverage, equiv (the synthesized netlist against the RTL), gatesim, grid, power, ir, macros, parasitics, corners, exceptions, constrained, sdc and goals. Its figures::
+
+    bench_reads_per_cycle=0.606 bench_confirm_cycles=8 synth_cells=87650 die_area_um2=45708 core_area_um2=44764
+    cell_area_um2=16257 wire_length_um=1.1116e+06 power_mw=75.719 period_ns=1.25 setup_slack_ns=-0.12971
+    hold_slack_ns=-0.55162 timed_endpoints=73854 exceptions=12 excepted_endpoints=264 max_delays_ns=1.25
+
+The misses, each now a row of ``signoff/pending``:
+
+=============== ==============================================================================================
+Check           Miss
+=============== ==============================================================================================
+routing         38 rule classes of the router's own deck on M1 to M7 and V2 to V6, and 6,079 shorts
+drc             18 rule items in the 96 of 476 windows that the deck ran on: M4 bends (494), M4 spacing (407
+                and 466), V4 spacing (186), M5 spacing (66), V5 spacing (34), M6 bends (28), V6 spacing (17)
+                and smaller counts
+lvs             2,546 shorts, among them one that joins VDD, VSS and signal nets
+slack           setup -129.7 ps at SS (1,134 endpoints, -43.5 ns); functional hold -58.0 ps at SS and -55.7 ps
+                at FF (766 endpoints at FF); shift hold -552 ps at SS from ``clk`` registers into the first
+                stages of the ``reg_clk`` synchronizers; shift removal -55.4 ps from ``rst_n``
+clocks          121 of 16,988 clock pins over the 60 ps slew limit at TT, worst 138 ps
+electrical      389 pins over the 320 ps slew limit at SS, worst 430 ps on a split leaf gate's enable; the 16
+                ``scan_in`` ports meet a flop with no buffer
+rtl             3,836 of 16,612 registers and 544 of 1,740 SRAM inputs of the final netlist not shown equal to
+                the RTL; the 468 netlist registers without a partner are mostly the split copies of leaf gates
+structure       ``sc_vrd_id[7:6]`` constant; a speculative command's ID has its metadata and part bits at 0, so
+                the bits are now listed under ``[[allow]]`` with that reason, and ``--only
+                structure`` on the same netlists then passed
+record          no row in runs/signoff.csv: the run was made without ``--record``
+mutants         24 of 30 over all modules against 26, as before (open)
+=============== ==============================================================================================
+
+The routing, DRC, LVS and clock-slew misses, and much of the setup miss, follow from the routing cut after its first iteration. The shift hold miss is a constraint question: the shift SDC times ``clk`` and ``reg_clk`` as one clock, so the functional crossings into the synchronizers are timed with the two trees' 600 ps of difference, and the synchronizers' first stages are not in any chain. Whether the final netlist or the matching is at fault in ``rtl`` has not been settled; the synthesized netlist passed ``equiv``, and the scan shift simulation of the final netlist passed (below).

@@ -1,11 +1,24 @@
 Runs
 ====
 
-Every run of the full design that reached a stage, newest first. Timing is at SS with estimated wires. Before the clock tree the clocks are ideal and hold is at SS, so it is only indicative. From the clock tree on the clocks are propagated and hold is at FF. Overflow comes from global routing. For detailed routing the DRC column gives the router's own count of violations; no run has reached the DRC deck.
+Every run of the full design that reached a stage, newest first. Timing is at SS with estimated wires. Before the clock tree the clocks are ideal and hold is at SS, so it is only indicative. From the clock tree on the clocks are propagated and hold is at FF. Overflow comes from global routing. For detailed routing the DRC column gives the router's own count of violations; the sign-off row gives extracted timing from ``signoff run`` and the router's count, and its DRC deck results are in the record.
 
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-21   120ee3d   sign-off     -129.7   -43.5    -55.7    not run    51,840 27,153       2026-12-21-signoff-pass.rst
+                       (extracted)
+2026-12-21   120ee3d   detailed                                           51,840              2026-12-21-signoff-pass.rst
+                       route, 1st
+                       iteration
+2026-12-21   120ee3d   global route -97.6    -27.9    -58.2    0          not    27,153       2026-12-21-signoff-pass.rst
+                                                                          run
+2026-12-21   120ee3d   clock tree   -6.1     -0.044   -54.7    not run    not    27,153       2026-12-21-signoff-pass.rst
+                                                                          run
+2026-12-21   120ee3d   scan chains  -130.9   -16.1    +18.3    not run    not                 2026-12-21-signoff-pass.rst
+                                                                          run
+2026-12-21   120ee3d   placement    -29.4    -0.36    -115.7   not run    not                 2026-12-21-signoff-pass.rst
+                                                                          run
 2026-12-21   3f4417c   detailed                                           45,784              2026-12-21-full-pass.rst
                        route, 1st
                        iteration
@@ -44,4 +57,4 @@ Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   
 2026-12-20   94f4105   synthesis                                                 21,365       2026-12-20-first-synthesis.rs
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 
-Commit "none" marks a run on RTL that was changed before it was committed. The full pass of 3f4417c and the trial placement of 3d5621c use the frozen RTL of 0738087. The area is that of standard cells and macros together.
+Commit "none" marks a run on RTL that was changed before it was committed. The full pass of 3f4417c, the trial placement of 3d5621c and the sign-off pass of 120ee3d use the frozen RTL of 0738087. The area is that of standard cells and macros together.

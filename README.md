@@ -10,7 +10,7 @@ The sign-off pass after detailed routing, before the fillers (frozen RTL, flow o
 
 The design is not signed off. The RTL is frozen at commit 0738087: later RTL changes need a reason from a report, a review or a failing test. Its netlist has 87,658 cells, and the outline that 1.6:1 and 53% starting utilization give from it is a die of 270.432 x 169.020 um (core 268.272 x 166.860 um).
 
-`make signoff` has run once on the frozen RTL, from a fresh clone of commit 120ee3d with detailed routing cut to its first iteration (`ROUTE_END_ITERATION=0`), so that a routed GDS reached the full sign-off run (runs/2026-12-21-signoff-pass.rst). The GDS carries 51,840 routing violations, and `signoff run` failed on them and on timing; every miss stands in `signoff/pending` with its figure.
+`make signoff` has run once on the frozen RTL, from a fresh clone of commit 120ee3d with detailed routing cut to its first iteration (`ROUTE_END_ITERATION=0`), so that a routed GDS reached the full sign-off run (runs/2026-12-21-signoff-pass.rst). The GDS carries 51,840 routing violations, and `signoff run` failed on them, on timing, on slew and on the final netlist's match with the RTL (SIGNOFF FAIL: 18 checks passed, 9 failed, mutants open); every miss stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The design is not signed off. The RTL is frozen at commit 0738087: later RTL cha
 
 Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow from RTL to GDS and timing views, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
-Open: routing (51,840 violations after one iteration, which the DRC, LVS shorts and the setup miss at sign-off follow), hold after the tree in both modes, the slew limit, the scan inputs' port buffers, the equivalence of the final netlist with the RTL, and the first mutant bar, where the six survivors change no output. The record names the causes found and the flow changes made since the pass (more capacity held back on M2 to M4, antenna repair in the route stage); no full pass has run on them yet. Hold repair after the tree ran past its buffer budget to 17,459 buffers, which crowd the densest tiles, and two caps tried on it did not bind. Each open sign-off item stands in `signoff/pending` with its figure.
+Open: routing (51,840 violations after one iteration, which the DRC, LVS shorts, clock slew and much of the setup miss at sign-off follow), hold after the tree in both modes (in shift, the crossings into the synchronizers, which the shift SDC times as one clock), the slew limit, the scan inputs' port buffers, the match of the final netlist with the RTL (3,836 registers not shown equal; the synthesized netlist passes), the record of sign-off figures in runs/signoff.csv, and the first mutant bar, where the six survivors change no output. The record names the causes found and the flow changes made since the pass (more capacity held back on M2 to M4, antenna repair in the route stage); no full pass has run on them yet. Hold repair after the tree ran past its buffer budget to 17,459 buffers, which crowd the densest tiles, and two caps tried on it did not bind. Each open sign-off item stands in `signoff/pending` with its figure.
 
 The figures in this file come from the sign-off pass of commit 120ee3d on the frozen RTL, except the throughput (runs/2026-12-21-throughput.rst, same RTL), the request-to-verdict figure (runs/2026-12-20-bench.rst) and idle power (RTL of d965197, commit 7d9a47d).
 
