@@ -159,3 +159,22 @@ mutants         24 of 30 over all modules against 26, as before (open)
 =============== ==============================================================================================
 
 The routing, DRC, LVS and clock-slew misses, and much of the setup miss, follow from the routing cut after its first iteration. The shift hold miss is a constraint question: the shift SDC times ``clk`` and ``reg_clk`` as one clock, so the functional crossings into the synchronizers are timed with the two trees' 600 ps of difference, and the synchronizers' first stages are not in any chain. Whether the final netlist or the matching is at fault in ``rtl`` has not been settled; the synthesized netlist passed ``equiv``, and the scan shift simulation of the final netlist passed (below).
+
+Project scripts
+---------------
+
+``make signoff`` then runs the project's own scripts on the final database and netlists. That step was stopped by mistake part-way through ``scan-shift-bad``, after ``check-slvt``, ``check-floorplan``, ``check-scan-bad`` and ``scan-shift`` had passed; ``scan-shift-bad`` and the rest were then run by the same make targets with the same settings, and all passed, each bad input failing as it should:
+
+- ``check-slvt``: no SLVT instance in the synthesized, stitched or final netlist (124,507 instances in the last); the bad netlist fails.
+- ``check-floorplan``: outline 1.600, macros, channels, return column 93.886 um, pins, no signal above M7, 16 chains with 2 lockups; the moved pin fails.
+- ``check-scan-bad``: the cut chain and the missing lockup latch fail.
+- ``scan-shift``: every chain of the final netlist shifts a pattern with the clocks aligned and with either clock late; the missing netlist and the broken chains fail.
+- ``four-state``: no control output unknown after reset in the synthesized netlist; the flop without reset fails.
+- ``idle-power`` on the final database with its SPEF, TT, the workload's activity::
+
+    full load: standard cells 30.406 mW (sequential 7.280, combinational 9.949, clock 13.183), macros 17.302 mW apart
+    idle: standard cells 3.344 mW (sequential 0.677, combinational 0.029, clock 2.638), macros 1.031 mW apart
+    idle_power: corner TT, idle 3.344 mW, full load 30.406 mW, ratio 11.00%, limit 15%, PASS
+
+  The missing and the foreign activity files fail. The ratio was 4.44% on the placed design of runs/2026-12-21-power.rst, before any clock tree; here the idle power is mostly clock (2.638 of 3.344 mW). Which parts of the tree carry it has not been broken down.
+- ``check-clock``: the clock without sinks fails.

@@ -32,15 +32,15 @@ The design is not signed off. The RTL is frozen at commit 0738087: later RTL cha
 | Cells | about 50,000 | 87,658 at 64 entries, within the limit of 100,000 | runs/2026-12-21-signoff-pass.rst |
 | Outline | 1.6:1, 53% starting utilization | 270.4 x 169.0 um, 52.7% | runs/2026-12-21-signoff-pass.rst |
 | Return column | about 49 um | 93.9 um | runs/2026-12-21-signoff-pass.rst |
-| Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,061 flops, 2 lockups | runs/2026-12-21-signoff-pass.rst |
-| Idle power | at most 15% of full load | 4.44% at TT, placed, estimated wires (RTL of d965197) | runs/2026-12-21-power.rst |
-| SLVT instances | none | none (`make check-slvt`) | runs/2026-12-21-placement.rst |
+| Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,061 flops, 2 lockups; the final netlist shifts every chain | runs/2026-12-21-signoff-pass.rst |
+| Idle power | at most 15% of full load | 11.00% at TT, final database with SPEF | runs/2026-12-21-signoff-pass.rst |
+| SLVT instances | none | none in the final netlist (`make check-slvt`) | runs/2026-12-21-signoff-pass.rst |
 
 Closed: the specification, interface and design review documents, both Murphi models at the current specification, the RTL of every unit at full size, the testbench with its reference model, the SDC of both modes, the flow from RTL to GDS and timing views, the scan shift simulation, the idle-power and four-state checks, and the SLVT and floorplan checks.
 
 Open: routing (51,840 violations after one iteration, which the DRC, LVS shorts, clock slew and much of the setup miss at sign-off follow), hold after the tree in both modes (in shift, the crossings into the synchronizers, which the shift SDC times as one clock), the slew limit, the scan inputs' port buffers, the match of the final netlist with the RTL (3,836 registers not shown equal; the synthesized netlist passes), the record of sign-off figures in runs/signoff.csv, and the first mutant bar, where the six survivors change no output. The record names the causes found and the flow changes made since the pass (more capacity held back on M2 to M4, antenna repair in the route stage); no full pass has run on them yet. Hold repair after the tree ran past its buffer budget to 17,459 buffers, which crowd the densest tiles, and two caps tried on it did not bind. Each open sign-off item stands in `signoff/pending` with its figure.
 
-The figures in this file come from the sign-off pass of commit 120ee3d on the frozen RTL, except the throughput (runs/2026-12-21-throughput.rst, same RTL), the request-to-verdict figure (runs/2026-12-20-bench.rst) and idle power (RTL of d965197, commit 7d9a47d).
+The figures in this file come from the sign-off pass of commit 120ee3d on the frozen RTL, except the throughput (runs/2026-12-21-throughput.rst, same RTL) and the request-to-verdict figure (runs/2026-12-20-bench.rst).
 
 ## Use
 
