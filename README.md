@@ -22,12 +22,12 @@ The design is not signed off. The RTL is frozen at commit 0738087: later RTL cha
 | Clock spread, `clk` registers | | 58 ps at SS, 72 ps at FF after the tree | runs/2026-12-21-signoff-pass.rst |
 | Global routing | no overflow | 0 | runs/2026-12-21-signoff-pass.rst |
 | Detailed routing | no violation | 51,840 after the first iteration (open) | runs/2026-12-21-signoff-pass.rst |
-| DRC, LVS | limits file | 18 of 21 DRC items fail, 2,546 shorts (open) | runs/2026-12-21-signoff-pass.rst |
-| IR drop | at most 3% | passes | runs/2026-12-21-signoff-pass.rst |
+| DRC, LVS | limits file | 18 of 21 DRC items fail in 96 of 476 windows, 2,546 shorts (open) | runs/2026-12-21-signoff-pass.rst |
+| IR drop | at most 3% | 1.52% VDD, 1.34% VSS, static | runs/2026-12-21-signoff-pass.rst |
 | Reads per cycle, workload | at least 0.6 | 0.606 | runs/2026-12-21-throughput.rst |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst |
 | Testbench runs | all pass | 16 of 16 items | runs/2026-12-21-signoff-pass.rst |
-| Coverage | 90% of lines and branches | passes | runs/2026-12-21-signoff-pass.rst |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-21-signoff-pass.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | 24 of 30 (open) and 17 of 20 | runs/2026-12-21-signoff-pass.rst |
 | Cells | about 50,000 | 87,658 at 64 entries, within the limit of 100,000 | runs/2026-12-21-signoff-pass.rst |
 | Outline | 1.6:1, 53% starting utilization | 270.4 x 169.0 um, 52.7% | runs/2026-12-21-signoff-pass.rst |
