@@ -124,6 +124,36 @@ During a core reset the register port gives no acknowledge. An access that is wa
 
 A reset of ``reg_rst_n`` alone leaves the core state alone. ``rg_ack`` is low during it. An access that the core side had started is completed there and its result is discarded. After ``reg_rst_n`` rises, the register port starts a new access only when both sides of the crossing are idle.
 
+Reset release
+-------------
+
+The unit resumes at fixed edges after each reset. Edges are counted on the named clock from the rise of the reset port, and the first rising edge after the rise is edge 1. These are the figures of the RTL. In silicon a rise inside the setup or hold window of a synchronizer flop can be taken one edge later.
+
+After ``rst_n`` rises, the core side resumes at these ``clk`` edges:
+
+================================ ======= ============================================================
+Event                            Edge    Remark
+================================ ======= ============================================================
+internal core reset ends         6
+``sc_credit`` counted            7       a credit sampled at this edge or later is kept
+``rq_ready`` rises               8       a request can be accepted from edge 9, the first edge at
+                                         which ``rq_valid`` may be high
+================================ ======= ============================================================
+
+A single credit granted at edge 9 serves a request accepted at edge 9 without delay. The scheduler samples its speculative command at edge 14 or, for a miss that is not speculated, its metadata command at edge 15.
+
+The register side leaves reset at the second ``reg_clk`` edge after the later of two events: the end of the internal core reset (``clk`` edge 6 above) and the rise of ``reg_rst_n``. An access whose ``rg_req`` rises before the third edge starts there, and ``rg_ack`` is high at the seventh. An access whose ``rg_req`` rises later is acknowledged at the fifth edge after the rise, as in normal operation.
+
+======================== ================================================ ==================================
+Reset released           ``reg_clk`` edges counted from                    ``rg_ack`` of a waiting access
+======================== ================================================ ==================================
+``rst_n`` alone          ``clk`` edge 6 after the rise of ``rst_n``        edge 7
+``reg_rst_n`` alone      the rise of ``reg_rst_n``                         edge 7
+both                     whichever of the two comes later                  edge 7
+======================== ================================================ ==================================
+
+The register port figures hold when ``reg_rst_n`` has been low for at least one ``reg_clk`` cycle. A reset of ``reg_rst_n`` alone changes neither ``rq_ready`` nor the credits.
+
 Ordering
 --------
 

@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells; the ceiling allows for synthesis settings
+# estimated at about 50,000 cells; the frozen RTL synthesizes to about 88,000 at 64 entries
 cells = 100000
 
 # SS 0.63 V 100 C for setup, FF for hold
@@ -110,3 +110,9 @@ min = 0.6
 [[goal]]
 figure = "bench_max_confirm_cycles"
 max = 8
+
+# outline fixed at RTL freeze: 270.432 x 169.020 um, 1.6:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 45700
+max = 45710

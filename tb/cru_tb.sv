@@ -136,8 +136,12 @@ module cru_tb;
   assign wn_valid = wn_valid_q & inputs_open & pins.rst_n;
   assign sc_credit = sc_credit_q & inputs_open & pins.rst_n;
 
+  // the internal core reset ends at the sixth clk edge after rst_n rises
+  bit core_in_reset = 1;
+
   always @(negedge pins.rst_n) begin
     inputs_open = 0;
+    core_in_reset = 1;
   end
 
   // one step of every neighbour per clk edge
@@ -154,8 +158,17 @@ module cru_tb;
         end
       end else begin
         release_edges++;
+        if (release_edges == 6) begin
+          core_in_reset = 0;
+        end
         if (release_edges == 9) begin
           first_open_edge = now;
+        end
+        if (release_edges <= 8 && rq_ready !== 1'b0) begin
+          fail($sformatf("rq_ready high at clk edge %0d after rst_n rose, before the ninth", release_edges));
+        end
+        if (release_edges == 9 && rq_ready !== 1'b1) begin
+          fail("rq_ready not high at the ninth clk edge after rst_n rose");
         end
       end
       judging = pins.rst_n ? judging : (reset_edges >= 4);
@@ -255,6 +268,41 @@ module cru_tb;
       if (register_judging && request_clean && request_edges == 5 && !rg_ack) begin
         fail("rg_ack not high at the fifth reg_clk edge after rg_req rose");
       end
+    end
+  end
+
+  // The register side leaves reset at the second reg_clk edge after both the internal core reset
+  // and reg_rst_n have ended, and starts a waiting access at the third. rg_ack is high at the
+  // fourth edge after the start, so the access that the bench holds is judged edge by edge.
+  int core_up_edges = 0;
+  int reg_up_edges = 0;
+  bit access_started = 0;
+  int access_edges = 0;
+
+  always @(posedge reg_clk) begin
+    bit ack_due;
+    core_up_edges = core_in_reset ? 0 : (core_up_edges < 1000) ? core_up_edges + 1 : core_up_edges;
+    reg_up_edges = !pins.reg_rst_n ? 0 : (reg_up_edges < 1000) ? reg_up_edges + 1 : reg_up_edges;
+    if (access_started) begin
+      access_edges++;
+    end
+    ack_due = access_started && access_edges == 4 && core_up_edges > 0 && reg_up_edges > 0;
+    if (register_judging && rg_ack !== ack_due) begin
+      if (ack_due) begin
+        fail($sformatf("rg_ack low at the fourth reg_clk edge after the access started (reg_clk edge %0d after the core reset ended, %0d after reg_rst_n rose)",
+                       core_up_edges, reg_up_edges));
+      end else begin
+        fail($sformatf("rg_ack high at reg_clk edge %0d after the core reset ended and %0d after reg_rst_n rose, %s",
+                       core_up_edges, reg_up_edges,
+                       access_started ? $sformatf("%0d edges after the register side could first start the access, not 4", access_edges) :
+                                        "before the register side could start the access"));
+      end
+    end
+    if (core_up_edges == 0 || reg_up_edges == 0 || !pins.rg_req) begin
+      access_started = 0;
+    end else if (!access_started && core_up_edges >= 3 && reg_up_edges >= 3) begin
+      access_started = 1;
+      access_edges = 0;
     end
   end
 

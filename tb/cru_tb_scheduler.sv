@@ -73,6 +73,8 @@ package cru_tb_scheduler;
     bit credit;
 
     longint commands_seen;
+    longint first_sent = -1;
+    int first_kind;
 
     function void reset();
       open_ids.delete();
@@ -89,6 +91,7 @@ package cru_tb_scheduler;
       end
       credits_in_unit = 0;
       credits_enabled = 0;
+      first_sent = -1;
       rr_valid = 0;
       rr_poison = 0;
       credit = 0;
@@ -223,6 +226,10 @@ package cru_tb_scheduler;
       string what = $sformatf("command id %h kind %0d address %h beats %0d", id, kind, address, two_beats + 1);
       commands_seen++;
       log(what);
+      if (first_sent < 0) begin
+        first_sent = now;
+        first_kind = kind;
+      end
       if (credits_in_unit < 1) begin
         fail({what, " sent without a credit"});
       end else begin

@@ -645,6 +645,33 @@ package cru_tb_tests;
       settle(what);
     endtask
 
+    // A write post reaches a speculated read in each cycle from L1 to V2, and its verdict must be
+    // cancel. A post in the L1 cycle is seen only by the lookup pipeline, since the read has no
+    // entry in the table yet.
+    task post_in_lookup(page_t page);
+      for (int stage = 1; stage <= 5; stage++) begin
+        engine_operation operation;
+        read_request request;
+        string what;
+        what = $sformatf("speculated read reached by a write post %0d cycles after its acceptance", stage);
+        operation = engine.post_write({page, 6'(10 + stage)}, now + 1 + stage);
+        operation.first_delay = 30;
+        operation.close_delay = 10;
+        request = read_line(page, 10 + stage, what);
+        wait_accepted(request);
+        cycles(10);
+        if (operation.opened != request.accepted_at + stage) begin
+          fail($sformatf("%s: the post reached the unit %0d cycles after the read, so the case was not exercised", what,
+                         operation.opened - request.accepted_at));
+        end else if (request.record.verdict < 0) begin
+          fail($sformatf("%s: the read was not speculated, so the case was not exercised", what));
+        end else if (request.record.verdict != CANCEL) begin
+          fail($sformatf("%s: verdict %0d, not cancel", what, request.record.verdict));
+        end
+        settle(what);
+      end
+    endtask
+
     // reads held at intake, refills beside a stream of hits, and reads that wait a cycle in intake
     task test_ordering();
       page_t trained[4];
@@ -681,6 +708,7 @@ package cru_tb_tests;
         note("the read and the write post did not meet in one cycle, because rq_ready was low");
       end
       settle("write hold");
+      post_in_lookup(trained[1]);
 
       uniform_codes(3, codes);
       operation = engine.relocate(trained[2], codes, now + 1);
@@ -1045,6 +1073,63 @@ package cru_tb_tests;
       settle("land on a page in two ways");
     endtask
 
+    // The refill of a page of set S is written while N holds the land of a page of set S + 32. The
+    // land clears only its own set, so the refilled page must stay cached: the replay of the read
+    // that missed and a later read of the page send no metadata command. The land is moved across
+    // the refill write, cycle by cycle.
+    task land_beside_refill();
+      write_register(CONTROL, 2);
+      for (int offset = 0; offset < 5; offset++) begin
+        page_t cached;
+        page_t landing;
+        int set;
+        int codes[64];
+        return_rule refill;
+        engine_operation operation;
+        read_request request;
+        longint due;
+        longint start;
+        string what;
+        set = 8 + 3 * offset;
+        what = $sformatf("land of set %0d %0d cycles after the refill beat of set %0d", set + 32, offset, set);
+        landing = add_page(-1, 64 * $urandom_range(31, 0) + set + 32);
+        mixed_codes(codes);
+        operation = engine.relocate(landing, codes, now);
+        operation.hold_close = 1;
+        cached = add_page(-1, 64 * $urandom_range(31, 0) + set);
+        refill = scheduler.add_rule(model.meta_base + {6'b0, cached[26:1]}, METADATA, 4);
+        refill.release_at = FOREVER;
+        request = read_line(cached, 20, what);
+        start = now;
+        while (operation.state != CLOSING || refill.matched == 0) begin
+          @(negedge pins.clk);
+          if (now - start > 400) begin
+            fail($sformatf("%s: the relocation did not reach its land or the metadata command was not sent", what));
+            finish_run();
+          end
+        end
+        cycles(10);
+        due = now + 3;
+        scheduler.release_rule(refill, 3);
+        operation.close_at = due + offset - 1;
+        operation.hold_close = 0;
+        wait_delivered(request, 400);
+        settle(what);
+        if (operation.closed != due + offset) begin
+          fail($sformatf("%s: the land reached the unit %0d cycles after the refill beat, so the case was not exercised",
+                         what, operation.closed - due));
+        end
+        request = read_line(cached, 40, {what, ", later read"});
+        wait_delivered(request, 400);
+        if (refill.matched != 1) begin
+          fail($sformatf("%s: %0d metadata commands for the refilled page, not one", what, refill.matched));
+        end
+        refill.uses = 0;
+        settle(what);
+      end
+      write_register(CONTROL, 3);
+    endtask
+
     task test_relocation();
       cycle_limit = 30000;
       power_on(32'he000_0000);
@@ -1059,6 +1144,7 @@ package cru_tb_tests;
       slot_reuse_after_land();
       land_during_output_stall();
       reads_around_refill();
+      land_beside_refill();
       finish_checks("relocation");
     endtask
 
@@ -1192,6 +1278,16 @@ package cru_tb_tests;
                        first.accepted_at));
       end
       wait_delivered(first, 600);
+
+      // The only credit, sampled at the first allowed edge, serves the first read at once: its
+      // speculative command at E4 or, as a miss, its metadata command from V1 at E5.
+      if (first.accepted_at != first_open_edge) begin
+        fail("R2-5: the first read was not accepted in the first allowed cycle, so the credit case was not exercised");
+      end else if (!(scheduler.first_kind == SPECULATIVE && scheduler.first_sent == first.accepted_at + 5) &&
+                   !(scheduler.first_kind == METADATA && scheduler.first_sent == first.accepted_at + 6)) begin
+        fail($sformatf("R2-5: the first command after the reset (kind %0d) was sampled %0d cycles after the first read, which a credit from the first allowed edge should send from E4 or E5",
+                       scheduler.first_kind, scheduler.first_sent - first.accepted_at));
+      end
       scheduler.credit_target = 63;
       setup_registers(model.meta_base);
       wait_delivered(later, 1000);
@@ -1220,14 +1316,60 @@ package cru_tb_tests;
       random_reads(pages, 1500, 10);
       cycles(900);
       first_cycle_after_reset(pages, 0.93, 0.55, 32'h0000_0000);
+      both_resets(pages, 1);
+      both_resets(pages, 0);
       random_reads(pages, 400, 10);
       finish_checks("core reset");
+    endtask
+
+    // Both resets in mid-traffic, released in either order. The register side raises an access as
+    // soon as its own reset ends, and the edge checks of the bench hold rg_ack to the later release.
+    task both_resets(page_t pages[$], bit register_first);
+      background_running = 1;
+      fork
+        background_notices(pages, 40, 300);
+      join_none
+      random_reads(pages, 600, 10);
+      cycles(500);
+      @(posedge pins.clk);
+      #(0.3 * period_ns);
+      pins.reg_rst_n = 0;
+      register_abort = 1;
+      assert_core_reset(0.52);
+      background_running = 0;
+      repeat (2) @(posedge pins.reg_clk);
+      if (register_first) begin
+        // the internal core reset ends after the register side has left its own
+        #2.4;
+        pins.reg_rst_n = 1;
+        register_abort = 0;
+        fork
+          check_register(VERSION, 32'h0001_0000, "VERSION read as the register reset ends, before the core reset");
+        join_none
+        repeat (3) @(posedge pins.clk);
+        release_core_reset(0.4);
+      end else begin
+        release_core_reset(0.4);
+        repeat (8) @(posedge pins.clk);
+        repeat (2) @(posedge pins.reg_clk);
+        #3.7;
+        pins.reg_rst_n = 1;
+        register_abort = 0;
+        fork
+          check_register(VERSION, 32'h0001_0000, "VERSION read as the register reset ends, after the core reset");
+        join_none
+      end
+      wait_inputs_open();
+      setup_registers(model.meta_base);
+      scheduler.credits_enabled = 1;
+      random_reads(pages, 200, 10);
     endtask
 
     // register port reset alone in mid-traffic
     task test_reg_reset();
       page_t pages[$];
       bit [31:0] value;
+      longint start;
       cycle_limit = 30000;
       power_on(32'he000_0000);
       scheduler.credits_enabled = 1;
@@ -1288,6 +1430,38 @@ package cru_tb_tests;
       check_counter(READS, "READS just after a register reset", 1);
       check_register(CONTROL, 3, "CONTROL after a register reset");
       background_running = 0;
+
+      // with the table empty, rq_ready stays high through a register reset, and a read offered
+      // during it is accepted at the first edge that its rq_valid reaches
+      settle("reg reset");
+      @(posedge pins.reg_clk);
+      #1.3;
+      pins.reg_rst_n = 0;
+      fork
+        begin
+          read_request request;
+          cycles(5);
+          request = read_line(pages[0], 9, "read during a register reset");
+          start = now;
+          wait_accepted(request, 50);
+          if (request.accepted_at != start + 2) begin
+            fail($sformatf("read during a register reset accepted at cycle %0d, not at %0d, the first edge that its rq_valid reached",
+                           request.accepted_at, start + 2));
+          end
+        end
+        while (!pins.reg_rst_n) begin
+          @(negedge pins.clk);
+          if (!pins.rq_ready) begin
+            fail("rq_ready low during a reset of the register side alone, with the read table empty");
+            break;
+          end
+        end
+        begin
+          repeat (3) @(posedge pins.reg_clk);
+          #4.2;
+          pins.reg_rst_n = 1;
+        end
+      join
       finish_checks("reg reset");
     endtask
 
