@@ -62,7 +62,7 @@ $(KIT_TCL): FORCE
 	tclsh flow/setup.tcl $(FLOW_DIR)
 
 $(FLOW_DIR)/1_synth.hash: $(KIT_TCL) FORCE
-	$(call stamp,flow/synth.tcl flow/config.tcl $(KIT_TCL) $(RTL_FILES),$(TOP) $(OUTSTANDING))
+	$(call stamp,flow/synth.tcl flow/gate_select.py flow/config.tcl $(KIT_TCL) $(RTL_FILES),$(TOP) $(OUTSTANDING))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.hash
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs

@@ -1,15 +1,22 @@
 # synthesis
 set synth_corner SS
 set clock_gate_cell ICGx1_ASAP7_75t_L
-set clock_gate_min_flops 4
+# A leaf gate pays for itself from eight registers on, and only an enable
+# within six generic gate levels and twelve cells of registers and ports
+# arrives early enough for the gate's clock, which leads its registers by
+# the gate's own subtree.
+set clock_gate_min_flops 8
+set clock_gate_max_depth 6
+set clock_gate_max_cone 12
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set macro_count {fakeram7_64x256 6 fakeram_256x64 2}
 
 # floorplan
-set core_utilization 0.53
-set aspect_ratio 1.6
+# outline frozen with the RTL, 1.6:1
+set die_width 270.432
+set die_height 169.020
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.0
@@ -60,9 +67,5 @@ set signal_layers {M1 M7}
 set route_layers {M2 M7}
 set clock_layers {M4 M7}
 
-# A leaf gate is clocked ahead of its registers by its own subtree once the
-# tree is built, so placement repair times each gate's enable against a
-# clock that much earlier. 150 ps is a first estimate of a gate and one
-# buffer level over 32 registers at SS.
+# leaf gates over more registers are split into copies among them
 set gate_split_size 32
-set leaf_gate_latency -150

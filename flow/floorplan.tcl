@@ -85,18 +85,19 @@ set site_width [microns [$row_site getWidth]]
 set row_height [microns [$row_site getHeight]]
 
 # outline and core
-# The core, inset by the margin, holds cells and macros at the starting
-# utilization. The margin keeps the edge rails and their vias inside the die.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $aspect_ratio
+# The outline is frozen with the RTL, so the netlist no longer sizes it. The
+# margin keeps the edge rails and their vias inside the die, and the core
+# must come out as whole double rows and whole sites.
+set width $die_width
+set height $die_height
 set m $core_margin
-set height [expr {(2 * ($a + 1) * $m + sqrt(4 * ($a + 1) ** 2 * $m ** 2 - 4 * $a * (4 * $m ** 2 - $core_area))) / (2 * $a)}]
-set core_height [expr {ceil(($height - 2 * $m) / (2 * $row_height)) * 2 * $row_height}]
-set height [expr {$core_height + 2 * $m}]
-set core_width [expr {ceil(($a * $height - 2 * $m) / $site_width) * $site_width}]
-set width [expr {$core_width + 2 * $m}]
-set height [format %.3f $height]
-set width [format %.3f $width]
+set core_width [expr {$width - 2 * $m}]
+set core_height [expr {$height - 2 * $m}]
+set core_sites [expr {$core_width / $site_width}]
+set core_rows [expr {$core_height / (2 * $row_height)}]
+if {abs($core_sites - round($core_sites)) > 1e-6 || abs($core_rows - round($core_rows)) > 1e-6} {
+  error "core $core_width x $core_height um is not a whole number of sites and double rows"
+}
 set core_top [format %.3f [expr {$height - $m}]]
 set core_right [format %.3f [expr {$width - $m}]]
 initialize_floorplan -die_area "0 0 $width $height" -core_area "$m $m $core_right $core_top" -site $site

@@ -21,13 +21,8 @@ if {$place_timing} {
   global_placement -density $place_density
 }
 
-# leaf clock gates split among their registers, and timed early
+# leaf clock gates split among their registers
 source flow/gate_split.tcl
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
-    set_clock_latency $leaf_gate_latency [get_pins [$inst getName]/CLK]
-  }
-}
 
 # port buffers and electrical repair
 # Case analysis holds scan_en and scan_mode in both modes, which keeps

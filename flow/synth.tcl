@@ -29,6 +29,14 @@ if {$::env(OUTSTANDING) ne ""} {
 read_slang {*}$defines --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Arrays become registers an element at a time before Yosys can merge
+# their words, so that every flop keeps the name of its RTL element.
+yosys proc
+yosys flatten
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, flat
 synth -top $top -flatten -run :fine
 synth -top $top -run fine:check -noabc
@@ -49,7 +57,20 @@ foreach {macro count} $macro_count {
 splitnets
 yosys rename -wire t:*DFF*
 
-# leaf clock gates; the test enable goes to scan_en rather than a tie
+# leaf clock gates only on early enables; the other enable flops get their
+# multiplexer back first, so that clockgate leaves them alone
+set generic [file rootname $netlist]_generic.json
+set ungated [file rootname $netlist]_ungated.txt
+write_json $generic
+exec python3 flow/gate_select.py $generic --top $top --clock clk --min-flops $clock_gate_min_flops \
+  --max-depth $clock_gate_max_depth --max-cone $clock_gate_max_cone \
+  --ungated $ungated --report $report_dir/1_synth_gates.txt >@ stdout
+file delete $generic
+select -read $ungated
+dffunmap -ce-only
+select -clear
+
+# the test enable goes to scan_en rather than a tie
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
 yosys cd $top
 foreach gate [tee -q -s result.string select -list t:$clock_gate_cell] {

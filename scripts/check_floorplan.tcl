@@ -23,8 +23,8 @@ proc result {ok item detail} {
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set die_width [um [$die dx]]
-set die_height [um [$die dy]]
+set width [um [$die dx]]
+set height [um [$die dy]]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 set macros {}
@@ -41,18 +41,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline and utilization
-set ratio [expr {$die_width / $die_height}]
-result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] outline \
-  [format "die %.3f x %.3f um, ratio %.3f against %.2f" $die_width $die_height $ratio $aspect_ratio]
+# outline as frozen, and the utilization that it gives
+result [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] outline \
+  [format "die %.3f x %.3f um against %.3f x %.3f" $width $height $die_width $die_height]
 set property [odb::dbDoubleProperty_find $block start_cell_area]
 if {$property eq "NULL"} {
-  result 0 utilization "the database has no start_cell_area, so the starting utilization can't be checked"
+  result 0 utilization "the database has no start_cell_area, so the starting utilization can't be read"
 } else {
   set start [expr {([$property getValue] + $macro_area) / $core_area}]
-  result [expr {abs($start - $core_utilization) <= 0.01}] utilization \
-    [format "starting %.1f%% against %.0f%%, placed %.1f%% with taps and repair" \
-      [expr {100 * $start}] [expr {100 * $core_utilization}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  result [expr {$start < 1.0}] utilization \
+    [format "starting %.1f%%, placed %.1f%% with taps and repair" \
+      [expr {100 * $start}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 }
 
 # macros: inside the core, on the manufacturing grid, apart, held
@@ -143,7 +142,7 @@ if {[llength $ways] == 4 && "" ni $ways} {
   set west_edge [expr {max([[$way_nw getBBox] xMax], [[$way_sw getBBox] xMax])}]
   set east_edge [expr {min([[$way_ne getBBox] xMin], [[$way_se getBBox] xMin])}]
   set channel [um [expr {$east_edge - $west_edge}]]
-  set offset [expr {[um [expr {($west_edge + $east_edge) / 2}]] - $die_width / 2}]
+  set offset [expr {[um [expr {($west_edge + $east_edge) / 2}]] - $width / 2}]
   result [expr {$channel >= $way_channel && abs($offset) <= 1.0}] ways \
     [format "channel %.3f um, at least %.1f, its centre %.3f um from the centre line" $channel $way_channel $offset]
 }
