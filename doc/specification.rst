@@ -26,14 +26,17 @@ register   ``reg_rst_n`` asserted asynchronously, released through two flops on 
 
 The core reset synchronizer has six stages rather than two. The last four stages stretch the internal reset, so that every gated clock branch sees at least four edges with reset asserted (see Clocking and power). The internal core reset therefore ends at most seven ``clk`` edges after ``rst_n`` rises, which is inside the eight-cycle quiet time that the interface gives the neighbours. Only the reset synchronizers use asynchronous flops. Every other register has a synchronous reset, or none for pure data, because ASAP7 has no scan flop with an asynchronous reset. ``scan_mode`` bypasses both synchronizers.
 
-============ ===================================== ================================
+============ ===================================== =================================================
 Mode         Clocks                                Case analysis
-============ ===================================== ================================
+============ ===================================== =================================================
 ``func``     ``clk`` 1.25 ns, ``reg_clk`` 10 ns    ``scan_mode`` = 0, ``scan_en`` = 0
-``shift``    both 10 ns from one tester clock      ``scan_mode`` = 1, ``scan_en`` = 1
-============ ===================================== ================================
+``shift``    both 10 ns from one tester clock      ``scan_mode`` = 1, ``scan_en`` = 1,
+                                                   ``rst_n`` = 1, ``reg_rst_n`` = 1
+============ ===================================== =================================================
 
-Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by location after placement. A chain never passes from ``reg_clk`` flops to ``clk`` flops without a lockup latch, and never ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
+The tester holds both resets inactive through shift. In shift every scan flop takes its scan input, so hold from the other clock into the D pins of the register port's crossing flops is not timed there; the scan shift simulation drives every D pin at random while it shifts.
+
+Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by location after placement and again on the leaf nets of the clock tree, each from a buffer at its ``scan_in`` port. A chain never passes from ``reg_clk`` flops to ``clk`` flops without a lockup latch, and never ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
 
 Data format
 -----------

@@ -9,7 +9,7 @@ export SCAN_JOBS
 # the flow's own netlist is brought up to date first, any other is taken as it is
 SCAN_PLACED := $(if $(filter $(FLOW_DIR)/$(SCAN_STAGE).v,$(SCAN_NETLIST)),$(SCAN_ODB))
 
-.PHONY: scan-shift scan-shift-bad check-scan-bad
+.PHONY: scan-shift scan-shift-bad scan-shift-capture-bad check-scan-bad
 
 scan-shift: $(SCAN_PLACED)
 	tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/shift
@@ -17,7 +17,7 @@ scan-shift: $(SCAN_PLACED)
 # a missing netlist, and a copy with two scan inputs swapped and the lockup
 # latches bypassed, must both fail, the two swapped chains always and the
 # chain with the lockup latches only while one clock is late
-scan-shift-bad: $(SCAN_PLACED)
+scan-shift-bad: $(SCAN_PLACED) scan-shift-capture-bad
 	@mkdir -p $(SCAN_DIR)/bad
 	@tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad/none.v $(SCAN_CHAINS) $(SCAN_DIR)/bad > $(SCAN_DIR)/bad/missing.log 2>&1; \
 	status=$$?; cat $(SCAN_DIR)/bad/missing.log; \
@@ -38,6 +38,24 @@ scan-shift-bad: $(SCAN_PLACED)
 	  echo "scan-shift-bad: the broken chains fail as they should"; \
 	else \
 	  echo "scan-shift-bad: the broken chains were not caught as expected"; exit 1; \
+	fi
+
+# a copy in which one synchronizer first stage takes its scan bit through D
+# must fail on that chain alone, in all three clock alignments, because the
+# simulation makes every D pin unknown
+scan-shift-capture-bad: $(SCAN_PLACED)
+	@mkdir -p $(SCAN_DIR)/bad
+	tclsh tests/cases/scan_capture.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/bad/capture.v | tee $(SCAN_DIR)/bad/capture.log
+	@chain=$$(sed -n 's/^scan_capture: .* in chain \([0-9]*\) takes its scan bit through D$$/\1/p' $(SCAN_DIR)/bad/capture.log); \
+	if [ -z "$$chain" ]; then echo "scan-shift-capture-bad: no chain number from scan_capture"; exit 1; fi; \
+	tclsh scripts/scan_shift.tcl $(SCAN_DIR)/bad/capture.v $(SCAN_CHAINS) $(SCAN_DIR)/bad/capture > $(SCAN_DIR)/bad/capture_shift.log 2>&1; \
+	status=$$?; log=$(SCAN_DIR)/bad/capture_shift.log; grep -E 'bits wrong|mismatches|FAIL' $$log; \
+	if [ $$status -ne 0 ] && grep -q "^scan_shift: clocks aligned, chain $$chain," $$log \
+	  && grep -q "^scan_shift: clk late, chain $$chain," $$log && grep -q "^scan_shift: reg_clk late, chain $$chain," $$log \
+	  && ! grep 'bits wrong$$' $$log | grep -vq ", chain $$chain,"; then \
+	  echo "scan-shift-capture-bad: the first stage that captures D fails as it should"; \
+	else \
+	  echo "scan-shift-capture-bad: the first stage that captures D was not caught as expected"; exit 1; \
 	fi
 
 # the chain part of the floorplan check on a copy with a cut chain and no lockup latch

@@ -1,15 +1,19 @@
 `timescale 1ns / 1ps
 
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int UNKNOWNS = 1
+);
 
   localparam int CHAINS = 16;
   localparam int PATTERN = 512;
   localparam realtime PERIOD = 10.0;
+  localparam int WORDS = (UNKNOWNS + 31) / 32;
 
   logic clk = 0;
   logic reg_clk = 0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
+  logic [WORDS*32-1:0] unknown;
 
   // every other input stays low, resets inactive
   cru dut (
@@ -20,8 +24,19 @@ module scan_shift_tb;
     .scan_en   (1'b1),
     .scan_mode (1'b1),
     .scan_in   (scan_in),
-    .scan_out  (scan_out)
+    .scan_out  (scan_out),
+    .scan_shift_unknown (unknown[UNKNOWNS-1:0])
   );
+
+  // scan flop D pins, new at each quarter period and so at every clock edge
+  initial begin
+    forever begin
+      for (int w = 0; w < WORDS; w++) begin
+        unknown[w*32 +: 32] = $urandom;
+      end
+      #(PERIOD / 4);
+    end
+  end
 
   int flops [CHAINS];
   int lockups [CHAINS];

@@ -76,12 +76,54 @@ foreach cell [dict keys $physical] {
 close $channel
 puts "scan_shift: cell models ready in [elapsed $start], [dict size $physical] pinless cells left empty"
 
+# Every scan flop gets its D pin from a testbench bit that is random at each
+# quarter period, edges included. Verilator has two states, so random bits
+# stand for the unknown that a crossing or a hold miss can leave there. A flop
+# that captured D in shift would then lose the bits shifted through it.
+set channel [open $chains]
+set flops {}
+foreach {-> name} [regexp -all -inline -line {^flop (\S+)} [read $channel]] {
+  dict set flops $name 1
+}
+close $channel
+set copy ""
+set at 0
+set unknowns 0
+set first_stages 0
+foreach match [regexp -all -indices -inline {\n\s*SDF\w+\s+(?:\\\S+|\w+)\s*\([^;]*\);} $text] {
+  lassign $match from to
+  set instance [string range $text $from $to]
+  regexp {SDF\w+\s+\\?(\S+)} $instance -> name
+  if {[regsub {\.D\([^()]*\)} $instance ".D(scan_shift_unknown\[$unknowns\])" instance] != 1} {
+    fail "no single D connection on scan flop $name"
+  }
+  dict unset flops $name
+  incr first_stages [regexp {(^|[./])stage1_q([\[$]|$)} $name]
+  append copy [string range $text $at [expr {$from - 1}]] $instance
+  set at [expr {$to + 1}]
+  incr unknowns
+}
+append copy [string range $text $at end]
+if {[dict size $flops]} {
+  fail "[dict size $flops] flops of the chain list are no scan flops of the netlist, [lindex [dict keys $flops] 0] among them"
+}
+if {!$first_stages} {
+  fail "no synchronizer first stage (stage1_q) among the scan flops"
+}
+if {![regsub {(\nmodule cru \()([^;]*\);\n)} "\n$copy" "\\1scan_shift_unknown,\n    \\2  input \[[expr {$unknowns - 1}]:0\] scan_shift_unknown;\n" copy]} {
+  fail "no module cru in $netlist"
+}
+set channel [open $out_dir/netlist.v w]
+puts -nonewline $channel [string range $copy 1 end]
+close $channel
+puts "scan_shift: D pins of $unknowns scan flops random in shift, $first_stages of them synchronizer first stages"
+
 # build
 set start [clock milliseconds]
-set command [list verilator --binary -j $jobs --top-module scan_shift_tb --timescale 1ns/1ps \
+set command [list verilator --binary -j $jobs --top-module scan_shift_tb -GUNKNOWNS=$unknowns --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING --output-split 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
   --Mdir $out_dir/obj -o Vscan_shift_tb \
-  scripts/scan_shift.sv $out_dir/cells.v $out_dir/physical.v {*}[glob rtl/models/*.sv] $netlist]
+  scripts/scan_shift.sv $out_dir/cells.v $out_dir/physical.v {*}[glob rtl/models/*.sv] $out_dir/netlist.v]
 if {[catch {exec {*}$command > $out_dir/build.log 2>@1}]} {
   exec tail -n 20 $out_dir/build.log >@ stdout
   fail "the simulation did not build, see $out_dir/build.log"
@@ -103,4 +145,4 @@ puts "scan_shift: simulated in [elapsed $start]"
 if {[lindex $report end] ne "scan_shift: PASS"} {
   fail "see $out_dir/run.log"
 }
-puts "scan_shift: PASS, every chain of $netlist shifts as listed in $chains"
+puts "scan_shift: PASS, every chain of $netlist shifts as listed in $chains, with every D pin random"
