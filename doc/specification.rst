@@ -34,7 +34,7 @@ Mode         Clocks                                Case analysis
                                                    ``rst_n`` = 1, ``reg_rst_n`` = 1
 ============ ===================================== =================================================
 
-The tester holds both resets inactive through shift. In shift every scan flop takes its scan input, so hold from the other clock into the D pins of the register port's crossing flops is not timed there; the scan shift simulation drives every D pin at random while it shifts.
+The tester holds both resets inactive through shift. In shift every scan flop takes its scan input, so hold from the other clock into the D pins of the register port's crossing flops is not timed there. The scan shift simulation drives every D pin at random while it shifts.
 
 Scan uses 16 chains (``scan_in[15:0]``, ``scan_out[15:0]``), stitched by location after placement and again on the leaf nets of the clock tree, each from a buffer at its ``scan_in`` port. A chain never passes from ``reg_clk`` flops to ``clk`` flops without a lockup latch, and never ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
 

@@ -1,29 +1,28 @@
-.PHONY: cts grt route finish gds views check-clock drc-map drc-map-bad
+.PHONY: cts grt route eco finish gds check-clock drc-map drc-map-bad
 
 CI_TARGETS += drc-map-bad
 
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
 route: $(FLOW_DIR)/7_route.odb
+eco: $(FLOW_DIR)/7_eco.odb
 finish gds: $(FLOW_DIR)/8_final.gds
-
-VIEW_CORNERS := SS TT FF
-views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/8_final_$(corner).lib)
 
 # insertion and skew of every clock, one corner a session
 define clock_report
-	@CLOCK_ODB=$(1) CLOCK_CORNER=$(2) $(OPENROAD) scripts/clock_report.tcl \
+	@CLOCK_ODB=$(1) CLOCK_CORNER=$(2) CLOCK_SPEF=$(3) $(OPENROAD) scripts/clock_report.tcl \
 	  > $(FLOW_DIR)/logs/clock_$(basename $(notdir $(1)))_$(2).log 2>&1 \
 	  || { tail -n 20 $(FLOW_DIR)/logs/clock_$(basename $(notdir $(1)))_$(2).log; exit 1; }
 	@grep -E '^(clock|  )' $(FLOW_DIR)/logs/clock_$(basename $(notdir $(1)))_$(2).log
 endef
 
 $(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,flow/cts.tcl flow/clock_balance.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/scan_unstitch.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call openroad,5_cts,flow/cts.tcl)
 	$(call clock_report,$@,SS)
+	$(call clock_report,$@,TT)
 	$(call clock_report,$@,FF)
 
 $(FLOW_DIR)/6_grt.hash: $(FLOW_DIR)/5_cts.odb FORCE
@@ -38,25 +37,22 @@ $(FLOW_DIR)/7_route.hash: $(FLOW_DIR)/6_grt.odb FORCE
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
 	$(call openroad,7_route,flow/route.tcl)
 
+# repair on extracted parasitics and incremental routing, in rounds
+$(FLOW_DIR)/7_eco.hash: $(FLOW_DIR)/7_route.odb FORCE
+	$(call stamp,flow/eco.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash
+	$(call openroad,7_eco,flow/eco.tcl)
+
 # final database, DEF, netlists, SPEF, SDC and GDS; the GDS is written last
-$(FLOW_DIR)/8_final.hash: $(FLOW_DIR)/7_route.odb FORCE
+$(FLOW_DIR)/8_final.hash: $(FLOW_DIR)/7_eco.odb FORCE
 	$(call stamp,flow/finish.tcl flow/stream.py scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.hash
 	$(call openroad,8_final,flow/finish.tcl)
-	$(call clock_report,$(FLOW_DIR)/8_final.odb,SS)
-	$(call clock_report,$(FLOW_DIR)/8_final.odb,FF)
-
-# timing views, one corner a session; the SS session writes the LEF abstract
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/8_final_$(corner).hash)
-
-$(FLOW_DIR)/8_final_%.hash: $(FLOW_DIR)/8_final.gds FORCE
-	$(call stamp,flow/views.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,$*)
-
-$(FLOW_DIR)/8_final_%.lib: $(FLOW_DIR)/8_final_%.hash
-	@VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/8_final_$*.log 2>&1 \
-	  || { tail -n 20 $(FLOW_DIR)/logs/8_final_$*.log; exit 1; }
-	@grep -E '^[a-z_]+: ' $(FLOW_DIR)/logs/8_final_$*.log
+	$(call clock_report,$(FLOW_DIR)/8_final.odb,SS,$(FLOW_DIR)/8_final.spef)
+	$(call clock_report,$(FLOW_DIR)/8_final.odb,TT,$(FLOW_DIR)/8_final.spef)
+	$(call clock_report,$(FLOW_DIR)/8_final.odb,FF,$(FLOW_DIR)/8_final.spef)
 
 # the clock report must fail on a clock that reaches no register
 check-clock: $(FLOW_DIR)/5_cts.odb

@@ -45,7 +45,7 @@ proc read_constraints {sdc} {
 # until the chains are stitched every scan input is open and unconstrained,
 # and once they are, the first scan input of each chain is reached only
 # from scan_in, which the functional constraints exclude, so those endpoints
-# are counted apart, and only then
+# are counted apart, through any buffers, and only then
 proc check_constrained {report stitched} {
   set block [ord::get_db_block]
   set excused_inputs 0
@@ -59,14 +59,13 @@ proc check_constrained {report stitched} {
     foreach bterm [$block getBTerms] {
       if {![string match scan_in* [$bterm getName]]} continue
       set nets [list [$bterm getNet]]
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-          lappend nets [[[$iterm getInst] findITerm Y] getNet]
-        }
-      }
-      foreach net $nets {
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
         foreach iterm [$net getITerms] {
-          if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          if {![$iterm isInputSignal]} continue
+          if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+          } elseif {[[$iterm getMTerm] getName] eq "SI"} {
             incr excused_inputs
           }
         }

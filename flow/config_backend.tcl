@@ -2,12 +2,22 @@
 # Clock wires are estimated as M5 because the platform's default clock
 # resistance (51 ohm/um) is that of the thinnest layers.
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_trunk 1
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
+# The clocks check allows 60 ps at TT. The tree is built at SS, where slews
+# are longer, so the same figure there leaves TT under the limit.
+set clock_max_slew 60
+set clock_cluster_size 30
+set clock_cluster_diameter 60
 set macro_clock_reach 50.0
 set setup_margin 0
 set setup_repair_tns 100
-set hold_margin 20
+# Across the 24,195 endpoints within 60 ps of a hold miss, extraction moved
+# hold slack at FF from the tree stage's estimate by -10.3 ps or better at
+# 95% of them (-28.6 ps at 1%); repair at global route and the ECO stage
+# take the rest.
+set hold_margin 10
 set clock_balance_roots {clk reg_clk}
 set balance_step 23.5
 set balance_margin 10.0
@@ -22,9 +32,8 @@ set hold_buffer_percent 6
 # and with -max_iterations 2500 followed the same course past both caps, so
 # neither is given; how to bound it is still open.
 
-# Repair runs once, after the tree. The second round at global route is
-# left out of the first full pass to shorten it; 1 turns it back on.
-set repair_at_global_route 0
+# repair after the tree and again on global-route parasitics
+set repair_at_global_route 1
 
 # global and detailed routing
 # Capacity held back on each layer, most on M2 to M4, where the pins and
@@ -34,6 +43,11 @@ set repair_at_global_route 0
 # layers now give up more, so that long wires climb.
 set layer_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
 set route_end_iteration 64
+
+# ECO rounds on the routed database; hold is repaired there on extracted
+# parasitics, so only a small margin remains
+set eco_rounds 3
+set eco_hold_margin 3
 
 # finish
 # Filler cells go in after routing, so they carry no metal but the rails.

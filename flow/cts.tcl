@@ -30,6 +30,33 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 insert_buffer -net clk -buffer_cell $clock_root_buffer -buffer_name clock_root -net_name clk_root \
   -location [list [microns $root_x] [microns [expr {$root_y - $row_height}]]]
 
+# The root buffer drives the root gates and one buffer for the
+# free-running branch, all beside it, and the tree builder starts below
+# them. Left to itself, it hung the root gates on the leaves of a tree over
+# the whole die, 350 ps after the root at SS.
+set root_buffer ""
+foreach iterm [[$block findNet clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+set root_net [[$root_buffer findITerm Y] getNet]
+if {$clock_trunk} {
+  set free [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_free]
+  set free_net [odb::dbNet_create $block clk_free]
+  $free_net setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] in $gates} continue
+    $iterm disconnect
+    $iterm connect $free_net
+  }
+  [$free findITerm A] connect $root_net
+  [$free findITerm Y] connect $free_net
+  $free setLocation $root_x [expr {$root_y - 2 * $row_height}]
+  $free setPlacementStatus PLACED
+  detailed_placement
+}
+
 # The SRAM clock pins come off before the tree and go back onto the
 # register tree after it. Left on, the tree builder gives the macros a tree
 # of their own that clocks them well ahead of the flops around them.
@@ -42,8 +69,37 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $macro_clocks] SRAM clock pins set aside"
 
+set_max_transition $clock_max_slew -clock_path [all_clocks]
+set tree_args {}
+if {$clock_trunk} {
+  set tree_nets [list clk_free [[[$block findBTerm reg_clk] getNet] getName]]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+  set tree_args [list -clk_nets $tree_nets]
+  puts "cts: trees below [llength $tree_nets] nets"
+}
+# Clusters of up to 30 registers within 60 um, against the builder's own
+# choice of 10 within 50 um, leave fewer levels below each root gate.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets {*}$tree_args
+
+# The tree builder clones a clock gate that drives many sinks and leaves
+# the clone's clock pin open; it takes the clock of its original.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne "NULL"} continue
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original] || [$block findInst $original] eq "NULL"} {
+    error "clock gate [$inst getName] has no clock"
+  }
+  $iterm connect [[[$block findInst $original] findITerm CLK] getNet]
+  puts "cts: clone [$inst getName] clocked like $original"
+}
+global_connect
 
 # nets below a clock net, through the tree's own buffers and no clock gate
 proc tree_nets {net} {
@@ -103,7 +159,15 @@ read_constraints $::env(SDC_FUNC)
 # gated branches brought level with the latest registers
 source flow/clock_balance.tcl
 
-# timing repair at both corners
+# chains stitched again on the leaf nets of the tree
+source flow/scan_unstitch.tcl
+set scan_chain_file $flow_dir/scan_chains_tree.txt
+source flow/scan_stitch.tcl
+detailed_placement
+
+# slew and load repair, then timing repair at both corners
+estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
 
 # The functional constraints hold scan_en low, which leaves the chains

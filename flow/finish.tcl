@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/config_backend.tcl
 
 read_corner_views
-read_db $flow_dir/7_route.odb
+read_db $flow_dir/7_eco.odb
 
 # filler cells and supplies
 filler_placement $fill_cells

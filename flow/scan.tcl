@@ -9,6 +9,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $kit_dont_use_place
 
 # chains by location on the placed design
+set scan_chain_file $flow_dir/scan_chains.txt
 source flow/scan_stitch.tcl
 
 # lockup latches and port buffers legalized beside their neighbours

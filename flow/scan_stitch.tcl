@@ -131,9 +131,10 @@ proc scan_end_clear {flops} {
   return [concat [lreplace $flops $index $index] [list $last]]
 }
 
-# Flops on one clock net, as it is before the tree, are kept together,
-# because after the tree a gated branch and a free-running one can be 100 ps
-# apart at FF and a hop between them then fails hold in shift. A band is
+# Flops on one clock net are kept together, because a hop between two
+# branches of the tree fails hold in shift wherever their clocks part by
+# more than the hop's own delay. Stitched again after the tree, the nets are
+# its leaf nets. A band is
 # walked from its west end net by net, each time to the net of the nearest
 # flop left.
 set chains {}
@@ -190,18 +191,27 @@ proc scan_place_at {inst flop} {
 
 # hookup, scan_in[i] through the chain to scan_out[i]
 set hop_limit [dbu 20]
-set record [open $flow_dir/scan_chains.txt w]
+set record [open $scan_chain_file w]
 puts $record "# flop NAME CLOCK POLARITY, where polarity 1 means that the flop holds the inverse of the bit shifted in"
 set chain 0
 foreach order $chains {
 
-  # a port buffer on scan_in, if one was inserted, drives the chain
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # a buffer at the scan_in port drives the chain
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   } elseif {[llength $loads]} {
     error "scan: scan_in\[$chain\] already has loads"
+  } else {
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+    [$buffer findITerm Y] connect $net
+    set pin [$port getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
   }
 
   set lines {}

@@ -17,7 +17,10 @@ source $kit_platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer $clock_wire_layer
-if {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "read from $::env(CLOCK_SPEF)"
+} elseif {[[[$block findBTerm clk] getNet] getWire] ne "NULL"} {
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   set parasitics "extracted from the routing"
 } else {

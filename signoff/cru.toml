@@ -49,12 +49,6 @@ from = ["rst_n", "reg_rst_n", "u_core_reset.chain_q*"]
 modes = ["func"]
 reason = "both reset ports are asserted asynchronously and released through two-flop reset synchronizers; the synchronized core reset also clears the register side's copy of it through a reset synchronizer on reg_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode hands the reset ports straight to the logic in shift, where the tester holds them inactive"
-
 # register port
 [[crossing]]
 scheme = "synchroniser"
@@ -65,6 +59,23 @@ reason = "the toggle request and acknowledge, and each side's reset state, reach
 scheme = "qualified"
 from = ["u_regs.access_write_q*", "u_regs.access_addr_q*", "u_regs.access_wdata_q*", "u_regs.read_data_q*"]
 reason = "the access and its read data are held from the toggle until the acknowledge returns, and the other side samples them only after its synchronizer has seen the toggle"
+
+# hand-off views, committed by make handoff-commit
+[[rebuilt]]
+committed = "handoff/cru.lef"
+built = "build/flow/handoff/cru.lef"
+
+[[rebuilt]]
+committed = "handoff/cru_*.lib"
+built = "build/flow/handoff/cru_*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/flow/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/cells/*.txt"
+built = "build/flow/handoff/cells/*.txt"
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,122 @@
+source flow/common.tcl
+source flow/config_backend.tcl
+
+read_corner_views
+read_db $flow_dir/7_route.odb
+
+source $kit_platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $kit_dont_use_place
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set block [ord::get_db_block]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+
+proc eco_extract {round} {
+  extract_parasitics -ext_model_file $::kit_platform/rcx_patterns.rules
+  write_spef $::flow_dir/7_eco_$round.spef
+  read_spef -corner slow $::flow_dir/7_eco_$round.spef
+  read_spef -corner fast $::flow_dir/7_eco_$round.spef
+}
+
+proc eco_figures {round} {
+  set figures [list \
+    [expr {1e12 * [sta::worst_slack_scene $::slow max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $::slow max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $::fast min]}] \
+    [expr {1e12 * [sta::worst_slack_scene $::slow min]}]]
+  puts [format "eco: round %d, setup WNS %.1f ps, TNS %.1f ps (SS), hold WNS %.1f ps (FF), %.1f ps (SS), extracted" \
+    $round {*}$figures]
+  return $figures
+}
+
+# Each round repairs on extracted parasitics, legalizes only the cells that
+# repair added or resized, and routes again what moved. A round that changes
+# nothing ends the stage.
+# Extraction drops the router's patches from the database, so the database
+# is written ahead of each extraction.
+set round 0
+write_db $flow_dir/7_eco.odb
+eco_extract $round
+lassign [eco_figures $round] setup tns hold_fast hold_slow
+
+# the route stage's violations, from its report, since this session has run
+# no detailed routing yet
+set channel [open $report_dir/7_route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "eco: round 0, $violations routing violations from the route stage"
+while {$round < $eco_rounds && ($setup < 0 || $hold_fast < 0 || $hold_slow < 0 || $violations > 0)} {
+  incr round
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+    puts "eco: WARNING hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+
+  # unchanged cells held in place while the new ones are legalized
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  if {![llength $changed]} {
+    puts "eco: round $round changed no cell"
+    global_route -end_incremental
+    break
+  }
+
+  # wires of every net on a changed cell go, and are routed again
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: round $round, [llength $changed] cells added or changed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco: round $round, $violations routing violations"
+  if {![design_is_routed]} {
+    error "the ECO left nets unrouted in round $round"
+  }
+  write_db $flow_dir/7_eco.odb
+  eco_extract $round
+  lassign [eco_figures $round] setup tns hold_fast hold_slow
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/7_eco_setup.rpt
+report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/7_eco_hold.rpt
