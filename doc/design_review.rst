@@ -108,3 +108,68 @@ Second review
      - A poisoned metadata beat is cached, and later hits deliver another line's bytes without poison.
      - A poisoned refill is never cached; its waiting reads are delivered poisoned.
      - ``test=poison``, case R2-6.
+
+Closure
+-------
+
+The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read for the cause of each class of miss. The findings below change the flow, the constraints and the tests, never the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 54 52 57
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C-1
+     - high
+     - Synthesis gated every enable group of four flops. Enables of about 24 cells of next-state logic then lost their gate's subtree, which the flow answered with 333 split copies, a -150 ps latency at placement and balancing chains.
+     - A leaf gate only on eight or more flops with an early enable, on port data and on the free-running clock (66 gates, was 312); no latency offset at placement.
+     - runs/2026-12-22-clock-gates.rst: placement -0.7 ps, scan stage -14.8 ps, idle ratio 4.22% at placement.
+   * - C-2
+     - high
+     - The root gates hung on the leaves of one tree over the die, 354 ps after the port, so ``clk`` registers were clocked 699 to 757 ps after it at SS.
+     - A trunk from the centre feeds the root gates and the free-running branch, and the builder builds below them.
+     - runs/2026-12-22-clock-tree.rst: 428.6 to 520.2 ps at SS. The spread (91.6 ps) is still over the aim of 40 ps.
+   * - C-3
+     - high
+     - Chains stitched before the tree hopped between branches, and hold repair left 17,459 buffers and -54.7 ps at FF.
+     - Chains stitched again on the leaf nets after the tree; hold margin of 10 ps from the measured change to extracted timing.
+     - runs/2026-12-22-clock-tree.rst: 2,952 hold buffers, +8.8 ps at FF after the tree.
+   * - C-4
+     - high
+     - Tiles at 65% and over after the tree carried 1,000 to 2,300 routing violations each.
+     - Fewer hold buffers and more capacity held back on M2 to M4.
+     - runs/2026-12-22-clock-tree.rst, density map after the tree.
+   * - C-5
+     - high
+     - Timing was repaired once, after the tree, and extracted setup ended at -129.7 ps.
+     - Repair at global route again, and an ECO stage on the routed database.
+     - The ECO stage (``make eco``) has not run yet.
+   * - C-6
+     - medium
+     - The 16 ``scan_in`` ports drove their first flop with no buffer, and no repair ran after the tree.
+     - A buffer at each ``scan_in`` port at stitching, and ``repair_design`` after the tree.
+     - runs/2026-12-22-clock-tree.rst.
+   * - C-7
+     - high
+     - Shift timed hold from one clock's registers into the other's crossing flops, and removal from ``rst_n``, as if they were captured.
+     - Both resets held inactive in shift, and hold from the other clock cut at the crossing flops' D pins.
+     - runs/2026-12-22-shift-exceptions.rst; ``make scan-shift`` with every D pin random, and ``scan-shift-capture-bad``.
+   * - C-8
+     - medium
+     - Yosys merged the words of the RTL's arrays, so the ``rtl`` check paired registers of different elements and left 3,836 unproved.
+     - Arrays become registers an element at a time before synthesis.
+     - runs/2026-12-22-clock-gates.rst: ``signoff run --only rtl`` proved every point but 13 counters, which rest on random cycles.
+   * - C-9
+     - medium
+     - Mutants 10, 12 and 111 changed outputs that no test checked, and the cycles at which the unit resumes after each reset were not specified.
+     - Reset release edges in the interface document, and tests for them and for the three mutants.
+     - runs/2026-12-21-mutants.rst: 26 of 30 and 18 of 20.
+   * - C-10
+     - medium
+     - Read from the RTL for mutant 23 and not simulated: an owner whose refill a start discarded, which then hits on a split line after a second owner's refill, keeps a stale part flag, and its metadata command is taken for a part 1 that holds back a V1 or newest-result command, against the command order of the specification (Issue).
+     - None yet. The RTL is frozen, so the fault is listed open.
+     - No test yet; runs/2026-12-21-mutants.rst gives the sequence.

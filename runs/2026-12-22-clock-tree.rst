@@ -53,3 +53,19 @@ Minutes                             125                87
 The spread in brackets is that of the clock report (``make cts``, one corner a session, wires estimated from the placement). The spread is wider than in the pass, so the aim of about 40 ps is not met. The insertion delay fell by a third. Setup repair took most of the stage (about 55 minutes for 2,300 iterations), and hold repair about 12.
 
 Two trials ran first, side by side on four threads each, on the placement of the first version of the gate rule (which still timed the leaf gates 150 ps early), with the builder's own clusters. Over the whole of ``clk`` without the trunk the registers spread from 180.1 to 656.0 ps before balancing, and with the trunk from 191.1 to 494.8 ps. Both were stopped during setup repair, the first at -107 ps and the second at -51 ps.
+
+Density
+-------
+
+``scripts/density_map.tcl`` on the tree stage's database (north at the top)::
+
+    density_map: 122869 placed cells, 10 x 6 tiles of 26.8 x 27.8 um, north at the top
+      y  140.1    24%   54%   45%   58%   63%   56%   58%   63%   53%    5%
+      y  112.3    59%   44%   54%   58%   54%   53%   57%   70%   61%    5%
+      y   84.5    57%   55%   57%   63%   75%   64%   39%   47%   53%     -
+      y   56.7    54%   55%   55%   60%   74%   79%   48%   55%   65%     -
+      y   28.9    56%   55%   57%   60%   55%   53%   58%   52%   58%     -
+      y    1.1    45%   42%   55%   60%   61%   62%   57%   41%   32%    7%
+    density_map: 51.7% of the free core area over all tiles
+
+In the pass, tiles reached 65 to 86% after the tree. Here five tiles are at 65% or over, the densest two (74 to 79%) in the channel between the metadata ways, which holds the clock root, the root gates and the balancing buffers that the trunk's branches take at their heads. The north-east and south-east corners and the strip east of the hold macros stay under 10%.

@@ -6,6 +6,12 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   90ee483   clock tree   -0.9     -0.0014  +8.8     not run    not    27,378       2026-12-22-clock-tree.rst
+                                                                          run
+2026-12-22   c81807a   scan chains  -14.8    -0.95    +14.7    not run    not                 2026-12-22-clock-gates.rst
+                                                                          run
+2026-12-22   c81807a   placement    -0.7     -0.0025  +13.9    not run    not    26,396       2026-12-22-clock-gates.rst
+                                                                          run
 2026-12-21   120ee3d   sign-off     -129.7   -43.5    -55.7    not run    51,840 27,153       2026-12-21-signoff-pass.rst
                        (extracted)
 2026-12-21   120ee3d   detailed                                           51,840              2026-12-21-signoff-pass.rst
