@@ -12,8 +12,8 @@ pass        sign-off pass on the frozen RTL, which ran the flow to GDS with deta
             routing stopped after its first iteration, then ``signoff run`` in full
             and the project's scripts (Sign-off pass on the frozen RTL, run record
             of 2026-12-21)
-package     ``make handoff`` and ``make handoff-check`` on the final database of the      handoff scripts not yet
-            pass                                                                          committed, on ee6801b
+package     ``make handoff`` and ``make handoff-check`` on the final database of the      handoff scripts of 90ee483
+            pass
 =========== ============================================================================ ============================
 
 Hand-off package
@@ -186,7 +186,7 @@ reg_clk  FF     69.0         82.5         84.8           5.5            package,
                                                                         pass
 ======== ====== ============ ============ ============== ============== ========
 
-The project's clock report gives the late arrival of the rising edge at every register clock pin, from which the insertion delay and its spread follow, and OpenSTA's skew between launch and capture of the timed paths. These figures were taken with the final SPEF read in place of the report's own extraction, a change to the report that is not yet in the repository:
+The project's clock report gives the late arrival of the rising edge at every register clock pin, from which the insertion delay and its spread follow, and OpenSTA's skew between launch and capture of the timed paths. These figures were taken with the final SPEF read in place of the report's own extraction, as the final stage now does (``CLOCK_SPEF``):
 
 ======== ====== ========== ========== ========== ========== ========== ========== ============ ========
 Clock    Corner Insertion  Insertion  Insertion  Spread, ps Setup      Hold       SRAM clock   Run
@@ -200,7 +200,7 @@ reg_clk  TT     106.9      121.5      113.9      14.6       90.7       -40.1    
 reg_clk  FF     84.8       96.7       90.5       11.9       80.2       -32.8                   package
 ======== ====== ========== ========== ========== ========== ========== ========== ============ ========
 
-As the report stands in the repository it extracts the parasitics in its own session, and its figures then come out lower, below both the models and the sign-off command (package run, ``clk`` at SS 441.5 to 605.1 ps, at FF 260.8 to 359.9 ps). The package's ``reports/clock_*.txt`` are written by it as it stands (see Open items).
+With its own extraction in place of the SPEF the report had read ``clk`` about 200 ps lower (package run, at SS 441.5 to 605.1 ps, at FF 260.8 to 359.9 ps), below both the models and the sign-off command. The final stage's clock reports, which the package copies, now read the final SPEF.
 
 Resets
 ------
@@ -350,15 +350,12 @@ LVS                              2,546 shorts, one of them joining ``VDD``, ``VS
 setup, functional                -129.7 ps at SS, 1,134 endpoints, -43.5 ns in all                               pass
 hold, functional                 -58.0 ps at SS, -57.4 ps at TT, -55.7 ps at FF (766 endpoints at FF), on         pass
                                  ``wn_`` and ``rr_`` inputs and a scan input
-hold, shift                      -552 ps at SS, from ``clk`` registers into the first stages of the ``reg_clk``   pass
-                                 synchronizers
-removal, shift                   -55.4 ps at SS, from ``rst_n`` into the core reset chain                         pass
+hold, shift                      -134.1 ps at SS, -93.4 ps at FF, within ``clk``: the pass's routing timed      pass
+                                 with the shift SDC of runs/2026-12-22-shift-exceptions.rst
 clock slew                       121 of 16,988 clock pins over 60 ps at TT, worst 138 ps                         pass
 slew                             389 pins over 320 ps at SS, worst 430 ps                                        pass
-scan input buffers               the 16 ``scan_in`` ports drive their first flop with no buffer                  pass
-final netlist against RTL        3,836 of 16,612 registers not shown equal                                       pass
-clock report                     with its own extraction the report reads ``clk`` insertion 200 ps lower at SS   package
-                                 than with the final SPEF read (mean 539.6 against 744.0 ps)
+scan input buffers               the 16 ``scan_in`` ports drive their first flop with no buffer; the flow now    pass
+                                 buffers them at stitching
 ================================ ============================================================================== ========
 
-The shift SDC in the package holds both resets at 1 and cuts hold between the two clocks into the synchronizers' first stages, which the SDC of the pass did not. It has not been through a sign-off run, and the shift hold and removal items above were measured with the SDC of the pass.
+The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops, which the SDC of the pass did not. It has not been through a full sign-off run. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).
