@@ -69,3 +69,10 @@ Density
     density_map: 51.7% of the free core area over all tiles
 
 In the pass, tiles reached 65 to 86% after the tree. Here five tiles are at 65% or over, the densest two (74 to 79%) in the channel between the metadata ways, which holds the clock root, the root gates and the balancing buffers that the trunk's branches take at their heads. The north-east and south-east corners and the strip east of the hold macros stay under 10%.
+
+Global routing
+--------------
+
+``make grt THREADS=12`` on the tree stage's database holds back 0.65, 0.5 and 0.3 of M2, M3 and M4 (the change made after the pass), which leaves 31%, 49% and 67% of their tracks. The first routing left overflow, and after 21 of the router's 50 extra iterations, about 55 minutes, it had not removed it. A second run with 0.55, 0.4 and 0.2 on M2 to M4 (``flow/grt.tcl`` by hand in a clone, six threads) stood at the same iteration count at the same time. The pass, with 0.45, 0.3 and 0.15, needed four. Neither run has ended yet, so no overflow figure, repair or detailed routing is recorded here.
+
+The router takes the non-default rule off clock nets to ease congestion (``GRT-0273``), first on the nets of the split leaf gates and on ``clk_pred``, which points at the clock nets around the root and the dense channel between the metadata ways (74 to 79% above).

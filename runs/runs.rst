@@ -6,6 +6,10 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   90ee483   global route                            left after not    27,378       2026-12-22-clock-tree.rst
+                                                               21 of 50   run
+                                                               extra
+                                                               iterations
 2026-12-22   90ee483   clock tree   -0.9     -0.0014  +8.8     not run    not    27,378       2026-12-22-clock-tree.rst
                                                                           run
 2026-12-22   c81807a   scan chains  -14.8    -0.95    +14.7    not run    not                 2026-12-22-clock-gates.rst
