@@ -37,11 +37,11 @@ set repair_at_global_route 1
 
 # global and detailed routing
 # Capacity held back on each layer, most on M2 to M4, where the pins and
-# the followpins crowd the tracks. At 0.45, 0.3 and 0.15 global routing
-# filled M2 to M4 to 44-51% of what it was given and M5 to M7 to 6-28%,
-# and detailed routing left most of its violations on M2 to M4; the lower
-# layers now give up more, so that long wires climb.
-set layer_adjustments {M2 0.65 M3 0.5 M4 0.3 M5 0.15 M6 0.15 M7 0.15}
+# the followpins crowd the tracks. More held back there (0.65, 0.5, 0.3, and
+# 0.55, 0.4, 0.2) left overflow that global routing had not removed after
+# 21 of its 50 extra iterations; these figures routed without overflow
+# after 12.
+set layer_adjustments {M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_end_iteration 64
 
 # ECO rounds on the routed database; hold is repaired there on extracted

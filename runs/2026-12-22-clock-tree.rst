@@ -73,6 +73,16 @@ In the pass, tiles reached 65 to 86% after the tree. Here five tiles are at 65% 
 Global routing
 --------------
 
-``make grt THREADS=12`` on the tree stage's database holds back 0.65, 0.5 and 0.3 of M2, M3 and M4 (the change made after the pass), which leaves 31%, 49% and 67% of their tracks. The first routing left overflow, and after 21 of the router's 50 extra iterations, about 55 minutes, it had not removed it. A second run with 0.55, 0.4 and 0.2 on M2 to M4 (``flow/grt.tcl`` by hand in a clone, six threads) stood at the same iteration count at the same time. The pass, with 0.45, 0.3 and 0.15, needed four. Neither run has ended yet, so no overflow figure, repair or detailed routing is recorded here.
+``make grt THREADS=12`` on the tree stage's database held back 0.65, 0.5 and 0.3 of M2, M3 and M4 (the change made after the pass), which leaves 31%, 49% and 67% of their tracks. The first routing left overflow, and after 27 of the router's 50 extra iterations, about 70 minutes, it had not removed it. A second run with 0.55, 0.4 and 0.2 (``flow/grt.tcl`` by hand in a clone, six threads) had reached iteration 29 without removing it either. Both were stopped. A third, with the pass's 0.45, 0.3 and 0.15, routed without overflow after 12 extra iterations (the pass needed four), and those figures are now the flow's::
+
+    M2              619027        352305           56.91%             0 /  0 /  0
+    M3             1109300        580728           52.35%             0 /  0 /  0
+    M4             1037967        498066           47.98%             0 /  0 /  0
+    M5             1135967        376609           33.15%             0 /  0 /  0
+    M6              847812        268741           31.70%             0 /  0 /  0
+    M7              909440        106548           11.72%             0 /  0 /  0
+    Total          5659513       2182997           38.57%             0 /  0 /  0
+
+Repair on global-route parasitics was still running when this record was written, so no timing at global route and no detailed routing are recorded here.
 
 The router takes the non-default rule off clock nets to ease congestion (``GRT-0273``), first on the nets of the split leaf gates and on ``clk_pred``, which points at the clock nets around the root and the dense channel between the metadata ways (74 to 79% above).

@@ -6,9 +6,13 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   90ee483   global route                            0          not    27,378       2026-12-22-clock-tree.rst
+                       (M2 to M4                                          run
+                       0.45, 0.3,
+                       0.15)
 2026-12-22   90ee483   global route                            left after not    27,378       2026-12-22-clock-tree.rst
-                                                               21 of 50   run
-                                                               extra
+                       (0.65, 0.5,                             27 of 50   run
+                       0.3)                                    extra
                                                                iterations
 2026-12-22   90ee483   clock tree   -0.9     -0.0014  +8.8     not run    not    27,378       2026-12-22-clock-tree.rst
                                                                           run
