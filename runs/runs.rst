@@ -6,7 +6,7 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
-2026-12-22   90ee483   global route                            0          not    27,378       2026-12-22-clock-tree.rst
+2026-12-22   a934615   global route                            0          not    27,378       2026-12-22-clock-tree.rst
                        (M2 to M4                                          run
                        0.45, 0.3,
                        0.15)
