@@ -83,6 +83,6 @@ Global routing
     M7              909440        106548           11.72%             0 /  0 /  0
     Total          5659513       2182997           38.57%             0 /  0 /  0
 
-Repair on global-route parasitics was still running when this record was written, so no timing at global route and no detailed routing are recorded here.
+The repair round that follows (``repair_design`` and timing repair on global-route parasitics, in an incremental routing session) had not printed the first progress line of ``repair_design`` after 45 minutes on one busy thread, where after placement the same command prints one every 10,200 nets within a minute or two. No timing at global route and no detailed routing are recorded here.
 
 The router takes the non-default rule off clock nets to ease congestion (``GRT-0273``), first on the nets of the split leaf gates and on ``clk_pred``, which points at the clock nets around the root and the dense channel between the metadata ways (74 to 79% above).
