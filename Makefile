@@ -82,13 +82,13 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/3_pdn.hash
 	$(call openroad,3_pdn,flow/pdn.tcl)
 
 $(FLOW_DIR)/4_place.hash: $(FLOW_DIR)/3_pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/gate_split.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $<,$(PLACE_TIMING))
+	$(call stamp,flow/place.tcl flow/gate_split.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $<,$(PLACE_TIMING))
 
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_place.hash
 	$(call openroad,4_place,flow/place.tcl)
 
 $(FLOW_DIR)/4_scan.hash: $(FLOW_DIR)/4_place.odb FORCE
-	$(call stamp,flow/scan.tcl flow/scan_stitch.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/scan.tcl flow/scan_stitch.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/4_scan.hash
 	$(call openroad,4_scan,flow/scan.tcl)

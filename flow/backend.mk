@@ -17,7 +17,7 @@ define clock_report
 endef
 
 $(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,flow/cts.tcl flow/clock_balance.tcl flow/scan_unstitch.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/cts.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/scan_unstitch.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call openroad,5_cts,flow/cts.tcl)
@@ -26,27 +26,27 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call clock_report,$@,FF)
 
 $(FLOW_DIR)/6_grt.hash: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/grt.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
 	$(call openroad,6_grt,flow/grt.tcl)
 
 $(FLOW_DIR)/7_route.hash: $(FLOW_DIR)/6_grt.odb FORCE
-	$(call stamp,flow/route.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(KIT_TCL) $<,)
+	$(call stamp,flow/route.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
 	$(call openroad,7_route,flow/route.tcl)
 
 # repair on extracted parasitics and incremental routing, in rounds
 $(FLOW_DIR)/7_eco.hash: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/eco.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash
 	$(call openroad,7_eco,flow/eco.tcl)
 
 # final database, DEF, netlists, SPEF, SDC and GDS; the GDS is written last
 $(FLOW_DIR)/8_final.hash: $(FLOW_DIR)/7_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/stream.py scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/finish.tcl flow/stream.py scripts/clock_report.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/8_final.gds: $(FLOW_DIR)/8_final.hash
 	$(call openroad,8_final,flow/finish.tcl)

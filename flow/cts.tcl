@@ -8,7 +8,8 @@ read_constraints $::env(SDC_FUNC)
 source $kit_platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer $clock_wire_layer
+source flow/wire_rc.tcl
+set_wire_estimates
 set_dont_use $kit_dont_use_place
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 

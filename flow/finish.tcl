@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/config_backend.tcl
+source flow/config_route.tcl
 
 read_corner_views
 read_db $flow_dir/7_eco.odb

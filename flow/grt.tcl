@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/config_backend.tcl
+source flow/config_route.tcl
 
 read_corner_views
 read_db $flow_dir/5_cts.odb
@@ -7,7 +8,8 @@ read_db $flow_dir/5_cts.odb
 source $kit_platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer $clock_wire_layer
+source flow/wire_rc.tcl
+set_wire_estimates
 set_dont_use $kit_dont_use_place
 set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustments {
@@ -36,12 +38,14 @@ proc route_globally {args} {
 
 route_globally -congestion_report_file $report_dir/6_grt_congestion.rpt
 
-# repair on global-route parasitics, rerouting the nets that moved
+# Repair on global-route parasitics, then global routing again from the
+# start. Inside an incremental routing session (global_route
+# -start_incremental), repair_design on the tree stage's database had not
+# passed its first progress line after 45 minutes; outside it, it took 2.5
+# minutes on the same database and parasitics.
 if {$repair_at_global_route} {
-  global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design
-  estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
 
   # hold on the shift paths too, with scan_en free
@@ -51,8 +55,9 @@ if {$repair_at_global_route} {
   }
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
-  route_globally -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
   check_placement -verbose
+  grt::clear_route_guides
+  route_globally -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
 }
 
 # antennas

@@ -33,7 +33,7 @@ endef
 # abstract and netlists
 $(HANDOFF_WORK)/layout.hash: FORCE
 	$(call handoff_inputs,$(FLOW_DIR)/8_final.odb $(KIT_TCL))
-	$(call stamp,scripts/handoff_layout.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(KIT_TCL) $(FLOW_DIR)/8_final.odb,)
+	$(call stamp,scripts/handoff_layout.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(KIT_TCL) $(FLOW_DIR)/8_final.odb,)
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_physical.v &: $(HANDOFF_WORK)/layout.hash
 	$(call handoff_openroad,handoff_layout,,scripts/handoff_layout.tcl)

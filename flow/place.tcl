@@ -9,6 +9,8 @@ read_constraints $::env(SDC_FUNC)
 source $kit_platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+source flow/wire_rc.tcl
+set_wire_estimates
 set_dont_use $kit_dont_use_place
 
 # global placement, timing driven except in the quick placement that CI uses

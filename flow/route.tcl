@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/config_backend.tcl
+source flow/config_route.tcl
 
 read_db $flow_dir/6_grt.odb
 if {![grt::have_routes]} {

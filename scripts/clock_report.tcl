@@ -16,7 +16,8 @@ set block [ord::get_db_block]
 source $kit_platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer $clock_wire_layer
+source flow/wire_rc.tcl
+set_wire_estimates
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
   set parasitics "read from $::env(CLOCK_SPEF)"

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/config_backend.tcl
+source flow/config_route.tcl
 
 set top $::env(TOP)
 set out_dir $::env(HANDOFF_DIR)

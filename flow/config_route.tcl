@@ -1,0 +1,29 @@
+# Settings of the stages after the clock tree: global and detailed routing,
+# the ECO rounds and the finish. They are kept apart from the clock tree's
+# settings so that a change here does not redo the tree stage.
+
+# Repair on global-route parasitics (see flow/grt.tcl)
+set repair_at_global_route 1
+
+# global and detailed routing
+# Capacity held back on each layer. Global routing of the tree stage's
+# database with 0.45, 0.3 and 0.15 on M2 to M4 (0.15 above) left no
+# overflow, but its detours gave setup WNS -428.5 ps and TNS -706 ns at SS
+# on its parasitics, against -0.9 ps estimated; 0.3, 0.2 and 0.1 (0.1 above)
+# gave -195.5 ps, these figures -110.3 ps and TNS -44 ns, and none at all
+# -89.6 ps and -28 ns, each without overflow. These keep a little room on
+# the layers that pin access crowds.
+set layer_adjustments {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+set route_end_iteration 64
+
+# ECO rounds on the routed database; hold is repaired there on extracted
+# parasitics, so only a small margin remains
+set eco_rounds 3
+set eco_hold_margin 3
+
+# finish
+# Filler cells go in after routing, so they carry no metal but the rails.
+# Both flavours are listed, because the filler placer matches each gap to
+# the threshold-voltage implant of the cells beside it.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set empty_gds_cells {fakeram.*}

@@ -1,0 +1,20 @@
+# Wire estimates for placement, scan stitching and the clock tree, scaled
+# toward what global routing gives. The platform's signal figures and its
+# M5 figures for clock wires (its default clock resistance, 51 ohm/um, is
+# that of the thinnest layers) are multiplied by wire_scale in resistance
+# and capacitance alike, which stands for routed wires longer than the
+# placement's Steiner trees. On the tree stage's database routed globally
+# with 0.3, 0.2 and 0.1 held back on M2 to M4, global-route parasitics gave
+# setup WNS -195.5 ps and TNS -111 ns at SS, and this estimate -0.9 ps and
+# -0.0014 ns at 1.0, -64.8 ps and -41 ns at 1.1, -144.2 ps and -166 ns at
+# 1.2 (runs/2026-12-22-global-route-timing.rst). The adjustments that the
+# flow uses gave -110.3 ps and -44 ns there.
+set wire_scale 1.1
+if {[info exists ::env(WIRE_SCALE)]} {
+  set wire_scale $::env(WIRE_SCALE)
+}
+proc set_wire_estimates {} {
+  set s $::wire_scale
+  set_wire_rc -signal -resistance [expr {3.23151e-02 * $s}] -capacitance [expr {1.73323e-01 * $s}]
+  set_wire_rc -clock -resistance [expr {1.93005e-02 * $s}] -capacitance [expr {1.71593e-01 * $s}]
+}

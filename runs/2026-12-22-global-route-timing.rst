@@ -1,0 +1,61 @@
+Timing on global-route parasitics
+=================================
+
+Cause
+-----
+
+The tree stage of runs/2026-12-22-clock-tree.rst ended at setup WNS -0.9 ps and TNS -0.0014 ns at SS on wires estimated from the placement. ``flow/grt.tcl`` on that database, with the repair round off and the flow's layer adjustments of commit a934615 (0.45, 0.3 and 0.15 held back on M2, M3 and M4, 0.15 above), routed without overflow after 12 extra iterations and gave, on its own parasitics::
+
+    grt: setup WNS -428.5 ps, TNS -705375.7 ps (SS), hold WNS -142.4 ps (FF), -138.5 ps (SS)
+
+Detailed routing had already started on that database. It was stopped 38 minutes into its first iteration, since the entry condition of the closure plan (setup within about 20 ps and hold within about 10 ps at global route) was far from met.
+
+The worst path, read in ``6_grt_setup.rpt`` and again in a session on the same database with each kind of parasitics, runs from ``nt_addr[26]`` to ``u_read_table.state_q[29][3]``:
+
+- its launch clock arrives at 639.2 ps. On the way, ``clknet_1_0_0_clk_free``, the first level of the free-running branch below ``clock_free``, drives nine loads spread from (18, 13) to (214, 7) and (108, 166) um. Global routing gave it 567.7 um on M4 to M7 and 98.6 fF, and the next buffer's delay with its wire is 248.1 ps;
+- ``net20910``, driven by a BUFx6f at (119, 140) um to 16 XOR gates within 105 x 27 um, has 351.7 um of global route and 70.9 fF; with the placement's estimate it has 45.7 fF. The XOR gate's delay with the wire is 340.5 ps on global-route parasitics and 172.3 ps estimated.
+
+``report_clock_latency`` for ``clk`` at SS gave 399.8 to 675.1 ps (skew 275.4 ps) on global-route parasitics and 374.4 to 534.7 ps (160.3 ps) estimated.
+
+The platform's wire estimate, scaled in resistance and capacitance alike (``set_wire_rc -signal`` and ``-clock``), gave on the same database:
+
+========================= ============ ============ ==================
+Parasitics                WNS, ps      TNS, ns      ``clk`` latency, ps
+========================= ============ ============ ==================
+Global route, 0.45/0.3    -428.5       -706.0       399.8 to 675.1
+Estimate, x1.0            -0.9         -0.0014      374.4 to 534.7
+Estimate, x1.5            -412.7       -968.5       463.7 to 675.3
+========================= ============ ============ ==================
+
+So the routed wires of this placement are about 1.4 times the placement's Steiner estimate on the paths that matter, and the tree stage's repair and balancing had both been done on the shorter wires.
+
+Global routing with less capacity held back
+-------------------------------------------
+
+The same database was routed globally again with ``flow/grt.tcl`` in scratch folders, two threads each, the repair round off and nothing else changed:
+
+====================================== ========== ========== ============ ======== ============ ============
+Held back on M2, M3, M4 (M5 to M7)     WNS, ps    TNS, ns    Hold FF, ps  Overflow Wirelength,  M2, M3 use
+                                                                                   m
+====================================== ========== ========== ============ ======== ============ ============
+0.45, 0.3, 0.15 (0.15), commit a934615 -428.5     -705.4     -142.4       0        1.514        57%, 52%
+0.3, 0.2, 0.1 (0.1)                    -195.5     -108.4     -71.1        0        1.457        53%, 50%
+0.15, 0.1, 0.05 (0.05)                 -110.3     -44.1      -52.6        0        1.425        49%, 46%
+none                                   -89.6      -27.9      -43.5        0        1.400        45%, 42%
+====================================== ========== ========== ============ ======== ============ ============
+
+Use is the share of each layer's capacity left after the adjustment. ``-critical_nets_percentage 10`` with 0.3, 0.2 and 0.1 gave the same figures to the tenth of a picosecond as without it.
+
+With 0.3, 0.2 and 0.1 held back, the scaled estimate matched global routing at about 1.15: x1.1 gave -64.8 ps and -40.9 ns, x1.2 gave -144.2 ps and -165.9 ns.
+
+Fix
+---
+
+- ``flow/config_route.tcl`` (new, with the settings of the stages after the tree, so that changing them does not redo the tree) holds back 0.15, 0.1 and 0.05 on M2, M3 and M4 and 0.05 above. These keep a little room on the layers that pin access crowds, at 21 ps of WNS against none.
+- ``flow/wire_rc.tcl`` (new) scales the platform's estimates by 1.1 for placement, scan stitching, the tree and its repair, so that they see wires nearer to those that routing will give.
+- The repair round at global route is on again, outside an incremental routing session: inside one (``global_route -start_incremental``), ``repair_design`` on the tree stage's database had not printed its first progress line after 45 minutes, while outside it, on the same database and global-route parasitics, it took 2.5 minutes (277 buffers, 35 resized). Global routing then runs again from the start. Timing repair there, on the 0.45/0.3 routing, took WNS from -388.5 to -308.8 ps in its first 30 iterations, about 7 minutes on one thread.
+
+Results
+-------
+
+Not yet run: the placement, tree and global routing of the flow with these changes. Detailed routing of the tree stage's database with 0.15, 0.1 and 0.05 held back was started on eight threads to measure how the router converges on that guide (see the route record when it lands); that database has the old estimates and no repair at global route, so its timing is not the flow's.
