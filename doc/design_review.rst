@@ -141,13 +141,13 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-4
      - high
      - Tiles at 65% and over after the tree carried 1,000 to 2,300 routing violations each.
-     - Fewer hold buffers and more capacity held back on M2 to M4.
-     - runs/2026-12-22-clock-tree.rst, density map after the tree.
+     - Fewer hold buffers; the capacity held back on M2 to M4 is set by timing at global route (C-11).
+     - runs/2026-12-22-clock-tree.rst, density map after the tree; runs/2026-12-22-global-route-timing.rst. Detailed routing to convergence has not run yet.
    * - C-5
      - high
      - Timing was repaired once, after the tree, and extracted setup ended at -129.7 ps.
-     - Repair at global route again, and an ECO stage on the routed database.
-     - The ECO stage (``make eco``) has not run yet.
+     - Repair at global route again, outside an incremental routing session, and an ECO stage on the routed database.
+     - runs/2026-12-22-global-route-timing.rst: the ECO stage's first round up to its routing, on the sign-off pass's routed database. The full stage has not run yet.
    * - C-6
      - medium
      - The 16 ``scan_in`` ports drove their first flop with no buffer, and no repair ran after the tree.
@@ -173,3 +173,8 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - Read from the RTL for mutant 23 and not simulated: an owner whose refill a start discarded, which then hits on a split line after a second owner's refill, keeps a stale part flag, and its metadata command is taken for a part 1 that holds back a V1 or newest-result command, against the command order of the specification (Issue).
      - None yet. The RTL is frozen, so the fault is listed open.
      - No test yet; runs/2026-12-21-mutants.rst gives the sequence.
+   * - C-11
+     - high
+     - On its own parasitics, global routing of the tree stage's database gave setup WNS -428.5 ps and TNS -706 ns at SS where the placement's estimate gave -0.9 ps: with 0.45, 0.3 and 0.15 of M2 to M4 held back the router detoured, and every repair before it had seen wires about 1.4 times shorter.
+     - 0.15, 0.1 and 0.05 held back (0.05 above), the wire estimate scaled by 1.1 up to the tree, and repair on global-route parasitics.
+     - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database. The flow with all three changes has not reached global routing yet.

@@ -55,6 +55,20 @@ Fix
 - ``flow/wire_rc.tcl`` (new) scales the platform's estimates by 1.1 for placement, scan stitching, the tree and its repair, so that they see wires nearer to those that routing will give.
 - The repair round at global route is on again, outside an incremental routing session: inside one (``global_route -start_incremental``), ``repair_design`` on the tree stage's database had not printed its first progress line after 45 minutes, while outside it, on the same database and global-route parasitics, it took 2.5 minutes (277 buffers, 35 resized). Global routing then runs again from the start. Timing repair there, on the 0.45/0.3 routing, took WNS from -388.5 to -308.8 ps in its first 30 iterations, about 7 minutes on one thread.
 
+ECO stage, first round up to its routing
+----------------------------------------
+
+The ECO stage had never run. A copy of ``flow/eco.tcl`` with timers added, with ``-verbose -max_iterations 200`` on its setup repair and with a stop before the round's detailed routing, ran on two threads on the routed database of the sign-off pass (runs/2026-12-21-signoff-pass.rst, one iteration of detailed routing; its report lists 42,064 violations by the stage's own count of ``violation type`` lines):
+
+- extraction of 1,197,491 wires: 241 s;
+- ``repair_design``: 37 s, 48 buffers on 33 nets with slew misses;
+- setup repair at SS: 4,403 s and 1,277 iterations, so the iteration cap did not bind. WNS went from -129.7 to -33.3 ps and TNS from -41.3 to -1.8 ns, by resizing alone: 1,516 threshold-voltage swaps, 165 larger cells, 11 pin swaps and 2 clones, and no buffer (the resizer warned ``EST-0027``, no estimated parasitics, for the nets it changed);
+- hold repair at FF with ``scan_en`` free: 950 endpoints from -56.1 ps, 1,604 hold buffers;
+- legalization of the 3,272 new or changed cells, the others held in place: 10.7 um at most;
+- 7,116 nets to route again; ``global_route -end_incremental`` took 2 s.
+
+Not run: the round's detailed routing, the extraction after it and the later rounds. The time of the setup repair is the stage's largest cost, so the stage must start close to closure.
+
 Results
 -------
 

@@ -6,6 +6,19 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   68e092b   global route -89.6    -27.9    -43.5    0          not    27,378       2026-12-22-global-route-timing
+                       (none held                                         run                 .rst
+                       back), trial
+2026-12-22   68e092b   global route -110.3   -44.1    -52.6    0          not    27,378       2026-12-22-global-route-timing
+                       (0.15, 0.1,                                        run                 .rst
+                       0.05), trial
+2026-12-22   68e092b   global route -195.5   -108.4   -71.1    0          not    27,378       2026-12-22-global-route-timing
+                       (0.3, 0.2,                                         run                 .rst
+                       0.1), trial
+2026-12-22   68e092b   global route -428.5   -705.4   -142.4   0          not    27,378       2026-12-22-global-route-timing
+                       (0.45, 0.3,                                        run                 .rst
+                       0.15), no
+                       repair
 2026-12-22   a934615   global route                            0          not    27,378       2026-12-22-clock-tree.rst
                        (M2 to M4                                          run
                        0.45, 0.3,
@@ -71,4 +84,4 @@ Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   
 2026-12-20   94f4105   synthesis                                                 21,365       2026-12-20-first-synthesis.rs
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 
-Commit "none" marks a run on RTL that was changed before it was committed. The full pass of 3f4417c, the trial placement of 3d5621c and the sign-off pass of 120ee3d use the frozen RTL of 0738087. The area is that of standard cells and macros together.
+Commit "none" marks a run on RTL that was changed before it was committed. A trial is a run of one stage's script in a scratch folder, on the database of the run named in its record, with the one setting in its row changed. The full pass of 3f4417c, the trial placement of 3d5621c and the sign-off pass of 120ee3d use the frozen RTL of 0738087. The area is that of standard cells and macros together.

@@ -8,12 +8,13 @@ The sign-off pass after detailed routing, before the fillers (frozen RTL, flow o
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. Its global routing reached no overflow once the capacity held back on M2 to M4 went back to the pass's figures, and its repair round was still running when these files were written (runs/2026-12-22-clock-tree.rst). Each open item stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. Holding back less took it to -110.3 ps on the same database, and the flow now also scales its wire estimate and repairs on global-route parasitics (runs/2026-12-22-global-route-timing.rst); the run of the flow with these changes has not reached global routing yet. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -0.7 ps | runs/2026-12-22-clock-gates.rst | c81807a |
-| Core clock at SS, after the tree | 1.25 ns | -0.9 ps after repair | runs/2026-12-22-clock-tree.rst | 90ee483 |
+| Core clock at SS, after the tree | 1.25 ns | -0.9 ps after repair, on estimated wires | runs/2026-12-22-clock-tree.rst | 90ee483 |
+| Core clock at SS, global route | 1.25 ns | -428.5 ps with the adjustments of a934615, -110.3 ps with those of 021a1d1, both on the tree of 90ee483 without repair (open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Hold at FF, after the tree | no violation | +8.8 ps, 2,952 hold buffers | runs/2026-12-22-clock-tree.rst | 90ee483 |
 | `clk` insertion at SS, after the tree | under half the period | 428.6 to 520.2 ps, spread 91.6 ps (aim 40 ps, open) | runs/2026-12-22-clock-tree.rst | 90ee483 |
 | Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
@@ -36,7 +37,7 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the flow from RTL to GDS with its ECO stage, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks.
 
-Open: timing at global route, detailed routing and everything that sign-off reads from it (DRC, LVS, extracted timing, clock slew, electrical), the clock spread after the tree (91.6 ps at SS against an aim of about 40), hold in shift within `clk` on the pass's routing, the first run of the ECO stage, the full sign-off run with `--record`, and a departure from the command order found by reading the RTL for mutant 23, which no test shows yet (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: timing at global route (the flow of commit 021a1d1 not yet run there), detailed routing and everything that sign-off reads from it (DRC, LVS, extracted timing, clock slew, electrical), the clock spread after the tree (91.6 ps at SS against an aim of about 40), hold in shift within `clk` on the pass's routing, the first run of the ECO stage, the full sign-off run with `--record`, and a departure from the command order found by reading the RTL for mutant 23, which no test shows yet (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
 
 ## Use
 
