@@ -132,12 +132,12 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - high
      - The root gates hung on the leaves of one tree over the die, 354 ps after the port, so ``clk`` registers were clocked 699 to 757 ps after it at SS.
      - A trunk from the centre feeds the root gates and the free-running branch, and the builder builds below them.
-     - runs/2026-12-22-clock-tree.rst: 428.6 to 520.2 ps at SS. The spread (91.6 ps) is still over the aim of 40 ps.
+     - runs/2026-12-22-clock-tree.rst: 428.6 to 520.2 ps at SS; runs/2026-12-22-global-route-timing.rst: 449.2 to 518.3 ps with the scaled wire estimate. The spread (69.1 ps) is still over the aim of 40 ps.
    * - C-3
      - high
      - Chains stitched before the tree hopped between branches, and hold repair left 17,459 buffers and -54.7 ps at FF.
      - Chains stitched again on the leaf nets after the tree; hold margin of 10 ps from the measured change to extracted timing.
-     - runs/2026-12-22-clock-tree.rst: 2,952 hold buffers, +8.8 ps at FF after the tree.
+     - runs/2026-12-22-clock-tree.rst: 2,952 hold buffers, +8.8 ps at FF after the tree; runs/2026-12-22-global-route-timing.rst: 5,162 with the scaled estimate, and -8.3 ps at FF after repair at global route.
    * - C-4
      - high
      - Tiles at 65% and over after the tree carried 1,000 to 2,300 routing violations each.
@@ -177,4 +177,4 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - high
      - On its own parasitics, global routing of the tree stage's database gave setup WNS -428.5 ps and TNS -706 ns at SS where the placement's estimate gave -0.9 ps: with 0.45, 0.3 and 0.15 of M2 to M4 held back the router detoured, and every repair before it had seen wires about 1.4 times shorter.
      - 0.15, 0.1 and 0.05 held back (0.05 above), the wire estimate scaled by 1.1 up to the tree, and repair on global-route parasitics.
-     - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database. The flow with all three changes has not reached global routing yet.
+     - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database; the flow with all three changes ends global routing at -74.4 ps and TNS -23.1 ns, with hold at -8.3 ps at FF. Setup is still outside the entry condition of detailed routing.

@@ -69,7 +69,56 @@ The ECO stage had never run. A copy of ``flow/eco.tcl`` with timers added, with 
 
 Not run: the round's detailed routing, the extraction after it and the later rounds. The time of the setup repair is the stage's largest cost, so the stage must start close to closure.
 
+Detailed routing with less capacity held back
+---------------------------------------------
+
+``flow/route.tcl`` ran on eight threads on the global routing with 0.15, 0.1 and 0.05 held back (the database above, old estimates, no repair at global route), to see how the router meets that guide. Pin access took 11 minutes. The first iteration took 81 minutes, peaked at 38.2 GB and left 71,964 violations, most of them on M2, where the pass's first iteration, on the 0.45/0.3/0.15 guide of its own database, had left 51,840 in 110 minutes on fourteen threads::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    959      0    588      0     61      0      3      0
+    EOL                  0      0   4386      0   1400      0    707      0     57      0      7      0      0
+    Metal Spacing      226      0   1989      0   4359      0   1250      0    283      0     26      0      0
+    Recheck             21      0   6557      0   4430      0   1326      0    290      0     39      0      3
+    Short                0      1   8026    335   2605     50   1592     53    465     17    155      4      5
+    eolKeepOut           0      0  21432      0   4550      0   3319      0    336      0     51      0      0
+
+The second iteration had reached 30% with 57,394 violations after 36 minutes, which puts it near two hours. The run was stopped there to give the cores to the flow run below. Detailed routing of this design on eight threads therefore takes several hours, and the router's count after its first iterations is the figure to judge a guide by.
+
 Results
 -------
 
-Not yet run: the placement, tree and global routing of the flow with these changes. Detailed routing of the tree stage's database with 0.15, 0.1 and 0.05 held back was started on eight threads to measure how the router converges on that guide (see the route record when it lands); that database has the old estimates and no repair at global route, so its timing is not the flow's.
+The flow of commit 021a1d1 ran from the synthesis, floorplan and grid of runs/2026-12-22-clock-gates.rst, stage scripts by hand in a clone of the work tree on six threads (placement 43 minutes, scan 2, tree 87, global routing with its repair 46). Its stage outputs were then given the stamps that ``make`` writes, and ``make grt`` on that commit finds them up to date.
+
+====================================== ===================== =====================
+Stage                                  Previous flow         Commit 021a1d1
+                                       (90ee483, a934615)
+====================================== ===================== =====================
+Placement, estimate                    -0.7 ps (x1.0)        -36.9 ps, TNS -7.8 ns
+                                                             (x1.1)
+Scan stage, estimate                   -14.8 ps              -49.4 ps, TNS -15.0 ns
+Tree stage, estimate                   -0.9 ps               -37.8 ps, TNS -5.0 ns
+Tree stage, hold at FF                 +8.8 ps               +9.9 ps
+Hold buffers at the tree               2,952                 5,162
+Balancing buffers                      870                   1,050
+``clk`` registers at SS, estimate      428.6 to 520.2 (91.6) 449.2 to 518.3 (69.1)
+The same at TT                         318.3 to 383.0 (64.7) 328.9 to 389.5 (60.6)
+The same at FF                         256.8 to 323.1 (66.4) 261.5 to 326.9 (65.4)
+Global route, before repair            -428.5 ps, -705 ns    -125.5 ps, -46.3 ns
+                                       (not repaired)        (864 endpoints)
+Global route, after repair and routing                       -74.4 ps, -23.1 ns;
+again                                                        hold -8.3 ps at FF,
+                                                             +0.7 ps at SS
+Overflow, wirelength                   0, 1.514 m            0, 1.421 m
+Instances, area after global route     128,181, 27,378 um2   130,075 at the tree,
+                                                             27,655 um2 (62%)
+====================================== ===================== =====================
+
+At global route, ``repair_design`` added 25 buffers on 18 nets. Setup repair ran 2,244 iterations and ended at -34.7 ps and TNS -4.8 ns on the first routing (``RSZ-0062``, not every miss repaired): 853 resized cells, 95 buffers inserted and 29 removed, 32 clones and 54 pin swaps. Hold repair found 380 endpoints, the worst at -25.1 ps as it reports them, and added 418 buffers. The second routing then gave the figures in the table. Its worst path, ``pick_entry[2]`` to ``u_metadata.fill_word[59]``, has an AOI221x1 driving 15.9 fF with a 286.4 ps slew (186.5 ps), a net that the second routing made longer than the one repair had seen::
+
+     1   19.6  139.6   61.9  874.6 ^ _123531_/Y (AO22x2_ASAP7_75t_L)
+     1   15.9  286.4  186.5 1061.2 v _123532_/Y (AOI221x1_ASAP7_75t_L)
+     1    0.8   20.3   92.2 1153.4 v _123548_/Y (AND5x1_ASAP7_75t_L)
+
+The scaled estimate did not bring setup at global route nearer before repair (-125.5 ps against -110.3 ps with the same adjustments on the previous tree), but the spread of ``clk`` at SS fell from 91.6 to 69.1 ps and hold at global route from -52.6 to -8.3 ps at FF. The entry condition of detailed routing is met for hold and not for setup (-74.4 ps against about -20 ps).
+
+Not run: detailed routing of this database, the ECO stage, the finish and sign-off. Next, in order: a second repair at global route on the routing that the first repair left, or repair of the nets that the second routing lengthened, judged at global route; then detailed routing on fourteen threads, started early in a session, since one iteration takes more than an hour.

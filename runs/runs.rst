@@ -6,6 +6,24 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   021a1d1   global route -74.4    -23.1    -8.3     0          not    27,655       2026-12-22-global-route-timing
+                       after repair                                       run                 .rst
+2026-12-22   021a1d1   global route -125.5   -46.3             0          not                 2026-12-22-global-route-timing
+                       before                                             run                 .rst
+                       repair
+2026-12-22   021a1d1   clock tree   -37.8    -5.0     +9.9     not run    not    27,594       2026-12-22-global-route-timing
+                       (estimate                                          run                 .rst
+                       x1.1)
+2026-12-22   021a1d1   scan chains  -49.4    -15.0    +18.3    not run    not                 2026-12-22-global-route-timing
+                                                                          run                 .rst
+2026-12-22   021a1d1   placement    -36.9    -7.8     +18.3    not run    not    26,541       2026-12-22-global-route-timing
+                       (estimate                                          run                 .rst
+                       x1.1)
+2026-12-22   68e092b   detailed                                           71,964              2026-12-22-global-route-timing
+                       route, 1st                                                             .rst
+                       iteration
+                       (0.15, 0.1,
+                       0.05)
 2026-12-22   68e092b   global route -89.6    -27.9    -43.5    0          not    27,378       2026-12-22-global-route-timing
                        (none held                                         run                 .rst
                        back), trial

@@ -8,19 +8,20 @@ The sign-off pass after detailed routing, before the fillers (frozen RTL, flow o
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. Holding back less took it to -110.3 ps on the same database, and the flow now also scales its wire estimate and repairs on global-route parasitics (runs/2026-12-22-global-route-timing.rst); the run of the flow with these changes has not reached global routing yet. Each open item stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ends at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, with no overflow: hold meets the entry condition of detailed routing, setup (about -20 ps) does not yet. Detailed routing, the ECO stage and sign-off have not run on it. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -0.7 ps | runs/2026-12-22-clock-gates.rst | c81807a |
-| Core clock at SS, after the tree | 1.25 ns | -0.9 ps after repair, on estimated wires | runs/2026-12-22-clock-tree.rst | 90ee483 |
-| Core clock at SS, global route | 1.25 ns | -428.5 ps with the adjustments of a934615, -110.3 ps with those of 021a1d1, both on the tree of 90ee483 without repair (open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| Hold at FF, after the tree | no violation | +8.8 ps, 2,952 hold buffers | runs/2026-12-22-clock-tree.rst | 90ee483 |
-| `clk` insertion at SS, after the tree | under half the period | 428.6 to 520.2 ps, spread 91.6 ps (aim 40 ps, open) | runs/2026-12-22-clock-tree.rst | 90ee483 |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -36.9 ps on wires estimated 1.1 times the platform's figures (-0.7 ps at 1.0, commit c81807a) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Core clock at SS, after the tree | 1.25 ns | -37.8 ps after repair, on wires estimated 1.1 times the platform's figures | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Core clock at SS, global route | 1.25 ns | -74.4 ps, TNS -23.1 ns, after repair at global route (open); -428.5 ps on the tree of 90ee483 with the adjustments of a934615 | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Hold at FF, global route | no violation | -8.3 ps after repair (open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Hold at FF, after the tree | no violation | +9.9 ps, 5,162 hold buffers | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| `clk` insertion at SS, after the tree | under half the period | 449.2 to 518.3 ps, spread 69.1 ps on estimated wires (aim 40 ps, open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Hold at sign-off, FF, functional | no violation | -55.7 ps, 766 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Hold in shift | no violation | -134.1 ps at SS, within `clk` (open) | runs/2026-12-22-shift-exceptions.rst | b67cf79 |
-| Detailed routing | no violation | 51,840 after the first iteration (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
+| Detailed routing | no violation | 51,840 after the first iteration (open); 71,964 after the first iteration on the guide with less held back, on the tree of 90ee483 | runs/2026-12-21-signoff-pass.rst, runs/2026-12-22-global-route-timing.rst | 120ee3d, 68e092b |
 | DRC, LVS | limits file | 18 of 21 DRC items fail in 96 of 476 windows, 2,546 shorts (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | IR drop | at most 3% | 1.52% VDD, 1.34% VSS, static | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Idle power | at most 15% of full load | 4.22% at placement; 11.00% on the routed pass | runs/2026-12-22-clock-gates.rst | c81807a |
@@ -30,14 +31,14 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 | Testbench runs | all pass | 16 of 16 items | runs/2026-12-21-mutants.rst | ee6801b |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-21-mutants.rst | ee6801b |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | runs/2026-12-21-mutants.rst | ee6801b |
-| Cells | 100,000, up to 1.5 times synthesized | 106,689 synthesized, 128,181 instances after the tree | runs/2026-12-22-clock-gates.rst | c81807a |
+| Cells | 100,000, up to 1.5 times synthesized | 106,689 synthesized, 130,075 instances after the tree | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Outline | frozen, 45,700 to 45,710 um2 | 270.432 x 169.020 um, 56.3% starting utilization | runs/2026-12-22-clock-gates.rst | c81807a |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
 | SLVT instances | none | none in the final netlist of the pass (`make check-slvt`) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the flow from RTL to GDS with its ECO stage, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks.
 
-Open: timing at global route (the flow of commit 021a1d1 not yet run there), detailed routing and everything that sign-off reads from it (DRC, LVS, extracted timing, clock slew, electrical), the clock spread after the tree (91.6 ps at SS against an aim of about 40), hold in shift within `clk` on the pass's routing, the first run of the ECO stage, the full sign-off run with `--record`, and a departure from the command order found by reading the RTL for mutant 23, which no test shows yet (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: setup at global route (-74.4 ps), detailed routing and everything that sign-off reads from it (DRC, LVS, extracted timing, clock slew, electrical), the clock spread after the tree (69.1 ps at SS against an aim of about 40), hold in shift within `clk` on the pass's routing, the first run of the ECO stage, the full sign-off run with `--record`, and a departure from the command order found by reading the RTL for mutant 23, which no test shows yet (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
 
 ## Use
 
