@@ -177,4 +177,4 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - high
      - On its own parasitics, global routing of the tree stage's database gave setup WNS -428.5 ps and TNS -706 ns at SS where the placement's estimate gave -0.9 ps: with 0.45, 0.3 and 0.15 of M2 to M4 held back the router detoured, and every repair before it had seen wires about 1.4 times shorter.
      - 0.15, 0.1 and 0.05 held back (0.05 above), the wire estimate scaled by 1.1 up to the tree, and repair on global-route parasitics.
-     - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database; the flow with all three changes ends global routing at -74.4 ps and TNS -23.1 ns, with hold at -8.3 ps at FF. Setup is still outside the entry condition of detailed routing.
+     - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database; the flow with all three changes ends global routing at -74.4 ps and TNS -23.1 ns, with hold at -8.3 ps at FF. Setup is still outside the entry condition of detailed routing. runs/2026-12-22-detailed-routing.rst: a second repair there reaches -72.7 ps, and 67 ps of the worst miss is skew between the gated branches of the tree, so the next change is in the tree's balancing.

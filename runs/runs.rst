@@ -6,6 +6,16 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   ec4d433   detailed                                           18,351              2026-12-22-detailed-routing
+                       route, 3rd                                                             .rst
+                       iteration
+2026-12-22   ec4d433   global route -72.7    -23.2    +10.0    not run    not                 2026-12-22-detailed-routing
+                       second                                             run                 .rst
+                       repair,
+                       trial
+2026-12-22   ec4d433   global route -74.4    -23.1    -8.3     0          not    27,655       2026-12-22-detailed-routing
+                       after repair                                       run                 .rst
+                       (rebuild)
 2026-12-22   021a1d1   global route -74.4    -23.1    -8.3     0          not    27,655       2026-12-22-global-route-timing
                        after repair                                       run                 .rst
 2026-12-22   021a1d1   global route -125.5   -46.3             0          not                 2026-12-22-global-route-timing

@@ -8,20 +8,20 @@ The sign-off pass after detailed routing, before the fillers (frozen RTL, flow o
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ends at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, with no overflow: hold meets the entry condition of detailed routing, setup (about -20 ps) does not yet. Detailed routing, the ECO stage and sign-off have not run on it. Each open item stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ends at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, with no overflow: hold meets the entry condition of detailed routing, setup (about -20 ps) does not yet. Built again from an empty folder on twelve threads (commit ec4d433, runs/2026-12-22-detailed-routing.rst), it gave the same figures to the last digit. A second repair on global-route parasitics left setup at -72.7 ps, because most of the worst miss is 67 ps of skew between two gated branches of the tree. Detailed routing of that global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB), and has not run to its end. The ECO stage and sign-off have not run on it. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -36.9 ps on wires estimated 1.1 times the platform's figures (-0.7 ps at 1.0, commit c81807a) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Core clock at SS, after the tree | 1.25 ns | -37.8 ps after repair, on wires estimated 1.1 times the platform's figures | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| Core clock at SS, global route | 1.25 ns | -74.4 ps, TNS -23.1 ns, after repair at global route (open); -428.5 ps on the tree of 90ee483 with the adjustments of a934615 | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Core clock at SS, global route | 1.25 ns | -74.4 ps, TNS -23.1 ns, after repair at global route (open), the same on the rebuild of ec4d433; -72.7 ps after a second repair, trial | runs/2026-12-22-global-route-timing.rst, runs/2026-12-22-detailed-routing.rst | 021a1d1, ec4d433 |
 | Hold at FF, global route | no violation | -8.3 ps after repair (open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Hold at FF, after the tree | no violation | +9.9 ps, 5,162 hold buffers | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | `clk` insertion at SS, after the tree | under half the period | 449.2 to 518.3 ps, spread 69.1 ps on estimated wires (aim 40 ps, open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Hold at sign-off, FF, functional | no violation | -55.7 ps, 766 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Hold in shift | no violation | -134.1 ps at SS, within `clk` (open) | runs/2026-12-22-shift-exceptions.rst | b67cf79 |
-| Detailed routing | no violation | 51,840 after the first iteration (open); 71,964 after the first iteration on the guide with less held back, on the tree of 90ee483 | runs/2026-12-21-signoff-pass.rst, runs/2026-12-22-global-route-timing.rst | 120ee3d, 68e092b |
+| Detailed routing | no violation | 18,351 after the third iteration (open); 72,790 after the first | runs/2026-12-22-detailed-routing.rst | ec4d433 |
 | DRC, LVS | limits file | 18 of 21 DRC items fail in 96 of 476 windows, 2,546 shorts (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | IR drop | at most 3% | 1.52% VDD, 1.34% VSS, static | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Idle power | at most 15% of full load | 4.22% at placement; 11.00% on the routed pass | runs/2026-12-22-clock-gates.rst | c81807a |
@@ -42,7 +42,7 @@ Open: setup at global route (-74.4 ps), detailed routing and everything that sig
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads.
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=12` takes about 90 minutes from an empty build folder, and detailed routing needs about 44 GB of memory.
 
 | Target | Does |
 |---|---|
