@@ -42,7 +42,7 @@ Setup repair ran 1,200 iterations in 15 minutes (189 resized cells, 32 buffers, 
 Detailed routing
 ----------------
 
-``flow/route.tcl`` ran on ten threads in a scratch folder on the ``6_grt.odb`` of the rebuild, with ``ROUTE_END_ITERATION=2``. Setup at -74.4 ps is outside the entry condition. The run went ahead to learn how fast the router converges on this guide, since one detailed routing takes more hours than a session has left after the stages before it.
+``flow/route.tcl`` ran on ten threads in a scratch folder on the ``6_grt.odb`` of the rebuild, with ``ROUTE_END_ITERATION=2``. Setup at -74.4 ps is outside the entry condition. The run went ahead to learn how fast the router converges on this guide, since a routing to its end takes several hours.
 
 =============== ========== =========== ==========
 Iteration       Minutes    Violations  Peak, GB
@@ -74,4 +74,10 @@ The whole stage took 95 minutes and a largest resident size of 44.2 GB, on a mac
 
 The densest tiles lie east of the predictor banks in the north-west (2,013 and 1,761 from x 51 to 101 um), in the centre channel with the clock root and the root gates (989, 717 and 529 from x 126 to 151 um) and in the return column west of the hold macros (623 and 680). The tiles over the macros stay near zero.
 
-Not run: the later iterations of this routing, the ECO stage, the finish and sign-off. A continuation of detailed routing from the database of iteration 2 (``detailed_route`` on ``7_route.odb`` with the flow's end iteration) was started on twelve threads. Next: lower the skew between the gated branches that the balancing chains leave, ease the pin edges of the predictor banks and the centre channel, and route in a session whose build folder already holds the global route.
+A continuation in a scratch script, ``detailed_route`` on that ``7_route.odb`` with the flow's end iteration on twelve threads, did not go on from where the router had stopped. Its iterations restart the router's schedule from 0, the first two each ended at 19,270 violations, and the third stopped 45 minutes in with an error on a pin that the earlier run had routed::
+
+    [ERROR DRT-1231] Pin u_read_table.loc_addr_q\[20\]\[0\]$_DFFE_PP_/SE does not have access point
+
+So detailed routing must run to its end in one run of the router, started from a saved global route, and that takes several hours at the pace above.
+
+Not run: the later iterations of this routing, the ECO stage, the finish and sign-off. Next: lower the skew between the gated branches that the balancing chains leave, ease the pin edges of the predictor banks and the centre channel, and route from the saved global route in one run, with nothing else of size beside it.

@@ -6,6 +6,11 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   ec4d433   detailed                                           19,270              2026-12-22-detailed-routing
+                       route, run                                                             .rst
+                       again on the
+                       3rd, stopped
+                       (DRT-1231)
 2026-12-22   ec4d433   detailed                                           18,351              2026-12-22-detailed-routing
                        route, 3rd                                                             .rst
                        iteration
