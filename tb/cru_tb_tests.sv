@@ -52,6 +52,7 @@ package cru_tb_tests;
         "formats": test_formats();
         "full": test_full();
         "random": test_random();
+        "part_order": test_part_order();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2244,6 +2245,216 @@ package cru_tb_tests;
       entry_freed_at_delivery();
       scheduler.use_fixed_latency = 0;
       finish_checks("full");
+    endtask
+
+    // An owner whose refill a start discarded misses again after the land and waits for its own ID.
+    // A second owner refills the page, the first one hits on its split line, sends both parts and is
+    // marked by a post. Its discarded metadata beat returns while its replay is in the lookup after
+    // the retire, so it asks for its next metadata command beside a new miss that sends its own from
+    // V1. Only a speculative command or a part 1 after its part 0 may take that slot.
+    task part_order_round(int meta_delay, int read_gap, output bit judged);
+      int codes[64];
+      page_t page;
+      page_t noticed;
+      page_t other;
+      int line;
+      location_t where;
+      bit [31:0] meta_address;
+      bit [31:0] other_address;
+      return_rule discarded;
+      return_rule second_refill;
+      return_rule parts[2];
+      read_request owner;
+      read_request second;
+      read_request late;
+      engine_operation relocation;
+      engine_operation notice;
+      engine_operation write;
+      longint start;
+      longint retire_due;
+      longint due;
+      longint sent;
+      longint notices;
+      string what;
+      what = $sformatf("part order, beat back %0d and new miss %0d cycles after the retire", meta_delay - 1,
+                       read_gap);
+
+      codes_with_split(codes, 0);
+      page = fresh_page();
+      void'(model.install_page(page, codes));
+      line = find_line(page, SPLIT_LINE, 0);
+      where = model.pages[page].layout().locate(page, line);
+      meta_address = model.meta_base + {6'b0, page[26:1]};
+      noticed = add_page(3);
+      other = add_page(-1);
+      other_address = model.meta_base + {6'b0, other[26:1]};
+
+      // owner with its metadata beat held, then a start and land of the page with its own codes
+      discarded = scheduler.add_rule(meta_address, METADATA);
+      discarded.release_at = FOREVER;
+      owner = read_line(page, line, "owner whose refill a start discards");
+      start = now;
+      while (discarded.matched == 0) begin
+        @(negedge pins.clk);
+        if (now - start > 100) begin
+          fail($sformatf("%s: the owner sent no metadata command", what));
+          finish_run();
+        end
+      end
+      relocation = engine.relocate(page, codes, now);
+      while (relocation.state != DONE) begin
+        @(negedge pins.clk);
+      end
+      cycles(30);
+
+      // a second owner, whose owner search at L3 meets a notice
+      second_refill = scheduler.add_rule(meta_address, METADATA);
+      second = read_line(page, 0, "second owner of the page");
+      wait_accepted(second);
+      notice = engine.post_write({noticed, 6'd5}, now + 2);
+      wait_delivered(second, 600);
+      if (notice.opened != second.accepted_at + 3) begin
+        fail($sformatf("%s: the notice reached the unit %0d cycles after the second read, not 3, so the case was not exercised",
+                       what, notice.opened - second.accepted_at));
+      end
+      if (second_refill.matched != 1) begin
+        fail($sformatf("%s: %0d metadata commands of a second owner while the first refill was open, not one, so the case was not exercised",
+                       what, second_refill.matched));
+      end
+      settle_engine(what);
+
+      // the owner hits on its split line after a post and sends both parts, which a second post marks
+      write = engine.post_write({page, 6'(line)}, now);
+      write.hold_close = 1;
+      while (write.state != CLOSING) begin
+        @(negedge pins.clk);
+      end
+      cycles(20);
+      parts[0] = scheduler.add_rule(where.address, VERIFIED);
+      parts[1] = scheduler.add_rule(where.second_address, VERIFIED);
+      parts[0].release_at = FOREVER;
+      parts[1].release_at = FOREVER;
+      engine.release_close(write);
+      start = now;
+      while (parts[1].matched == 0) begin
+        @(negedge pins.clk);
+        if (now - start > 200) begin
+          fail($sformatf("%s: the owner did not send both parts of its split line", what));
+          finish_run();
+        end
+      end
+      write = engine.post_write({page, 6'(line)}, now);
+      write.hold_close = 1;
+      while (write.state != CLOSING) begin
+        @(negedge pins.clk);
+      end
+      scheduler.release_rule(parts[0], 1);
+      scheduler.release_rule(parts[1], 2);
+      cycles(30);
+      if (discarded.held.size() != 1) begin
+        fail($sformatf("%s: the discarded metadata beat is not held, so the case was not exercised", what));
+        finish_run();
+      end
+
+      // the retire, the discarded beat and a new miss of another page
+      retire_due = now + 2;
+      write.close_at = now + 1;
+      engine.release_close(write);
+      scheduler.release_rule(discarded, meta_delay);
+      cycles(read_gap);
+      late = read_line(other, 9, "miss beside the owner's next metadata command");
+      wait_accepted(late, 20);
+      notices = engine.notices;
+      due = late.accepted_at + 6;
+
+      // A replay that takes I1 at the acceptance edge moves the new miss one cycle later. No credit,
+      // a part 0 in the slots before or a notice in its lookup would move it further, and a late
+      // retire changes the case, so such a round is not judged.
+      judged = 1;
+      while (now <= due) begin
+        if (scheduler.credits_in_unit == 0) begin
+          judged = 0;
+        end
+        @(negedge pins.clk);
+      end
+      if (write.closed != retire_due || engine.notices != notices || part_zero_at(due - 1) || part_zero_at(due)) begin
+        judged = 0;
+      end
+      start = now;
+      sent = -1;
+      while (sent < 0 && now - start < 20) begin
+        foreach (scheduler.open_ids[id]) begin
+          if (scheduler.open_ids[id].kind == METADATA && scheduler.open_ids[id].address == other_address) begin
+            sent = scheduler.open_ids[id].sent;
+          end
+        end
+        @(negedge pins.clk);
+      end
+      if (!judged) begin
+        note($sformatf("%s: not judged", what));
+      end else if (sent < 0) begin
+        fail($sformatf("%s: no metadata command of tag %h (page %h, accepted at %0d) by cycle %0d; cycle %0d held %s and cycle %0d held %s",
+                       what, late.tag, other, late.accepted_at, now, due, command_at(due), due + 1, command_at(due + 1)));
+      end else if (sent != due && sent != due + 1) begin
+        fail($sformatf("%s: metadata command of tag %h (page %h, accepted at %0d) sampled at cycle %0d, not 6 or 7 cycles after its acceptance; cycle %0d held %s and cycle %0d held %s",
+                       what, late.tag, other, late.accepted_at, sent, due, command_at(due), due + 1, command_at(due + 1)));
+      end
+      settle(what);
+    endtask
+
+    // commands stay open for the 40 cycles of the fixed latency
+    function string command_at(longint cycle);
+      foreach (scheduler.open_ids[id]) begin
+        if (scheduler.open_ids[id].sent == cycle) begin
+          return $sformatf("ID %h kind %0d at %h", id, scheduler.open_ids[id].kind, scheduler.open_ids[id].address);
+        end
+      end
+      return "no command";
+    endfunction
+
+    function bit part_zero_at(longint cycle);
+      foreach (scheduler.open_ids[id]) begin
+        if (scheduler.open_ids[id].sent == cycle && scheduler.open_ids[id].kind == VERIFIED &&
+            !scheduler.open_ids[id].two_beats && !id[6] && scheduler.open_ids[id].address[3:0] == 4'hf) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    task settle_engine(string what);
+      longint start;
+      start = now;
+      while (!engine.idle()) begin
+        @(negedge pins.clk);
+        if (now - start > 1000) begin
+          fail($sformatf("%s: notices still open after 1000 cycles", what));
+          finish_run();
+        end
+      end
+    endtask
+
+    task test_part_order();
+      int rounds;
+      cycle_limit = 30000;
+      power_on(32'he000_0000);
+      write_register(CONTROL, 2);
+      scheduler.credits_enabled = 1;
+      scheduler.use_fixed_latency = 1;
+      scheduler.fixed_latency = 40;
+      for (int meta_delay = 2; meta_delay <= 7; meta_delay++) begin
+        for (int read_gap = 0; read_gap <= 5; read_gap++) begin
+          bit judged;
+          part_order_round(meta_delay, read_gap, judged);
+          rounds += judged;
+        end
+      end
+      if (rounds == 0) begin
+        fail("part order: no round was judged");
+      end
+      scheduler.use_fixed_latency = 0;
+      write_register(CONTROL, 3);
+      finish_checks("part order");
     endtask
 
     // random mix
