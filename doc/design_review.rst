@@ -176,5 +176,5 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-11
      - high
      - On its own parasitics, global routing of the tree stage's database gave setup WNS -428.5 ps and TNS -706 ns at SS where the placement's estimate gave -0.9 ps: with 0.45, 0.3 and 0.15 of M2 to M4 held back the router detoured, and every repair before it had seen wires about 1.4 times shorter.
-     - 0.15, 0.1 and 0.05 held back (0.05 above), the wire estimate scaled by 1.1 up to the tree, and repair on global-route parasitics.
-     - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database; the flow with all three changes ends global routing at -74.4 ps and TNS -23.1 ns, with hold at -8.3 ps at FF. Setup is still outside the entry condition of detailed routing. runs/2026-12-22-detailed-routing.rst: a second repair there reaches -72.7 ps, and 67 ps of the worst miss is skew between the gated branches of the tree, so the next change is in the tree's balancing.
+     - 0.15, 0.1 and 0.05 held back (0.05 above), the wire estimate scaled by 1.1 up to the tree, and repair on global-route parasitics inside an incremental routing session, so that the nets it did not change keep the routes it timed.
+     - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database; the flow with all three changes ends global routing at -74.4 ps and TNS -23.1 ns, with hold at -8.3 ps at FF. Setup is still outside the entry condition of detailed routing. runs/2026-12-22-detailed-routing.rst: a second repair there reaches -72.7 ps, and 67 ps of the worst miss is skew between the gated branches of the tree, so the next change is in the tree's balancing. runs/2026-12-22-global-route-repair.rst: balancing again on global-route parasitics gained 1.7 ps before repair and is left off; a fresh routing of every net after the repair had given back most of its gain (-28.6 ps in the repair, -74.4 ps after), and with the repair inside an incremental session global routing ends at -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with 82.5 ps of branch skew still on the worst path.

@@ -1,4 +1,4 @@
-.PHONY: cts grt route eco finish gds check-clock drc-map drc-map-bad
+.PHONY: cts grt route eco finish gds check-clock drc-map drc-map-bad picture
 
 CI_TARGETS += drc-map-bad
 
@@ -26,7 +26,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call clock_report,$@,FF)
 
 $(FLOW_DIR)/6_grt.hash: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/grt.tcl flow/clock_balance.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
 	$(call openroad,6_grt,flow/grt.tcl)
@@ -67,6 +67,12 @@ check-clock: $(FLOW_DIR)/5_cts.odb
 
 # where the router's violations lie, by layer, type and tile; it stops on a
 # line of the report that it cannot read
+# picture of a database: standard cells, clock cells and macros
+PICTURE_ODB ?= $(FLOW_DIR)/6_grt.odb
+PICTURE_PNG ?= $(FLOW_DIR)/reports/layout.png
+picture:
+	openroad -python -exit scripts/layout_picture.py $(PICTURE_ODB) $(PICTURE_PNG)
+
 drc-map: $(FLOW_DIR)/7_route.odb
 	python3 scripts/drc_map.py $(FLOW_DIR)/reports/7_route_drc.rpt 10 6 | tee $(FLOW_DIR)/reports/7_route_drc_map.txt
 

@@ -4,7 +4,19 @@
 # where there is one, until every register of a clock is within about one
 # buffer delay of the latest. A leaf gate then loses only its own subtree
 # against its enable, and hold between gated and free registers improves.
+# The stage that sources this file sets balance_parasitics to the wire
+# model it times with (placement estimate after the tree, global routes at
+# global routing) and balance_passes to the number of passes.
 set balance_block [ord::get_db_block]
+if {![info exists balance_parasitics]} {
+  set balance_parasitics placement
+}
+if {![info exists balance_passes]} {
+  set balance_passes 2
+}
+if {![info exists balance_prefix]} {
+  set balance_prefix clock_balance
+}
 
 proc clock_children {net} {
   set children {}
@@ -70,7 +82,7 @@ proc clock_delay_chain {iterm count} {
   for {set i 0} {$i < $count} {incr i} {
     set inst [$iterm getInst]
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    set name "clock_balance_$::balance_count"
+    set name "${::balance_prefix}_$::balance_count"
     # the resizer can reject a location near the core edge; the buffer
     # then goes beside its load
     if {[catch {insert_buffer -buffer_cell $::clock_buffer -load_pins $pin -buffer_name $name \
@@ -109,17 +121,19 @@ proc clock_balance_net {net target added} {
   }
 }
 
-set balance_count 0
+if {![info exists balance_count]} {
+  set balance_count 0
+}
 foreach root $clock_balance_roots {
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    estimate_parasitics -placement
+  for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+    estimate_parasitics -$balance_parasitics
     set net [$balance_block findNet $root]
     array unset ::balance_latest
     lassign [clock_spread $net] latest earliest
     set before $balance_count
     clock_balance_net $net $latest 0.0
-    puts [format "clock balance: %s pass %d, sinks %.1f to %.1f ps, %d buffers added" \
-      $root $pass $earliest $latest [expr {$balance_count - $before}]]
+    puts [format "clock balance: %s pass %d (%s), sinks %.1f to %.1f ps, %d buffers added" \
+      $root $pass $balance_parasitics $earliest $latest [expr {$balance_count - $before}]]
   }
 }
-estimate_parasitics -placement
+estimate_parasitics -$balance_parasitics

@@ -4,6 +4,14 @@
 
 # Repair on global-route parasitics (see flow/grt.tcl)
 set repair_at_global_route 1
+# Only the nets that the repair changed are routed again after it, inside
+# an incremental routing session; the others keep the routes that the
+# repair timed. A fresh routing of every net after the repair gave back
+# most of what it had gained (see flow/grt.tcl). 0 routes every net again.
+set repair_incremental 1
+# Gated branches balanced again on global-route parasitics, off (see
+# flow/grt.tcl)
+set balance_at_global_route 0
 
 # global and detailed routing
 # Capacity held back on each layer. Global routing of the tree stage's

@@ -38,12 +38,51 @@ proc route_globally {args} {
 
 route_globally -congestion_report_file $report_dir/6_grt_congestion.rpt
 
-# Repair on global-route parasitics, then global routing again from the
-# start. Inside an incremental routing session (global_route
-# -start_incremental), repair_design on the tree stage's database had not
-# passed its first progress line after 45 minutes; outside it, it took 2.5
-# minutes on the same database and parasitics.
+proc report_grt_timing {step} {
+  estimate_parasitics -global_routing
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  puts [format "grt: %s: setup WNS %.1f ps, TNS %.1f ps (SS), hold WNS %.1f ps (FF)" $step \
+    [expr {1e12 * [sta::worst_slack_scene $slow max]}] [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
+}
+report_grt_timing "first route"
+
+# Optional: the gated branches brought level once more on global-route
+# parasitics, and the design routed again before the repair. On the
+# rebuild's tree this added 742 buffers and gained 1.7 ps of WNS and 6.4 ns
+# of TNS before repair (runs/2026-12-22-global-route-repair.rst), so the
+# flow leaves it off.
+if {$balance_at_global_route} {
+  set balance_parasitics global_routing
+  set balance_passes 1
+  set balance_prefix clock_balance_grt
+  # Buffer insertion legalizes each new buffer through the detailed
+  # placer, which must hold the rows first: without it the insertion
+  # stopped on a floating-point exception in the placer.
+  detailed_placement
+  source flow/clock_balance.tcl
+  detailed_placement
+  # The new buffers' nets have no global route yet; the design is routed
+  # again so that the repair times them on routes.
+  grt::clear_route_guides
+  route_globally -congestion_report_file $report_dir/6_grt_congestion_balance.rpt
+  report_grt_timing "after balancing, routed again"
+}
+
+# Repair on global-route parasitics. With repair_incremental the repair runs
+# inside an incremental routing session, and only the nets that it changed
+# are routed again after it: the repair's own figure (-28.6 ps) and that of
+# the routing (-29.3 ps) then agree, where a fresh routing of every net
+# after the repair gave -74.4 ps on the same tree
+# (runs/2026-12-22-global-route-repair.rst). In one trial on another tree
+# the router's incremental update stopped the repair with GRT-0229 (an edge
+# usage of 65535, an underflow); the stage then stops, and the plain
+# routing (repair_incremental 0) is the fallback.
 if {$repair_at_global_route} {
+  if {$repair_incremental} {
+    global_route -start_incremental
+  }
   estimate_parasitics -global_routing
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
@@ -56,8 +95,12 @@ if {$repair_at_global_route} {
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   check_placement -verbose
-  grt::clear_route_guides
-  route_globally -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+  if {$repair_incremental} {
+    route_globally -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+  } else {
+    grt::clear_route_guides
+    route_globally -congestion_report_file $report_dir/6_grt_congestion_repair.rpt
+  }
 }
 
 # antennas

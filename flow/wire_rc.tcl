@@ -13,8 +13,14 @@ set wire_scale 1.1
 if {[info exists ::env(WIRE_SCALE)]} {
   set wire_scale $::env(WIRE_SCALE)
 }
+# CLOCK_WIRE_SCALE sets the clock wires' factor apart, for trials
+set clock_wire_scale $wire_scale
+if {[info exists ::env(CLOCK_WIRE_SCALE)]} {
+  set clock_wire_scale $::env(CLOCK_WIRE_SCALE)
+}
 proc set_wire_estimates {} {
   set s $::wire_scale
+  set c $::clock_wire_scale
   set_wire_rc -signal -resistance [expr {3.23151e-02 * $s}] -capacitance [expr {1.73323e-01 * $s}]
-  set_wire_rc -clock -resistance [expr {1.93005e-02 * $s}] -capacitance [expr {1.71593e-01 * $s}]
+  set_wire_rc -clock -resistance [expr {1.93005e-02 * $c}] -capacitance [expr {1.71593e-01 * $c}]
 }

@@ -6,6 +6,30 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   ecc1801   global       -29.3    -2.7     +9.9     0          not    27,652       2026-12-22-global-route-repair
+                       route,                                             run                 .rst
+                       incremental
+                       repair,
+                       trial
+2026-12-22   ecc1801   global       -98.9    -15.2    -15.1    0          not                 2026-12-22-global-route-repair
+                       route, 1st,                                        run                 .rst
+                       signal 1.2
+                       clock 1.0,
+                       trial
+2026-12-22   ecc1801   clock tree,  -77.2    -27.5    +9.1     not run    not    27,564       2026-12-22-global-route-repair
+                       signal 1.2                                         run                 .rst
+                       clock 1.0,
+                       trial
+2026-12-22   ecc1801   global       -53.5    -10.4    -4.7     0          not    27,870       2026-12-22-global-route-repair
+                       route,                                             run                 .rst
+                       balanced
+                       again, trial
+2026-12-22   ecc1801   clock tree,  -105.1   -60.1    +9.9     not run    not    27,947       2026-12-22-global-route-repair
+                       padding,                                           run                 .rst
+                       trial
+2026-12-22   ecc1801   placement,   -53.4    -12.8    +18.3    not run    not    26,743       2026-12-22-global-route-repair
+                       padding,                                           run                 .rst
+                       trial
 2026-12-22   ec4d433   detailed                                           19,270              2026-12-22-detailed-routing
                        route, run                                                             .rst
                        again on the

@@ -8,14 +8,14 @@ The sign-off pass after detailed routing, before the fillers (frozen RTL, flow o
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ends at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, with no overflow: hold meets the entry condition of detailed routing, setup (about -20 ps) does not yet. Built again from an empty folder on twelve threads (commit ec4d433, runs/2026-12-22-detailed-routing.rst), it gave the same figures to the last digit. A second repair on global-route parasitics left setup at -72.7 ps, because most of the worst miss is 67 ps of skew between two gated branches of the tree. Detailed routing of that global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB), and has not run to its end. The ECO stage and sign-off have not run on it. Each open item stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ended at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, the same to the last digit when built again from an empty folder (commit ec4d433, runs/2026-12-22-detailed-routing.rst). The repair at global route is now done inside an incremental routing session, so that the nets it does not change keep the routes it timed: a fresh routing of every net after the repair had given back most of its gain. On the same tree, global routing then ends at setup WNS -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with no overflow (trial on the rebuild's tree, runs/2026-12-22-global-route-repair.rst). Setup is still about 9 ps outside the entry condition of detailed routing (about -20 ps), with 82.5 ps of skew between two branches of the tree on its worst path. Cell padding in placement and a second balancing of the tree on global-route parasitics were tried and are not in the flow. Detailed routing of the earlier global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB) and has not run to its end; detailed routing of the new global route has started (runs/2026-12-22-global-route-repair.rst). The ECO stage and sign-off have not run on the new flow. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -36.9 ps on wires estimated 1.1 times the platform's figures (-0.7 ps at 1.0, commit c81807a) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Core clock at SS, after the tree | 1.25 ns | -37.8 ps after repair, on wires estimated 1.1 times the platform's figures | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| Core clock at SS, global route | 1.25 ns | -74.4 ps, TNS -23.1 ns, after repair at global route (open), the same on the rebuild of ec4d433; -72.7 ps after a second repair, trial | runs/2026-12-22-global-route-timing.rst, runs/2026-12-22-detailed-routing.rst | 021a1d1, ec4d433 |
-| Hold at FF, global route | no violation | -8.3 ps after repair (open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Core clock at SS, global route | 1.25 ns | -29.3 ps, TNS -2.7 ns, after repair in an incremental routing session (open); -74.4 ps with a fresh routing after the repair (021a1d1, ec4d433) | runs/2026-12-22-global-route-repair.rst | flow of this record on the tree of ecc1801 |
+| Hold at FF, global route | no violation | +9.9 ps after repair | runs/2026-12-22-global-route-repair.rst | flow of this record on the tree of ecc1801 |
 | Hold at FF, after the tree | no violation | +9.9 ps, 5,162 hold buffers | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | `clk` insertion at SS, after the tree | under half the period | 449.2 to 518.3 ps, spread 69.1 ps on estimated wires (aim 40 ps, open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
@@ -38,7 +38,7 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the flow from RTL to GDS with its ECO stage, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks.
 
-Open: setup at global route (-74.4 ps), detailed routing and everything that sign-off reads from it (DRC, LVS, extracted timing, clock slew, electrical), the clock spread after the tree (69.1 ps at SS against an aim of about 40), hold in shift within `clk` on the pass's routing, the first run of the ECO stage, the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: setup at global route (-29.3 ps), detailed routing and everything that sign-off reads from it (DRC, LVS, extracted timing, clock slew, electrical), the clock spread after the tree (69.1 ps at SS against an aim of about 40), hold in shift within `clk` on the pass's routing, the first run of the ECO stage, the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
 
 ## Use
 
@@ -53,6 +53,7 @@ The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run sign
 | `make signoff` | every stage to GDS, the hand-off package, `signoff run signoff/cru.toml` in full, then the project's own scripts; `ROUTE_END_ITERATION=N` stops detailed routing after iteration N |
 | `make handoff`, `handoff-check`, `handoff-check-bad`, `handoff-commit` | the hand-off package from the final database, its read-back check, the check on a damaged view, and the copy of its text views into `handoff/` |
 | `make early`, `check-slvt`, `check-floorplan`, `check-scan-bad`, `check-clock` | the flow's checks |
+| `make picture` | a PNG of a database's standard cells, clock cells and macros (`PICTURE_ODB`, `PICTURE_PNG`; global route by default) |
 | `make drc-map`, `drc-map-bad` | the router's violations by layer, type and tile of the die |
 | `make scan-shift`, `scan-shift-bad` | shifts a pattern through every scan chain of the netlist |
 | `make idle-power`, `idle-power-bad` | the ratio of idle to full-load standard-cell power |
