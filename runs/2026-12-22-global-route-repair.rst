@@ -145,6 +145,17 @@ Detailed routing
 
 ``flow/route.tcl`` on this global route, ten threads, the flow's end iteration (64), alone on the machine. Its pin access took about 3 minutes. The iterations are added here as they end; a run cut off by the end of the machine's session leaves no database.
 
+========== ======== =========== ============ ====================
+Iteration  Minutes  Violations  Memory, GB   Same iteration, flow
+                                             of 021a1d1
+========== ======== =========== ============ ====================
+0          28       72,465      37.0         72,790
+1          37       20,798      39.4         21,536
+2          37       18,174      37.5         18,351
+========== ======== =========== ============ ====================
+
+(Memory is the router's figure at the end of each iteration; the largest seen so far is 41.6 GB.) The counts follow those of the earlier global route within 1 to 3.5%: the timing repair changed 3,376 nets, but the routing difficulty lies in the placement, as the maps of runs/2026-12-22-detailed-routing.rst showed. At this pace the run does not end within the time left in the session.
+
 Picture
 -------
 

@@ -8,14 +8,14 @@ The sign-off pass after detailed routing, before the fillers (frozen RTL, flow o
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ended at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, the same to the last digit when built again from an empty folder (commit ec4d433, runs/2026-12-22-detailed-routing.rst). The repair at global route is now done inside an incremental routing session, so that the nets it does not change keep the routes it timed: a fresh routing of every net after the repair had given back most of its gain. On the same tree, global routing then ends at setup WNS -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with no overflow (trial on the rebuild's tree, runs/2026-12-22-global-route-repair.rst). Setup is still about 9 ps outside the entry condition of detailed routing (about -20 ps), with 82.5 ps of skew between two branches of the tree on its worst path. Cell padding in placement and a second balancing of the tree on global-route parasitics were tried and are not in the flow. Detailed routing of the earlier global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB) and has not run to its end; detailed routing of the new global route has started (runs/2026-12-22-global-route-repair.rst). The ECO stage and sign-off have not run on the new flow. Each open item stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ended at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, the same to the last digit when built again from an empty folder (commit ec4d433, runs/2026-12-22-detailed-routing.rst). The repair at global route is now done inside an incremental routing session, so that the nets it does not change keep the routes it timed: a fresh routing of every net after the repair had given back most of its gain. On the same tree, global routing then ends at setup WNS -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with no overflow (trial on the rebuild's tree, runs/2026-12-22-global-route-repair.rst). Setup is still about 9 ps outside the entry condition of detailed routing (about -20 ps), with 82.5 ps of skew between two branches of the tree on its worst path. Cell padding in placement and a second balancing of the tree on global-route parasitics were tried and are not in the flow. Detailed routing of the earlier global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB) and has not run to its end; detailed routing of the new global route follows the same course (72,465, 20,798 and 18,174 violations after its first three iterations, runs/2026-12-22-global-route-repair.rst), so convergence now waits on the placement's densest tiles and pin edges. The ECO stage and sign-off have not run on the new flow. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -36.9 ps on wires estimated 1.1 times the platform's figures (-0.7 ps at 1.0, commit c81807a) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Core clock at SS, after the tree | 1.25 ns | -37.8 ps after repair, on wires estimated 1.1 times the platform's figures | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| Core clock at SS, global route | 1.25 ns | -29.3 ps, TNS -2.7 ns, after repair in an incremental routing session (open); -74.4 ps with a fresh routing after the repair (021a1d1, ec4d433) | runs/2026-12-22-global-route-repair.rst | flow of this record on the tree of ecc1801 |
-| Hold at FF, global route | no violation | +9.9 ps after repair | runs/2026-12-22-global-route-repair.rst | flow of this record on the tree of ecc1801 |
+| Core clock at SS, global route | 1.25 ns | -29.3 ps, TNS -2.7 ns, after repair in an incremental routing session (open); -74.4 ps with a fresh routing after the repair (021a1d1, ec4d433) | runs/2026-12-22-global-route-repair.rst | 261a25a (trial on the tree of ecc1801) |
+| Hold at FF, global route | no violation | +9.9 ps after repair | runs/2026-12-22-global-route-repair.rst | 261a25a (trial on the tree of ecc1801) |
 | Hold at FF, after the tree | no violation | +9.9 ps, 5,162 hold buffers | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | `clk` insertion at SS, after the tree | under half the period | 449.2 to 518.3 ps, spread 69.1 ps on estimated wires (aim 40 ps, open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
