@@ -154,7 +154,13 @@ Iteration  Minutes  Violations  Memory, GB   Same iteration, flow
 2          37       18,174      37.5         18,351
 ========== ======== =========== ============ ====================
 
-(Memory is the router's figure at the end of each iteration; the largest seen so far is 41.6 GB.) The counts follow those of the earlier global route within 1 to 3.5%: the timing repair changed 3,376 nets, but the routing difficulty lies in the placement, as the maps of runs/2026-12-22-detailed-routing.rst showed. At this pace the run does not end within the time left in the session.
+(Memory is the router's figure at the end of each iteration; the largest seen so far is 41.6 GB.) The counts follow those of the earlier global route within 1 to 3.5%: the timing repair changed 3,376 nets, but the routing difficulty lies in the placement, as the maps of runs/2026-12-22-detailed-routing.rst showed. The later iterations ran much faster and the count fell steeply (router's count after each iteration)::
+
+    0 72465   1 20798   2 18174   3 2819   4 1124   5 655   6 341   7 261
+    8 117     9 88     10 46     11 37    12 36    13 36   14 8    15 7
+    16 7     17 7      18 6     19 6     20 4     21 to 29: 4
+
+Iterations 3 and 4 took about 20 and 9 minutes, and from iteration 10 on each took a few minutes or less. After iteration 29, 3 hours 25 minutes after the start, four violations were left and the router had gone on to its stubborn-tile iterations. The run was still going when this record was written; it ends within the flow's 64 iterations or with the machine's session, and its database will not outlive the session. So on this placement detailed routing nearly converges in about three and a half hours on ten threads with about 40 GB, which a session can hold only if it starts from a saved global route or starts ``make signoff`` within its first two hours.
 
 Picture
 -------

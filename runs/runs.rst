@@ -6,6 +6,9 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-22   261a25a   detailed                                           4                   2026-12-22-global-route-repair
+                       route, 30th                                                            .rst
+                       iteration
 2026-12-22   261a25a   detailed                                           18,174              2026-12-22-global-route-repair
                        route, 3rd                                                             .rst
                        iteration

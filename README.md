@@ -8,7 +8,7 @@ The sign-off pass after detailed routing, before the fillers (frozen RTL, flow o
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ended at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, the same to the last digit when built again from an empty folder (commit ec4d433, runs/2026-12-22-detailed-routing.rst). The repair at global route is now done inside an incremental routing session, so that the nets it does not change keep the routes it timed: a fresh routing of every net after the repair had given back most of its gain. On the same tree, global routing then ends at setup WNS -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with no overflow (trial on the rebuild's tree, runs/2026-12-22-global-route-repair.rst). Setup is still about 9 ps outside the entry condition of detailed routing (about -20 ps), with 82.5 ps of skew between two branches of the tree on its worst path. Cell padding in placement and a second balancing of the tree on global-route parasitics were tried and are not in the flow. Detailed routing of the earlier global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB) and has not run to its end; detailed routing of the new global route follows the same course (72,465, 20,798 and 18,174 violations after its first three iterations, runs/2026-12-22-global-route-repair.rst), so convergence now waits on the placement's densest tiles and pin edges. The ECO stage and sign-off have not run on the new flow. Each open item stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ended at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, the same to the last digit when built again from an empty folder (commit ec4d433, runs/2026-12-22-detailed-routing.rst). The repair at global route is now done inside an incremental routing session, so that the nets it does not change keep the routes it timed: a fresh routing of every net after the repair had given back most of its gain. On the same tree, global routing then ends at setup WNS -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with no overflow (trial on the rebuild's tree, runs/2026-12-22-global-route-repair.rst). Setup is still about 9 ps outside the entry condition of detailed routing (about -20 ps), with 82.5 ps of skew between two branches of the tree on its worst path. Cell padding in placement and a second balancing of the tree on global-route parasitics were tried and are not in the flow. Detailed routing of the earlier global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB) and has not run to its end; detailed routing of the new global route went from 72,465 violations after its first iteration to 4 after its 30th, in 3 hours 25 minutes on ten threads and about 40 GB (runs/2026-12-22-global-route-repair.rst); that run had not ended when the records were written. The ECO stage and sign-off have not run on the new flow. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -21,7 +21,7 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 | Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Hold at sign-off, FF, functional | no violation | -55.7 ps, 766 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Hold in shift | no violation | -134.1 ps at SS, within `clk` (open) | runs/2026-12-22-shift-exceptions.rst | b67cf79 |
-| Detailed routing | no violation | 18,351 after the third iteration (open); 72,790 after the first | runs/2026-12-22-detailed-routing.rst | ec4d433 |
+| Detailed routing | no violation | 4 after the 30th iteration, run not ended (open) | runs/2026-12-22-global-route-repair.rst | 261a25a |
 | DRC, LVS | limits file | 18 of 21 DRC items fail in 96 of 476 windows, 2,546 shorts (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | IR drop | at most 3% | 1.52% VDD, 1.34% VSS, static | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 | Idle power | at most 15% of full load | 4.22% at placement; 11.00% on the routed pass | runs/2026-12-22-clock-gates.rst | c81807a |
