@@ -22,7 +22,13 @@ set balance_at_global_route 0
 # -89.6 ps and -28 ns, each without overflow. These keep a little room on
 # the layers that pin access crowds.
 set layer_adjustments {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
-set route_end_iteration 64
+# Iterations of detailed routing, counted from 0. On the global route of the
+# incremental repair the router was down to 4 violations (metal spacing on
+# M3 and M4) at iteration 20, 194 minutes in on ten threads, and held them
+# through iteration 43 at about 2 minutes an iteration
+# (runs/2026-12-22-global-route-repair.rst). It stops at 22; the ECO stage
+# routes the nets of any violation left again from their guides.
+set route_end_iteration 22
 
 # ECO rounds on the routed database; hold is repaired there on extracted
 # parasitics, so only a small margin remains

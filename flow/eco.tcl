@@ -44,12 +44,87 @@ write_db $flow_dir/7_eco.odb
 eco_extract $round
 lassign [eco_figures $round] setup tns hold_fast hold_slow
 
+# Nets named in a router's report of violations. The router of the route
+# stage can hold a few violations through all its late iterations (4 metal
+# spacing violations from iteration 20 to 43,
+# runs/2026-12-22-global-route-repair.rst); their nets' wires are destroyed
+# and routed again from their guides in the next round.
+proc violation_nets {report {count -1}} {
+  if {![file exists $report]} {
+    # the router may leave no report when nothing is left; a count from
+    # elsewhere must then say so
+    if {$count == 0} {
+      return [list 0 {}]
+    }
+    error "eco: $report is missing"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        dict set names [string range $source 4 end] 1
+      }
+    }
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $names]]
+}
+
+# The router can stop on a pin that it finds no access point for, on a net
+# that the round did not touch (DRT-1231, seen on a second run of the router
+# on a routed database, runs/2026-12-22-detailed-routing.rst). That net's
+# wires go too and the router runs again, at most three times a round.
+proc eco_detailed_route {round} {
+  for {set attempt 1} {1} {incr attempt} {
+    file delete -force $::report_dir/7_eco_drc.rpt
+    if {![catch {detailed_route -output_drc $::report_dir/7_eco_drc.rpt \
+                   -droute_end_iter $::route_end_iteration -verbose 1} message]} {
+      return
+    }
+    set text $message
+    set log $::flow_dir/logs/7_eco.log
+    if {[file exists $log]} {
+      set channel [open $log]
+      append text "\n" [read $channel]
+      close $channel
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt > 3 || ![llength $pins]} {
+      error "eco: round $round, detailed routing stopped: $message"
+    }
+    set pin [lindex $pins end]
+    set split [string last / $pin]
+    set inst_name [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]
+    set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst $inst_name]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: round $round, detailed routing stopped on $pin, an instance not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    puts "eco: round $round, no access point for $pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # the route stage's violations, from its report, since this session has run
 # no detailed routing yet
-set channel [open $report_dir/7_route_drc.rpt]
-set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+set channel [open $flow_dir/logs/7_route.log]
+set route_log [read $channel]
 close $channel
-puts "eco: round 0, $violations routing violations from the route stage"
+if {![regexp {route: (\d+) violations after the last iteration} $route_log -> route_count]} {
+  error "eco: the route stage's log gives no count of violations"
+}
+lassign [violation_nets $report_dir/7_route_drc.rpt $route_count] violations violation_nets
+if {$violations != $route_count} {
+  error "eco: the route stage's report lists $violations violations and its log $route_count"
+}
+puts "eco: round 0, $violations routing violations from the route stage on [llength $violation_nets] nets"
 while {$round < $eco_rounds && ($setup < 0 || $hold_fast < 0 || $hold_slow < 0 || $violations > 0)} {
   incr round
   set before [dict create]
@@ -84,14 +159,26 @@ while {$round < $eco_rounds && ($setup < 0 || $hold_fast < 0 || $hold_slow < 0 |
       $inst setPlacementStatus PLACED
     }
   }
-  if {![llength $changed]} {
+  if {![llength $changed] && ![llength $violation_nets]} {
     puts "eco: round $round changed no cell"
     global_route -end_incremental
     break
   }
 
-  # wires of every net on a changed cell go, and are routed again
+  # wires of every net on a changed cell or in a routing violation go, and
+  # are routed again
   set nets {}
+  foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      puts "eco: WARNING net $name of a routing violation is not in the database"
+    } elseif {![$net isSpecial]} {
+      dict set nets $net 1
+    }
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -108,8 +195,11 @@ while {$round < $eco_rounds && ($setup < 0 || $hold_fast < 0 || $hold_slow < 0 |
   }
   puts "eco: round $round, [llength $changed] cells added or changed, [dict size $nets] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/7_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  set violations [drt::detailed_route_num_drvs]
+  eco_detailed_route $round
+  lassign [violation_nets $report_dir/7_eco_drc.rpt [drt::detailed_route_num_drvs]] violations violation_nets
+  if {$violations != [drt::detailed_route_num_drvs]} {
+    error "eco: round $round, the report lists $violations violations and the router counts [drt::detailed_route_num_drvs]"
+  }
   puts "eco: round $round, $violations routing violations"
   if {![design_is_routed]} {
     error "the ECO left nets unrouted in round $round"
