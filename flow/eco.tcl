@@ -62,7 +62,17 @@ proc violation_nets {report {count -1}} {
   set text [read $channel]
   close $channel
   set names {}
-  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+  foreach {line list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    # split on blanks, since a list's parsing would drop the backslashes of
+    # escaped names
+    set sources [regexp -all -inline {\S+} $list]
+    # A violation against an instance's own shapes (a macro's obstruction
+    # beside the pin of its abutting neighbour) stays wherever the net is
+    # routed, so its net is not routed again.
+    if {[llength [lsearch -all -glob $sources inst:*]]} {
+      puts "eco: violation between [join $sources { and }] left to the floorplan"
+      continue
+    }
     foreach source $sources {
       if {[string match net:* $source]} {
         dict set names [string range $source 4 end] 1
