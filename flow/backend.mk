@@ -39,10 +39,13 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
 
 # repair on extracted parasitics and incremental routing, in rounds
 $(FLOW_DIR)/7_eco.hash: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
+# each step of a round is an OpenROAD session of its own, run by tclsh
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash
-	$(call openroad,7_eco,flow/eco.tcl)
+	@mkdir -p $(FLOW_DIR)/logs
+	tclsh flow/eco.tcl > $(FLOW_DIR)/logs/7_eco.log 2>&1 || { tail -n 30 $(FLOW_DIR)/logs/7_eco.log; exit 1; }
+	@grep -E '^eco: ' $(FLOW_DIR)/logs/7_eco.log || true
 
 # final database, DEF, netlists, SPEF, SDC and GDS; the GDS is written last
 $(FLOW_DIR)/8_final.hash: $(FLOW_DIR)/7_eco.odb FORCE

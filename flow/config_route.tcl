@@ -4,6 +4,14 @@
 
 # Repair on global-route parasitics (see flow/grt.tcl)
 set repair_at_global_route 1
+# The platform's resistance and capacitance of M2 to M7 are scaled by this
+# factor for global-route parasitics. On the routed database of
+# runs/2026-12-23-routing-and-eco.rst, 700 endpoints within 150 ps of a
+# setup miss at SS had extracted slack 62.2 ps below their global-route
+# slack on average with the platform's figures (setup WNS -29.3 ps against
+# -156.8 ps extracted); with both scaled by 1.13 the mean difference was
+# 2.3 ps (median 0.6, 10th and 90th percentiles -40.8 and +51.0 ps).
+set grt_rc_scale 1.13
 # Only the nets that the repair changed are routed again after it, inside
 # an incremental routing session; the others keep the routes that the
 # repair timed. A fresh routing of every net after the repair gave back

@@ -8,6 +8,19 @@ read_db $flow_dir/5_cts.odb
 source $kit_platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# the platform's resistance and capacitance of M2 to M7 scaled to those of
+# extraction (see flow/config_route.tcl), for global-route parasitics
+set channel [open $kit_platform/setRC.tcl]
+set platform_rc [read $channel]
+close $channel
+set scaled_layers 0
+foreach {line layer r c} [regexp -all -inline -line {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $platform_rc] {
+  set_layer_rc -layer $layer -resistance [expr {$r * $grt_rc_scale}] -capacitance [expr {$c * $grt_rc_scale}]
+  incr scaled_layers
+}
+if {$scaled_layers != 6} {
+  error "grt: the platform's setRC.tcl gave the resistance and capacitance of $scaled_layers of the layers M2 to M7"
+}
 source flow/wire_rc.tcl
 set_wire_estimates
 set_dont_use $kit_dont_use_place

@@ -1,0 +1,234 @@
+# One step of the ECO stage, in an OpenROAD session of its own (see
+# flow/eco.tcl): ECO_STEP is time, repair, route or report, ECO_ROUND the
+# round, ECO_IN the database read, ECO_SPEF its parasitics and ECO_NETS a
+# file of the nets to route again. Each step writes what the next needs into
+# the build folder, and its figures into ECO_RESULT as a Tcl dict.
+source flow/common.tcl
+source flow/config_backend.tcl
+source flow/config_route.tcl
+
+set step $::env(ECO_STEP)
+set round $::env(ECO_ROUND)
+set result [dict create]
+
+# Detailed routing of a round stops after this iteration. The three
+# violations at the abutted macros of runs/2026-12-23-routing-and-eco.rst
+# hold through every iteration, and each late iteration costs minutes on
+# the whole die.
+set eco_route_end_iteration 12
+
+proc write_result {} {
+  set channel [open $::env(ECO_RESULT) w]
+  puts $channel $::result
+  close $channel
+}
+
+# Nets named in a router's report of violations. A violation against an
+# instance's own shapes (a macro's obstruction beside the pin of its
+# abutting neighbour) stays wherever the net is routed, so its net is not
+# routed again; it still counts as a violation.
+proc violation_nets {report {count -1}} {
+  if {![file exists $report]} {
+    # the router may leave no report when nothing is left; a count from
+    # elsewhere must then say so
+    if {$count == 0} {
+      return [list 0 {}]
+    }
+    error "eco: $report is missing"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach {line list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    # split on blanks, since a list's parsing would drop the backslashes of
+    # escaped names
+    set sources [regexp -all -inline {\S+} $list]
+    if {[llength [lsearch -all -glob $sources inst:*]]} {
+      puts "eco: violation between [join $sources { and }] left to the floorplan"
+      continue
+    }
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        dict set names [string range $source 4 end] 1
+      }
+    }
+  }
+  return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $names]]
+}
+
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc figures {} {
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  dict set ::result setup [expr {1e12 * [sta::worst_slack_scene $slow max]}]
+  dict set ::result tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $slow max]}]
+  dict set ::result hold_fast [expr {1e12 * [sta::worst_slack_scene $fast min]}]
+  dict set ::result hold_slow [expr {1e12 * [sta::worst_slack_scene $slow min]}]
+  puts [format "eco: round %d, setup WNS %.1f ps, TNS %.1f ps (SS), hold WNS %.1f ps (FF), %.1f ps (SS), extracted" \
+    $::round [dict get $::result setup] [dict get $::result tns] [dict get $::result hold_fast] [dict get $::result hold_slow]]
+}
+
+switch -- $step {
+  route {
+    read_db $::env(ECO_IN)
+  }
+  default {
+    read_corner_views
+    read_db $::env(ECO_IN)
+    source $kit_platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use $kit_dont_use_place
+    set ::clock_tree_built 1
+    read_constraints $::env(SDC_FUNC)
+  }
+}
+set_routing_layers -signal [join $route_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+switch -- $step {
+  time {
+    # extraction of the round's routed database; the database itself is
+    # not written again, since extraction drops the router's patches
+    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    write_spef $flow_dir/7_eco_$round.spef
+    read_parasitics $flow_dir/7_eco_$round.spef
+    figures
+  }
+
+  repair {
+    read_parasitics $::env(ECO_SPEF)
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
+    # hold on the shift paths too, with scan_en free
+    unset_case_analysis [get_ports scan_en]
+    if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+      puts "eco: WARNING hold repair stopped: $message"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+
+    # unchanged cells held in place while the new ones are legalized
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend changed $inst
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+      }
+    }
+
+    # wires of every net on a changed cell or in a routing violation go,
+    # and are routed again
+    set nets {}
+    set channel [open $::env(ECO_NETS)]
+    set names [read $channel]
+    close $channel
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: net $name of a routing violation is not in the database"
+      }
+      if {![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $net 1
+        }
+      }
+    }
+    foreach net [dict keys $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    puts "eco: round $round, [llength $changed] cells added or changed, [dict size $nets] nets to route again"
+    dict set result changed [llength $changed]
+    dict set result nets [dict size $nets]
+    write_db $flow_dir/7_eco_${round}_repaired.odb
+  }
+
+  route {
+    # The router can stop on a pin that it finds no access point for, on a
+    # net that the round did not touch (DRT-1231, seen on a second run of
+    # the router on a routed database, runs/2026-12-22-detailed-routing.rst).
+    # That net's wires go too and the router runs again, at most three times.
+    set report $report_dir/7_eco_${round}_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+      file delete -force $report
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $report -droute_end_iter $eco_route_end_iteration -verbose 1} message]
+      set log [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} "$message\n$log"]
+      if {$attempt > 3 || ![llength $pins]} {
+        error "eco: round $round, detailed routing stopped: $message"
+      }
+      set pin [lindex $pins end]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: round $round, detailed routing stopped on $pin, an instance not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "eco: round $round, no access point for $pin, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if {![design_is_routed]} {
+      error "eco: round $round left nets unrouted"
+    }
+    set count [drt::detailed_route_num_drvs]
+    lassign [violation_nets $report $count] violations nets
+    if {$violations != $count} {
+      error "eco: round $round, the report lists $violations violations and the router counts $count"
+    }
+    puts "eco: round $round, $violations routing violations, [llength $nets] nets to route again"
+    dict set result violations $violations
+    dict set result violation_nets $nets
+    write_db $flow_dir/7_eco_$round.odb
+  }
+
+  report {
+    read_parasitics $::env(ECO_SPEF)
+    figures
+    report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/7_eco_setup.rpt
+    report_checks -path_delay min -scenes {slow fast} -group_path_count 10 -format full_clock_expanded -digits 1 > $report_dir/7_eco_hold.rpt
+  }
+
+  default {
+    error "eco: unknown step $step"
+  }
+}
+write_result
