@@ -142,12 +142,12 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - high
      - Tiles at 65% and over after the tree carried 1,000 to 2,300 routing violations each.
      - Fewer hold buffers; the capacity held back on M2 to M4 is set by timing at global route (C-11).
-     - runs/2026-12-22-clock-tree.rst, density map after the tree; runs/2026-12-22-global-route-timing.rst. Detailed routing to convergence has not run yet.
+     - runs/2026-12-22-clock-tree.rst, density map after the tree; runs/2026-12-22-global-route-timing.rst. runs/2026-12-23-routing-and-eco.rst: detailed routing of the incremental-repair global route fell to 4 violations by iteration 20 and ended after iteration 22; sign-off's DRC and LVS found nothing on that routing.
    * - C-5
      - high
      - Timing was repaired once, after the tree, and extracted setup ended at -129.7 ps.
      - Repair at global route again, outside an incremental routing session, and an ECO stage on the routed database.
-     - runs/2026-12-22-global-route-timing.rst: the ECO stage's first round up to its routing, on the sign-off pass's routed database. The full stage has not run yet.
+     - runs/2026-12-22-global-route-timing.rst: the ECO stage's first round up to its routing, on the sign-off pass's routed database. runs/2026-12-23-routing-and-eco.rst: on the converged routing, round 1 took setup from -156.8 to -109.9 ps before the kernel stopped the one-session stage at 49 GB in its routing; the stage now runs each step in a session of its own, and its routing step has not completed yet.
    * - C-6
      - medium
      - The 16 ``scan_in`` ports drove their first flop with no buffer, and no repair ran after the tree.
@@ -178,3 +178,18 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - On its own parasitics, global routing of the tree stage's database gave setup WNS -428.5 ps and TNS -706 ns at SS where the placement's estimate gave -0.9 ps: with 0.45, 0.3 and 0.15 of M2 to M4 held back the router detoured, and every repair before it had seen wires about 1.4 times shorter.
      - 0.15, 0.1 and 0.05 held back (0.05 above), the wire estimate scaled by 1.1 up to the tree, and repair on global-route parasitics inside an incremental routing session, so that the nets it did not change keep the routes it timed.
      - runs/2026-12-22-global-route-timing.rst: -110.3 ps with those adjustments on the same database; the flow with all three changes ends global routing at -74.4 ps and TNS -23.1 ns, with hold at -8.3 ps at FF. Setup is still outside the entry condition of detailed routing. runs/2026-12-22-detailed-routing.rst: a second repair there reaches -72.7 ps, and 67 ps of the worst miss is skew between the gated branches of the tree, so the next change is in the tree's balancing. runs/2026-12-22-global-route-repair.rst: balancing again on global-route parasitics gained 1.7 ps before repair and is left off; a fresh routing of every net after the repair had given back most of its gain (-28.6 ps in the repair, -74.4 ps after), and with the repair inside an incremental session global routing ends at -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with 82.5 ps of branch skew still on the worst path.
+   * - C-12
+     - high
+     - The floorplan abutted the stacked macros (two pairs of metadata ways and the two hold macros), so the upper macro's lowest pin touched the obstruction of the one below, and detailed routing kept a metal spacing violation at each pair through all its late iterations.
+     - Stacked macros stand two rows apart.
+     - runs/2026-12-23-routing-and-eco.rst: the three M4 markers at y 84.528 and 72.336 um, and a scratch floorplan with gaps of 0.576 and 0.528 um. The new floorplan has not been routed yet.
+   * - C-13
+     - high
+     - Extracted setup of the converged routing was -156.8 ps at SS (TNS -69.8 ns) where global routing had given -29.3 ps: the global-route parasitics were about a tenth lighter than extraction, so repair there closed paths that extraction then failed.
+     - Global-route parasitics scaled by 1.13 on M2 to M7, from a comparison of 700 near-critical endpoints on both parasitics.
+     - runs/2026-12-23-routing-and-eco.rst: mean difference of extracted and global-route slack 62.2 ps with the platform's figures, 2.3 ps with both scaled by 1.13. The flow with the scale has not run yet.
+   * - C-14
+     - medium
+     - Shift-mode hold after extraction missed by up to 49.9 ps at SS on paths from the ``scan_in`` ports, which the functional constraints that every hold repair uses leave untimed.
+     - Open: hold repair under the shift constraints as well.
+     - runs/2026-12-23-routing-and-eco.rst, scratch sign-off of the routed database.

@@ -6,6 +6,16 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-23   3ed9818   sign-off,    -156.8   -69.8    -3.4     0          4      27,652       2026-12-23-routing-and-eco.rst
+                       scratch, no
+                       ECO
+2026-12-23   3ed9818   ECO round    -156.8   -69.8    -3.4                4                   2026-12-23-routing-and-eco.rst
+                       0,
+                       extracted
+2026-12-23   3ed9818   detailed                                           4      27,652       2026-12-23-routing-and-eco.rst
+                       route, 22nd
+                       iteration,
+                       end
 2026-12-22   261a25a   detailed                                           4                   2026-12-22-global-route-repair
                        route, 30th                                                            .rst
                        iteration

@@ -4,11 +4,15 @@ Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 cha
 
 ![Design after detailed routing](runs/route.png)
 
-The sign-off pass after detailed routing, before the fillers (frozen RTL, flow of commit 120ee3d), standard cells only: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, the hold macros on the east edge, and the read table filling the west half.
+Detailed routing of the incremental-repair global route, before the fillers (flow of commit 3ed9818 from the tree stage of a rebuild of commit ecc1801), standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, the hold macros on the east edge, and the read table filling the west half. Drawn by `make picture` (runs/2026-12-23-routing-and-eco.rst).
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The last full sign-off run is that of the sign-off pass (runs/2026-12-21-signoff-pass.rst, flow of commit 120ee3d), which ended in SIGNOFF FAIL on its unconverged routing. The flow has since been changed at the causes that the pass showed (leaf clock gates, clock trunk, scan chains on the tree, shift constraints, array naming), and the new flow has run through the clock tree. On its own parasitics, global routing of that tree then gave setup WNS -428.5 ps where the placement's estimate gave -0.9 ps: the router detoured around the capacity held back on M2 to M4, and every repair had seen shorter wires. The flow now holds back less, scales its wire estimate by 1.1 up to the tree and repairs on global-route parasitics outside an incremental routing session. Run through global routing (commit 021a1d1, runs/2026-12-22-global-route-timing.rst), it ended at setup WNS -74.4 ps and TNS -23.1 ns at SS and hold -8.3 ps at FF, the same to the last digit when built again from an empty folder (commit ec4d433, runs/2026-12-22-detailed-routing.rst). The repair at global route is now done inside an incremental routing session, so that the nets it does not change keep the routes it timed: a fresh routing of every net after the repair had given back most of its gain. On the same tree, global routing then ends at setup WNS -29.3 ps, TNS -2.7 ns and hold +9.9 ps at FF, with no overflow (trial on the rebuild's tree, runs/2026-12-22-global-route-repair.rst). Setup is still about 9 ps outside the entry condition of detailed routing (about -20 ps), with 82.5 ps of skew between two branches of the tree on its worst path. Cell padding in placement and a second balancing of the tree on global-route parasitics were tried and are not in the flow. Detailed routing of the earlier global route reached 18,351 violations after its third iteration (95 minutes on ten threads, 44 GB) and has not run to its end; detailed routing of the new global route went from 72,465 violations after its first iteration to 4 after its 30th, in 3 hours 25 minutes on ten threads and about 40 GB (runs/2026-12-22-global-route-repair.rst); that run had not ended when the records were written. The ECO stage and sign-off have not run on the new flow. Each open item stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). No full run of the flow to its final stage has been recorded with `--record`.
+
+Detailed routing has now run to its end on the global route of the incremental repair (runs/2026-12-23-routing-and-eco.rst): 72,465 violations after its first iteration, 4 from iteration 20 on, stopped after iteration 22 (3 hours 13 minutes on ten threads, 41.8 GB). Three of the four lie where the floorplan abutted the stacked macros: the upper macro's lowest pin touches the obstruction of the one below, and no route can clear it. Timed on extracted parasitics, that routing gives setup WNS -156.8 ps at SS (TNS -69.8 ns), where global routing had given -29.3 ps: its parasitics were about a tenth lighter than extraction. The first ECO round on it was killed by the kernel at 49 GB, with the router and the timing graph in one session. A scratch sign-off of the routed database without ECO (not a sign-off of the design) found LVS, DRC on its 96 windows, the rtl and structure checks, IR drop and the port buffers passing, and setup, hold in both modes, clock and data slew and the four routing markers failing.
+
+The flow has since been changed at those causes (commit 0c73398): stacked macros stand two rows apart, global-route parasitics are scaled by 1.13 (700 near-critical endpoints then came within 2.3 ps of their extracted slack on average, against 62.2 ps), and the ECO stage runs each step in an OpenROAD session of its own. That flow has run only through the floorplan, and must be built again from there: about five hours to detailed routing on this machine. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -16,16 +20,18 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 | Core clock at SS, after the tree | 1.25 ns | -37.8 ps after repair, on wires estimated 1.1 times the platform's figures | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | Core clock at SS, global route | 1.25 ns | -29.3 ps, TNS -2.7 ns, after repair in an incremental routing session (open); -74.4 ps with a fresh routing after the repair (021a1d1, ec4d433) | runs/2026-12-22-global-route-repair.rst | 261a25a (trial on the tree of ecc1801) |
 | Hold at FF, global route | no violation | +9.9 ps after repair | runs/2026-12-22-global-route-repair.rst | 261a25a (trial on the tree of ecc1801) |
+| Clock slew at TT | at most 60 ps | 146 of 16,981 clock pins over, worst 138.7 ps, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| Data slew at SS | at most 320 ps | 302 pins over, worst 447 ps, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Hold at FF, after the tree | no violation | +9.9 ps, 5,162 hold buffers | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
 | `clk` insertion at SS, after the tree | under half the period | 449.2 to 518.3 ps, spread 69.1 ps on estimated wires (aim 40 ps, open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| Setup at sign-off, SS | no violation | -129.7 ps, 1,134 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
-| Hold at sign-off, FF, functional | no violation | -55.7 ps, 766 endpoints (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
-| Hold in shift | no violation | -134.1 ps at SS, within `clk` (open) | runs/2026-12-22-shift-exceptions.rst | b67cf79 |
-| Detailed routing | no violation | 4 after the 30th iteration, run not ended (open) | runs/2026-12-22-global-route-repair.rst | 261a25a |
-| DRC, LVS | limits file | 18 of 21 DRC items fail in 96 of 476 windows, 2,546 shorts (open) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
-| IR drop | at most 3% | 1.52% VDD, 1.34% VSS, static | runs/2026-12-21-signoff-pass.rst | 120ee3d |
+| Setup at SS, extracted | no violation | -156.8 ps, TNS -69.8 ns, 1,218 endpoints, routed database before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| Hold at FF, extracted, functional | no violation | -3.4 ps, 3 endpoints, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| Hold in shift, extracted | no violation | -49.9 ps at SS, 14 endpoints from the `scan_in` ports, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| Detailed routing | no violation | 4 after iteration 22, 3 of them at abutted macros (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 |
+| DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; no LVS item fails | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| IR drop | at most 3% | 1.38% (9.6 mV), static | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Idle power | at most 15% of full load | 4.22% at placement; 11.00% on the routed pass | runs/2026-12-22-clock-gates.rst | c81807a |
-| RTL match of the layout netlist | every register | every point of the stitched placement, 13 on random cycles | runs/2026-12-22-clock-gates.rst | c81807a |
+| RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,332 points on random cycles | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Reads per cycle, workload | at least 0.6 | 0.606 | runs/2026-12-21-throughput.rst | 0738087 |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst | |
 | Testbench runs | all pass | 16 of 16 items | runs/2026-12-21-mutants.rst | ee6801b |
@@ -36,20 +42,20 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
 | SLVT instances | none | none in the final netlist of the pass (`make check-slvt`) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 
-Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the flow from RTL to GDS with its ECO stage, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks.
+Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. On the routed database of runs/2026-12-23-routing-and-eco.rst, a scratch run of `signoff` passed LVS, DRC on its 96 windows, IR drop, port buffers and the rtl and structure checks; they are closed for that routing only, since the flow must be built again.
 
-Open: setup at global route (-29.3 ps), detailed routing and everything that sign-off reads from it (DRC, LVS, extracted timing, clock slew, electrical), the clock spread after the tree (69.1 ps at SS against an aim of about 40), hold in shift within `clk` on the pass's routing, the first run of the ECO stage, the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: the new flow's run from the floorplan (stacked macros apart, scaled global-route parasitics), its first complete ECO stage, extracted setup (-156.8 ps before ECO), hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (69.1 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=12` takes about 90 minutes from an empty build folder, and detailed routing needs about 44 GB of memory.
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=12` takes about 90 minutes from an empty build folder. `make route THREADS=10` then takes about 3 hours 15 minutes at a peak of 42 GB, so nothing else of size can run beside it; a full `signoff run` took 42 minutes (runs/2026-12-23-routing-and-eco.rst).
 
 | Target | Does |
 |---|---|
 | `make sim` | builds the testbench with Verilator and runs every run of `design.json` |
 | `make model` | runs both Murphi models (outside CI, needs the Debian package rumur) |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan` | the front-end stages, each redone only when its inputs' content changes |
-| `make cts`, `grt`, `route`, `eco`, `gds` | the back-end stages to the final database and GDS; `eco` repairs on extracted parasitics in rounds |
+| `make cts`, `grt`, `route`, `eco`, `gds` | the back-end stages to the final database and GDS; `eco` repairs on extracted parasitics in rounds, each step in an OpenROAD session of its own |
 | `make signoff` | every stage to GDS, the hand-off package, `signoff run signoff/cru.toml` in full, then the project's own scripts; `ROUTE_END_ITERATION=N` stops detailed routing after iteration N |
 | `make handoff`, `handoff-check`, `handoff-check-bad`, `handoff-commit` | the hand-off package from the final database, its read-back check, the check on a damaged view, and the copy of its text views into `handoff/` |
 | `make early`, `check-slvt`, `check-floorplan`, `check-scan-bad`, `check-clock` | the flow's checks |
