@@ -191,5 +191,5 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-14
      - medium
      - Shift-mode hold after extraction missed by up to 49.9 ps at SS on paths from the ``scan_in`` ports, which the functional constraints that every hold repair uses leave untimed.
-     - Open: hold repair under the shift constraints as well.
-     - runs/2026-12-23-routing-and-eco.rst, scratch sign-off of the routed database.
+     - Every hold repair of the flow frees ``scan_en`` and times the paths from the ``scan_in`` ports with both modes' input budget (``free_shift_paths`` in flow/common.tcl).
+     - runs/2026-12-23-routing-and-eco.rst, scratch sign-off of the routed database. The flow with the change has not run yet.

@@ -174,13 +174,13 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -
 # The functional constraints hold scan_en low, which leaves the chains
 # untimed. It is freed for hold repair, so that shift paths are repaired
 # too, and held again after it.
-unset_case_analysis [get_ports scan_en]
+free_shift_paths
 # hold repair stops with an error once it reaches its buffer budget; the
 # buffers placed by then stay, and the misses left are reported below
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
   puts "cts: WARNING hold repair stopped: $message"
 }
-set_case_analysis 0 [get_ports scan_en]
+hold_shift_paths
 detailed_placement
 check_placement -verbose
 global_connect

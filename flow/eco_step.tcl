@@ -112,11 +112,11 @@ switch -- $step {
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
     # hold on the shift paths too, with scan_en free
-    unset_case_analysis [get_ports scan_en]
+    free_shift_paths
     if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
       puts "eco: WARNING hold repair stopped: $message"
     }
-    set_case_analysis 0 [get_ports scan_en]
+    hold_shift_paths
 
     # unchanged cells held in place while the new ones are legalized
     set changed {}

@@ -101,11 +101,11 @@ if {$repair_at_global_route} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
 
   # hold on the shift paths too, with scan_en free
-  unset_case_analysis [get_ports scan_en]
+  free_shift_paths
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose} message]} {
     puts "grt: WARNING hold repair stopped: $message"
   }
-  set_case_analysis 0 [get_ports scan_en]
+  hold_shift_paths
   detailed_placement
   check_placement -verbose
   if {$repair_incremental} {

@@ -121,4 +121,4 @@ Instances                     130,075        130,441
 Not run
 -------
 
-The routing step and later rounds of the split ECO stage, the finish and sign-off after it, the hand-off package, the scan shift, four-state and idle-power scripts on this routing, and CI. The floorplan with the stacked macros apart and the scaled global-route parasitics (commit 0c73398) have not run past the floorplan: a scratch floorplan stage placed ``u_way0`` and ``u_way1`` at y 84.816 um over ways ending at 84.240 um, and ``u_hold1`` at 72.864 um over ``u_hold0`` ending at 72.336 um.
+Hold repair over the paths from the ``scan_in`` ports (``free_shift_paths`` in flow/common.tcl, tried only on a two-cell netlist, where the path from the port was cut, timed after ``unset_path_exceptions`` and cut again), the routing step and later rounds of the split ECO stage, the finish and sign-off after it, the hand-off package, the scan shift, four-state and idle-power scripts on this routing, and CI. The floorplan with the stacked macros apart and the scaled global-route parasitics (commit 0c73398) have not run past the floorplan: a scratch floorplan stage placed ``u_way0`` and ``u_way1`` at y 84.816 um over ways ending at 84.240 um, and ``u_hold1`` at 72.864 um over ``u_hold0`` ending at 72.336 um.
