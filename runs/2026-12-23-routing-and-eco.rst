@@ -58,7 +58,12 @@ The stage is now a tclsh driver (flow/eco.tcl) that runs each step of a round in
 - extraction and timing (round 0): 4 minutes 23 seconds, 3.6 GB, the same figures as the one-session stage to the last digit;
 - repair (round 1): 13 minutes 31 seconds, 4.7 GB, the same 809 cells and 1,972 nets.
 
-The routing step of round 1 was started on ten threads after the scratch sign-off below; its outcome is not part of this record.
+The routing step of round 1 started on ten threads after the scratch sign-off below. About ten minutes in, the router stopped on a pin of a net that the round had not touched::
+
+    [ERROR DRT-1231] Pin u_locator.v1_word\[46\]$_DFFE_PP_/SE does not have access point
+    eco: round 1, no access point for u_locator.v1_word\[46\]$_DFFE_PP_/SE, net net29522 routed again
+
+The step destroyed that net's wires and ran the router again, which passed the point. Its first iteration, about 16 minutes on the whole die at 39.5 GB, left 26,628 violations, against the 4 that the round started from: routing the 1,972 nets again around 809 legalized cells opened the die's routing again rather than patching it. The run was in its second iteration when this record was written, and its end is not part of it. A round of this size costs about as much as the iterations of the route stage after its third, so the ECO needs far fewer changed cells, which the scaled global-route parasitics of commit 0c73398 are meant to give.
 
 Sign-off of the routed database, without ECO
 --------------------------------------------
