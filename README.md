@@ -10,7 +10,7 @@ Detailed routing of the incremental-repair global route, before the fillers (flo
 
 The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). No full run of the flow to its final stage has been recorded with `--record`.
 
-Detailed routing has now run to its end on the global route of the incremental repair (runs/2026-12-23-routing-and-eco.rst): 72,465 violations after its first iteration, 4 from iteration 20 on, stopped after iteration 22 (3 hours 13 minutes on ten threads, 41.8 GB). Three of the four lie where the floorplan abutted the stacked macros: the upper macro's lowest pin touches the obstruction of the one below, and no route can clear it. Timed on extracted parasitics, that routing gives setup WNS -156.8 ps at SS (TNS -69.8 ns), where global routing had given -29.3 ps: its parasitics were about a tenth lighter than extraction. The first ECO round on it was killed by the kernel at 49 GB, with the router and the timing graph in one session. A scratch sign-off of the routed database without ECO (not a sign-off of the design) found LVS, DRC on its 96 windows, the rtl and structure checks, IR drop and the port buffers passing, and setup, hold in both modes, clock and data slew and the four routing markers failing.
+Detailed routing has now run to its end on the global route of the incremental repair (runs/2026-12-23-routing-and-eco.rst): 72,465 violations after its first iteration, 4 from iteration 20 on, stopped after iteration 22 (3 hours 13 minutes on ten threads, 41.8 GB). Three of the four lie where the floorplan abutted the stacked macros: the upper macro's lowest pin touches the obstruction of the one below, and no route can clear it. Timed on extracted parasitics, that routing gives setup WNS -156.8 ps at SS (TNS -69.8 ns), where global routing had given -29.3 ps: its parasitics were about a tenth lighter than extraction. The first ECO round on it was killed by the kernel at 49 GB, with the router and the timing graph in one session; with its steps in sessions of their own, the round's routing of 1,972 nets again left 26,628 violations after its first iteration, and had not ended when these figures were written. A scratch sign-off of the routed database without ECO (not a sign-off of the design) found LVS, DRC on its 96 windows, the rtl and structure checks, IR drop and the port buffers passing, and setup, hold in both modes, clock and data slew and the four routing markers failing.
 
 The flow has since been changed at those causes (commit 0c73398): stacked macros stand two rows apart, global-route parasitics are scaled by 1.13 (700 near-critical endpoints then came within 2.3 ps of their extracted slack on average, against 62.2 ps), and the ECO stage runs each step in an OpenROAD session of its own. That flow has run only through the floorplan, and must be built again from there: about five hours to detailed routing on this machine. Each open item stands in `signoff/pending` with its figure.
 
