@@ -181,8 +181,8 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-12
      - high
      - The floorplan abutted the stacked macros (two pairs of metadata ways and the two hold macros), so the upper macro's lowest pin touched the obstruction of the one below, and detailed routing kept a metal spacing violation at each pair through all its late iterations.
-     - Stacked macros stand two rows apart.
-     - runs/2026-12-23-routing-and-eco.rst: the three M4 markers at y 84.528 and 72.336 um, and a scratch floorplan with gaps of 0.576 and 0.528 um. The new floorplan has not been routed yet.
+     - Open. Stacked two rows apart (gaps of 0.576 and 0.528 um in a scratch floorplan), the pairs failed the floorplan check's rule of no channel under 14 um, which the plan allows only where the gap is blocked; the check must first tell a blocked gap from a channel.
+     - runs/2026-12-23-routing-and-eco.rst: the three M4 markers at y 84.528 and 72.336 um, and the ``make check-floorplan`` failures of the scratch floorplan.
    * - C-13
      - high
      - Extracted setup of the converged routing was -156.8 ps at SS (TNS -69.8 ns) where global routing had given -29.3 ps: the global-route parasitics were about a tenth lighter than extraction, so repair there closed paths that extraction then failed.
@@ -191,5 +191,5 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-14
      - medium
      - Shift-mode hold after extraction missed by up to 49.9 ps at SS on paths from the ``scan_in`` ports, which the functional constraints that every hold repair uses leave untimed.
-     - Every hold repair of the flow frees ``scan_en`` and times the paths from the ``scan_in`` ports with both modes' input budget (``free_shift_paths`` in flow/common.tcl).
+     - Every hold repair of the flow frees ``scan_en`` and times the paths from the ``scan_in`` ports with both modes' input budget (``free_shift_paths`` in flow/shift_paths.tcl).
      - runs/2026-12-23-routing-and-eco.rst, scratch sign-off of the routed database. The flow with the change has not run yet.

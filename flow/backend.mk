@@ -17,7 +17,7 @@ define clock_report
 endef
 
 $(FLOW_DIR)/5_cts.hash: $(FLOW_DIR)/4_scan.odb FORCE
-	$(call stamp,flow/cts.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/scan_unstitch.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/cts.tcl flow/shift_paths.tcl flow/wire_rc.tcl flow/clock_balance.tcl flow/scan_unstitch.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call openroad,5_cts,flow/cts.tcl)
@@ -26,7 +26,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call clock_report,$@,FF)
 
 $(FLOW_DIR)/6_grt.hash: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/clock_balance.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/grt.tcl flow/shift_paths.tcl flow/clock_balance.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
 	$(call openroad,6_grt,flow/grt.tcl)
@@ -39,7 +39,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
 
 # repair on extracted parasitics and incremental routing, in rounds
 $(FLOW_DIR)/7_eco.hash: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/shift_paths.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 # each step of a round is an OpenROAD session of its own, run by tclsh
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash

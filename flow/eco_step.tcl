@@ -4,6 +4,7 @@
 # file of the nets to route again. Each step writes what the next needs into
 # the build folder, and its figures into ECO_RESULT as a Tcl dict.
 source flow/common.tcl
+source flow/shift_paths.tcl
 source flow/config_backend.tcl
 source flow/config_route.tcl
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/shift_paths.tcl
 source flow/config_backend.tcl
 source flow/config_route.tcl
 

@@ -27,7 +27,13 @@ The router repeated the earlier run of the same global route to the last digit (
         srcs: inst:u_metadata.u_way3.u_ram net:u_metadata.u_way1.rdata\[0\]
         bbox = (142.2160, 84.5280) - (142.2520, 84.5760) on Layer M4
 
-Three of them lie at the three stacked pairs of macros. The floorplan abuts each pair (``u_way0`` on ``u_way2`` at y 84.528, ``u_way1`` on ``u_way3``, ``u_hold1`` on ``u_hold0`` at y 72.336), and the upper macro's lowest pin, ``rdata[0]`` on M4, lies on its south edge: the pin's shape touches the obstruction of the macro below. No route of that net can clear it, so the fix is a gap between the stacked macros in the floorplan, which needs the whole layout built again. The fourth is a signal wire beside a supply rail on M3.
+Three of them lie at the three stacked pairs of macros. The floorplan abuts each pair (``u_way0`` on ``u_way2`` at y 84.528, ``u_way1`` on ``u_way3``, ``u_hold1`` on ``u_hold0`` at y 72.336), and the upper macro's lowest pin, ``rdata[0]`` on M4, lies on its south edge: the pin's shape touches the obstruction of the macro below. No route of that net can clear it, so the fix is a gap between the stacked macros in the floorplan, which needs the whole layout built again. A floorplan with the stacked macros two rows apart (gaps of 0.576 and 0.528 um, commit 0c73398) failed ``make check-floorplan`` in a scratch run of the CI flow targets::
+
+    FAIL channel: 0.576 um between u_metadata.u_way0.u_ram and u_metadata.u_way2.u_ram, under 14.0
+    FAIL channel: 0.576 um between u_metadata.u_way1.u_ram and u_metadata.u_way3.u_ram, under 14.0
+    FAIL channel: 0.528 um between u_return.u_hold0.u_ram and u_return.u_hold1.u_ram, under 14.0
+
+The plan allows rows between macros under 14 um only where they are blocked, and the check counts any gap under 14 um as a channel. The gap was taken out again, so the floorplan is the abutted one until the check tells a blocked gap from a channel. The fourth is a signal wire beside a supply rail on M3.
 
 Extracted timing against global-route timing
 --------------------------------------------
@@ -126,4 +132,4 @@ Instances                     130,075        130,441
 Not run
 -------
 
-Hold repair over the paths from the ``scan_in`` ports (``free_shift_paths`` in flow/common.tcl, tried only on a two-cell netlist, where the path from the port was cut, timed after ``unset_path_exceptions`` and cut again), the routing step and later rounds of the split ECO stage, the finish and sign-off after it, the hand-off package, the scan shift, four-state and idle-power scripts on this routing, and CI. The floorplan with the stacked macros apart and the scaled global-route parasitics (commit 0c73398) have not run past the floorplan: a scratch floorplan stage placed ``u_way0`` and ``u_way1`` at y 84.816 um over ways ending at 84.240 um, and ``u_hold1`` at 72.864 um over ``u_hold0`` ending at 72.336 um.
+Hold repair over the paths from the ``scan_in`` ports (``free_shift_paths`` in flow/shift_paths.tcl, tried only on a two-cell netlist, where the path from the port was cut, timed after ``unset_path_exceptions`` and cut again), the routing step and later rounds of the split ECO stage, the finish and sign-off after it, the hand-off package, the scan shift, four-state and idle-power scripts on this routing, and CI. The scaled global-route parasitics (commit 0c73398) have not run. The scratch floorplan with the stacked macros apart placed ``u_way0`` and ``u_way1`` at y 84.816 um over ways ending at 84.240 um, and ``u_hold1`` at 72.864 um over ``u_hold0`` ending at 72.336 um.
