@@ -109,18 +109,26 @@ check-slvt: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_scan.odb
 	  echo "check-slvt: the bad netlist was not caught"; exit 1; \
 	fi
 
+# a damaged copy written by tests/cases/$(1).tcl as $(2).odb, which the
+# floorplan check must fail with a line that matches $(3); $(4) names it
+comma := ,
+define floorplan_bad
+	$(call openroad,$(1),tests/cases/$(1).tcl)
+	@CHECK_ODB=$(FLOW_DIR)/$(2).odb $(OPENROAD) \
+	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/$(2).log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(3)' $(FLOW_DIR)/logs/$(2).log; then \
+	  echo "check-floorplan: $(4) fails as it should"; \
+	else \
+	  echo "check-floorplan: $(4) was not caught"; exit 1; \
+	fi
+endef
+
 check-floorplan: $(FLOW_DIR)/4_scan.odb
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
-	$(call openroad,move_pin,tests/cases/move_pin.tcl)
-	@CHECK_ODB=$(FLOW_DIR)/check_floorplan_bad.odb $(OPENROAD) \
-	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; \
-	status=$$?; \
-	if [ $$status -ne 0 ] && grep -q 'FAIL pins: dc_valid' $(FLOW_DIR)/logs/check_floorplan_bad.log; then \
-	  echo "check-floorplan: the moved pin fails as it should"; \
-	else \
-	  echo "check-floorplan: the moved pin was not caught"; exit 1; \
-	fi
+	$(call floorplan_bad,move_pin,check_floorplan_bad,FAIL pins: dc_valid,the moved pin)
+	$(call floorplan_bad,row_in_gap,check_floorplan_gap,FAIL channel: .*u_hold.*rows reach into it: 1$(comma),the row in the blocked gap)
 
 ci-flow: scan check-floorplan check-scan-bad scan-shift
 

@@ -181,8 +181,8 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-12
      - high
      - The floorplan abutted the stacked macros (two pairs of metadata ways and the two hold macros), so the upper macro's lowest pin touched the obstruction of the one below, and detailed routing kept a metal spacing violation at each pair through all its late iterations.
-     - Open. Stacked two rows apart (gaps of 0.576 and 0.528 um in a scratch floorplan), the pairs failed the floorplan check's rule of no channel under 14 um, which the plan allows only where the gap is blocked; the check must first tell a blocked gap from a channel.
-     - runs/2026-12-23-routing-and-eco.rst: the three M4 markers at y 84.528 and 72.336 um, and the ``make check-floorplan`` failures of the scratch floorplan.
+     - Stacked two rows apart (gaps of 0.576 um between the ways and 0.528 um between the hold macros). ``scripts/check_floorplan.tcl`` now passes a gap under 14 um only where no row reaches into it, as the plan allows for a blocked gap, and fails one with a row in it (``tests/cases/row_in_gap.tcl``, run by ``make check-floorplan``).
+     - runs/2026-12-23-routing-and-eco.rst: the three M4 markers at y 84.528 and 72.336 um, and the ``make check-floorplan`` failures of the scratch floorplan. runs/2026-12-23-stacked-gap.rst: the check on the rebuilt stitched placement (the three gaps pass as blocked, a row put into the hold macros' gap fails); detailed routing of that floorplan is running.
    * - C-13
      - high
      - Extracted setup of the converged routing was -156.8 ps at SS (TNS -69.8 ns) where global routing had given -29.3 ps: the global-route parasitics were about a tenth lighter than extraction, so repair there closed paths that extraction then failed.

@@ -158,10 +158,16 @@ set centre_x [expr {$width / 2}]
 set centre_y [expr {$height / 2}]
 set way_west_x [expr {$centre_x - $way_channel / 2 - $way_width}]
 set way_east_x [expr {$centre_x + $way_channel / 2}]
-place_at $way_nw $way_west_x $centre_y MY
-place_at $way_sw $way_west_x [expr {$centre_y - $way_height}] MY
-place_at $way_ne $way_east_x $centre_y R0
-place_at $way_se $way_east_x [expr {$centre_y - $way_height}] R0
+# Stacked macros stand two rows apart. Abutted, the lowest pin of the upper
+# macro (rdata[0], on M4 at its south edge) touched the obstruction of the
+# one below, and detailed routing kept a metal spacing violation at each of
+# the three stacked pairs through all its iterations
+# (runs/2026-12-23-routing-and-eco.rst).
+set stack_gap [expr {2 * $row_height}]
+place_at $way_nw $way_west_x [expr {$centre_y + $stack_gap / 2}] MY
+place_at $way_sw $way_west_x [expr {$centre_y - $stack_gap / 2 - $way_height}] MY
+place_at $way_ne $way_east_x [expr {$centre_y + $stack_gap / 2}] R0
+place_at $way_se $way_east_x [expr {$centre_y - $stack_gap / 2 - $way_height}] R0
 
 # hold buffer, flush with the east edge, pins west
 # The pair sits a third of the spare height above the south edge, which
@@ -171,7 +177,7 @@ set hold_height [microns [[$hold_south getMaster] getHeight]]
 set hold_x [expr {$core_right - $hold_width}]
 set hold_y [expr {$m + ($core_height - 2 * $hold_height) / 3}]
 place_at $hold_south $hold_x $hold_y R0
-place_at $hold_north $hold_x [expr {$hold_y + $hold_height}] R0
+place_at $hold_north $hold_x [expr {$hold_y + $hold_height + $stack_gap}] R0
 
 # predictor banks, flush with the north edge, pins across their channel
 # The pair is centred between the west edge and the ways. On a die too

@@ -63,6 +63,20 @@ foreach inst $macros {
   result [expr {$inside && $on_grid && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}] macro \
     [format "%s at %.3f %.3f %s, %s" [$inst getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient] [$inst getPlacementStatus]]
 }
+# rows that reach into the rectangle x1 y1 x2 y2 (database units)
+proc rows_in {x1 y1 x2 y2} {
+  set names {}
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+      lappend names [$row getName]
+    }
+  }
+  return $names
+}
+
+# A gap under the channel width passes only when it is blocked: no row
+# reaches into the space between the two macros, so no cell can be put there.
 foreach a $macros {
   foreach b $macros {
     if {[string compare [$a getName] [$b getName]] >= 0} continue
@@ -75,7 +89,21 @@ foreach a $macros {
     } elseif {$x_gap < 0 || $y_gap < 0} {
       set gap [um [expr {max($x_gap, $y_gap)}]]
       if {$gap > 0 && $gap < $channel_min} {
-        result 0 channel [format "%.3f um between %s and %s, under %.1f" $gap [$a getName] [$b getName] $channel_min]
+        if {$y_gap < 0} {
+          set space [list [expr {min([$p xMax], [$q xMax])}] [expr {max([$p yMin], [$q yMin])}] \
+            [expr {max([$p xMin], [$q xMin])}] [expr {min([$p yMax], [$q yMax])}]]
+        } else {
+          set space [list [expr {max([$p xMin], [$q xMin])}] [expr {min([$p yMax], [$q yMax])}] \
+            [expr {min([$p xMax], [$q xMax])}] [expr {max([$p yMin], [$q yMin])}]]
+        }
+        set rows [rows_in {*}$space]
+        set pair [format "%.3f um between %s and %s" $gap [$a getName] [$b getName]]
+        if {[llength $rows]} {
+          result 0 channel [format "%s, under %.1f, and rows reach into it: %d, the first %s" $pair $channel_min \
+            [llength $rows] [lindex $rows 0]]
+        } else {
+          result 1 channel [format "%s, under %.1f but blocked: no row in it" $pair $channel_min]
+        }
       }
     }
   }
