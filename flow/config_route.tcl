@@ -2,6 +2,13 @@
 # the ECO rounds and the finish. They are kept apart from the clock tree's
 # settings so that a change here does not redo the tree stage.
 
+# A clock buffer of its own for each SRAM clock pin before global routing
+# (see flow/macro_clocks.tcl). On the tree stage's database of
+# runs/2026-12-23-stacked-gap.rst, with wires estimated at TT, the SRAM
+# clock pins' slews went from 49.5 to 172.9 ps to 19.9 to 22.0 ps, and the
+# clock pins over 60 ps from 105 to 100.
+set buffer_macro_clocks 1
+
 # Repair on global-route parasitics (see flow/grt.tcl)
 set repair_at_global_route 1
 # The platform's resistance and capacitance of M2 to M7 are scaled by this

@@ -34,6 +34,16 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FUNC)
 
+# a clock buffer of its own for each SRAM clock pin (see flow/macro_clocks.tcl);
+# the detailed placer must hold the rows before a buffer is inserted
+if {$buffer_macro_clocks} {
+  source flow/macro_clocks.tcl
+  detailed_placement
+  puts "grt: [buffer_macro_clocks] SRAM clock pins buffered"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # global_route stops on overflow by itself; its total is taken from the
 # final congestion table, and a table that can't be read stops the stage too
 proc route_globally {args} {

@@ -27,3 +27,17 @@ Placement
 ---------
 
 Placement on fourteen threads ended at setup WNS -90.3 ps and TNS -43.2 ns at SS on estimated wires (ideal clocks), with 122,258 instances and 59% utilization; scan stitching left -107.4 ps and TNS -64.3 ns. The rebuild of commit ecc1801 had ended placement at -53.4 ps and TNS -12.8 ns (runs/2026-12-22-global-route-repair.rst), on another thread count. The worst path here runs from ``nt_valid`` into ``u_return.r2_hold_q``. Which of the floorplan change and the thread count moved it was not tried.
+
+Clock tree
+----------
+
+The tree stage (fourteen threads, 1 h 33 min) ended at setup WNS -94.7 ps and TNS -13.4 ns at SS, hold +9.6 ps at FF and +10.4 ps at SS, with 130,169 instances. Balancing found the ``clk`` registers between 211.9 and 518.8 ps before its first pass and between 377.2 and 534.2 ps before its second, and added 363 and 654 buffers; its second pass's result is not printed by the stage. Setup repair spent most of the stage near -117 ps on ``u_read_table.state_q[1][3]`` and ``u_metadata.fill_word[73]``.
+
+Clock slew at the SRAMs
+-----------------------
+
+A scratch session on the tree stage's database (``5_cts.odb``), with wires estimated and the TT views, counted 105 of 16,989 register and SRAM clock pins over the clocks check's 60 ps. The worst was the SRAM ``u_metadata.u_way3.u_ram`` at 172.9 ps: the tree stage had hung three of the metadata ways on one leaf net, ``clknet_leaf_22_clk_meta_regs`` (29 pins), and each SRAM clock pin is 25 fF in the macros' Liberty views, about fifty flops' worth. The SRAM clock pins read 49.5 to 172.9 ps.
+
+``flow/macro_clocks.tcl`` gives each SRAM clock pin a clock buffer of its own beside the pin, outside the halo, fed by the net that feeds the leaf's own buffer; the global-route stage runs it before routing (``buffer_macro_clocks`` in ``flow/config_route.tcl``). In the same scratch session it brought the SRAM pins to 19.9 to 22.0 ps and the count over 60 ps to 100. The SRAMs' clock arrival moved from 337.3 to 397.9 ps to 310.7 to 378.7 ps at TT, since they no longer wait on the loaded leaf wire; global-route repair times the SRAM paths on that.
+
+The 100 pins left are on leaves below the split copies of the leaf clock gates: for example ``clknet_1_1_0__192649__split2_gclk``, a BUFx12 driving 13 loads spread from y 24.0 to 162.3 um (worst 158.6 ps), ``clknet_1_0__leaf__192649__split3_gclk`` with 16 flops over 66 um in x (97.4 ps), and ``clonenet_1__192645__split3_gclk``, driven straight by an ``ICGx1`` clone (77.1 ps). The registers of such a group lie wherever their data puts them, so the tree's leaves under it span most of the die's height. This is not changed yet.
