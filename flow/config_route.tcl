@@ -8,6 +8,16 @@
 # clock pins' slews went from 49.5 to 172.9 ps to 19.9 to 22.0 ps, and the
 # clock pins over 60 ps from 105 to 100.
 set buffer_macro_clocks 1
+# Clock nets with a register or SRAM clock pin over clock_leaf_slew ps at SS
+# on the placement's wire estimate get their far sinks grouped under buffers
+# of their own before global routing (see flow/clock_leaves.tcl);
+# clock_leaf_group is the reach of a group in um. In a scratch session on the
+# tree stage's database of runs/2026-12-23-stacked-gap.rst, at TT with the
+# SRAM clocks buffered, it mended 13 nets (2 clock gates sized up, 18
+# buffers) and left no clock pin over 60 ps, against 100.
+set mend_clock_leaves 1
+set clock_leaf_slew 60.0
+set clock_leaf_group 25.0
 
 # Repair on global-route parasitics (see flow/grt.tcl)
 set repair_at_global_route 1

@@ -43,6 +43,15 @@ if {$buffer_macro_clocks} {
   detailed_placement
   estimate_parasitics -placement
 }
+# far sinks of slow clock nets under buffers of their own (see
+# flow/clock_leaves.tcl), on the placement's wire estimate at SS
+if {$mend_clock_leaves} {
+  source flow/clock_leaves.tcl
+  detailed_placement
+  mend_clock_leaves
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # global_route stops on overflow by itself; its total is taken from the
 # final congestion table, and a table that can't be read stops the stage too

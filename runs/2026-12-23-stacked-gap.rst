@@ -41,3 +41,10 @@ A scratch session on the tree stage's database (``5_cts.odb``), with wires estim
 ``flow/macro_clocks.tcl`` gives each SRAM clock pin a clock buffer of its own beside the pin, outside the halo, fed by the net that feeds the leaf's own buffer; the global-route stage runs it before routing (``buffer_macro_clocks`` in ``flow/config_route.tcl``). In the same scratch session it brought the SRAM pins to 19.9 to 22.0 ps and the count over 60 ps to 100. The SRAMs' clock arrival moved from 337.3 to 397.9 ps to 310.7 to 378.7 ps at TT, since they no longer wait on the loaded leaf wire; global-route repair times the SRAM paths on that.
 
 The 100 pins left are on leaves below the split copies of the leaf clock gates: for example ``clknet_1_1_0__192649__split2_gclk``, a BUFx12 driving 13 loads spread from y 24.0 to 162.3 um (worst 158.6 ps), ``clknet_1_0__leaf__192649__split3_gclk`` with 16 flops over 66 um in x (97.4 ps), and ``clonenet_1__192645__split3_gclk``, driven straight by an ``ICGx1`` clone (77.1 ps). The registers of such a group lie wherever their data puts them, so the tree's leaves under it span most of the die's height. This is not changed yet.
+
+``flow/clock_leaves.tcl`` mends those nets before global routing: on each clock net with a register or SRAM clock pin over 60 ps (``clock_leaf_slew``), an ``ICGx1`` or ``ICGx2`` driver is sized up to ``ICGx3``, the sinks within 25 um (``clock_leaf_group``) of the driver stay, and the others are grouped around their first sink within the same reach, each group under a clock buffer of its own at its centre. In the scratch session at TT, after the SRAM buffers, it mended 13 nets with 2 gates sized up and 18 buffers, and left no clock pin over 60 ps. In the global-route stage, which times SS and FF and so judges at SS::
+
+    grt: 8 SRAM clock pins buffered
+    clock leaves: 19 nets with a clock pin over 60.0 ps, 2 clock gates sized up, 24 buffers added
+
+The first start of the global-route stage, without these two steps, was stopped after a few minutes to take them in.
