@@ -39,7 +39,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
 
 # repair on extracted parasitics and incremental routing, in rounds
 $(FLOW_DIR)/7_eco.hash: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/shift_paths.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 # each step of a round is an OpenROAD session of its own, run by tclsh
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash

@@ -74,8 +74,18 @@ proc clock_spread {net} {
   return [list $late $early]
 }
 
+# The chain stands beside the driver of the load's net, so that the driver's
+# net stays short and the chain's last buffer drives the wire to the load
+# alone. Chains placed at their loads left one tree buffer driving twelve
+# chain heads spread over the die (654 um of guides), whose slews reached
+# 591 ps at FF on global-route parasitics (runs/2026-12-23-stacked-gap.rst).
 proc clock_delay_chain {iterm count} {
-  set box [[$iterm getInst] getBBox]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    set box [[$driver getInst] getBBox]
+  } else {
+    set box [[$iterm getInst] getBBox]
+  }
   set x [expr {max(([$box xMin] + [$box xMax]) / 2, [$box xMin] + 2000)}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

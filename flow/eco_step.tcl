@@ -5,6 +5,7 @@
 # the build folder, and its figures into ECO_RESULT as a Tcl dict.
 source flow/common.tcl
 source flow/shift_paths.tcl
+source flow/clock_leaves.tcl
 source flow/config_backend.tcl
 source flow/config_route.tcl
 
@@ -110,6 +111,12 @@ switch -- $step {
     }
 
     global_route -start_incremental
+    # slow clock leaves mended on the extracted parasitics too (see
+    # flow/clock_leaves.tcl); the placer must hold the rows first
+    if {$mend_clock_leaves} {
+      detailed_placement
+      mend_clock_leaves
+    }
     repair_design
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
     # hold on the shift paths too, with scan_en free

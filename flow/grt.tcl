@@ -34,6 +34,21 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC_FUNC)
 
+# The tree's non-default rules (double spacing on its root nets) come off
+# before routing. With them, the router's incremental update stopped the
+# repair below with GRT-0229 (an edge usage of 65535, an underflow) on the
+# tree of runs/2026-12-23-stacked-gap.rst, as it had once before on another
+# tree; a like heap underflow on a clock net (GRT-0183) is known to go away
+# without the rules.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "grt: non-default rules taken off $ndr_nets nets"
+
 # a clock buffer of its own for each SRAM clock pin (see flow/macro_clocks.tcl);
 # the detailed placer must hold the rows before a buffer is inserted
 if {$buffer_macro_clocks} {

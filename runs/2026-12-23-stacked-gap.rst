@@ -48,3 +48,17 @@ The 100 pins left are on leaves below the split copies of the leaf clock gates: 
     clock leaves: 19 nets with a clock pin over 60.0 ps, 2 clock gates sized up, 24 buffers added
 
 The first start of the global-route stage, without these two steps, was stopped after a few minutes to take them in.
+
+Global routing, first start
+---------------------------
+
+The global-route stage with those two steps routed without overflow, and its first route gave setup WNS -291.1 ps and TNS -203.6 ns at SS and hold WNS -227.2 ps at FF, where the tree stage's estimate had given -94.7 ps and +9.6 ps. Repair took setup to about -124 ps and TNS to -15.7 ns, and then the router's incremental update stopped the stage::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (288, 46) usage=65535 limit=3400
+
+A scratch run of the stage up to its first route (same database, same figures) gave the worst hold path: ``u_return.r2_size_q[2]`` into the scan input of ``u_return.r2_hold_q``, whose capture clock passes ``clkbuf_1_0_0_clk_free_regs`` and then takes 293 ps to reach the next buffer, ``clock_balance_3731180``. That tree buffer at (91.1, 87.8) um drives twelve inputs, all of them heads of balancing chains, spread from x 16.9 to 199.7 um and y 10.0 to 165.2 um, with 654 um of route guides. At FF the slews at the chain heads were 122 to 244 ps on the placement's estimate and 185 to 592 ps on the global routes, and the capture clock at ``r2_hold_q`` moved from 332.8 to 513.2 ps between the two. The balancing of the tree stage placed each chain at its load, so the long wires to the loads stayed on the tree buffer's net; no check saw it, since the clocks check and ``clock_leaves.tcl`` read register and SRAM pins only.
+
+Two changes follow, and the flow runs again from the tree stage:
+
+- ``flow/clock_balance.tcl`` places each chain beside the driver of its load's net, so that the driver's net stays short and the chain's last buffer drives the long wire to its load alone.
+- ``flow/grt.tcl`` takes the tree's non-default rules (double spacing on the root nets) off before routing, against the GRT-0229 stop; a like underflow on a clock net (GRT-0183) is known to go away without them.
