@@ -182,7 +182,7 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - high
      - The floorplan abutted the stacked macros (two pairs of metadata ways and the two hold macros), so the upper macro's lowest pin touched the obstruction of the one below, and detailed routing kept a metal spacing violation at each pair through all its late iterations.
      - Stacked two rows apart (gaps of 0.576 um between the ways and 0.528 um between the hold macros). ``scripts/check_floorplan.tcl`` now passes a gap under 14 um only where no row reaches into it, as the plan allows for a blocked gap, and fails one with a row in it (``tests/cases/row_in_gap.tcl``, run by ``make check-floorplan``).
-     - runs/2026-12-23-routing-and-eco.rst: the three M4 markers at y 84.528 and 72.336 um, and the ``make check-floorplan`` failures of the scratch floorplan. runs/2026-12-23-stacked-gap.rst: the check on the rebuilt stitched placement (the three gaps pass as blocked, a row put into the hold macros' gap fails); detailed routing of that floorplan is running.
+     - runs/2026-12-23-routing-and-eco.rst: the three M4 markers at y 84.528 and 72.336 um, and the ``make check-floorplan`` failures of the scratch floorplan. runs/2026-12-23-stacked-gap.rst: the check on the rebuilt stitched placement (the three gaps pass as blocked, a row put into the hold macros' gap fails); that floorplan has not been routed yet.
    * - C-13
      - high
      - Extracted setup of the converged routing was -156.8 ps at SS (TNS -69.8 ns) where global routing had given -29.3 ps: the global-route parasitics were about a tenth lighter than extraction, so repair there closed paths that extraction then failed.
@@ -193,3 +193,13 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - Shift-mode hold after extraction missed by up to 49.9 ps at SS on paths from the ``scan_in`` ports, which the functional constraints that every hold repair uses leave untimed.
      - Every hold repair of the flow frees ``scan_en`` and times the paths from the ``scan_in`` ports with both modes' input budget (``free_shift_paths`` in flow/shift_paths.tcl).
      - runs/2026-12-23-routing-and-eco.rst, scratch sign-off of the routed database. The flow with the change has not run yet.
+   * - C-15
+     - high
+     - Clock slews over the clocks check's 60 ps at TT (146 pins after routing, worst 138.7 ps). The tree stage hung three metadata ways on one leaf net, and each SRAM clock pin is 25 fF, about fifty flops (172.9 ps at ``u_metadata.u_way3.u_ram`` on the tree's estimate); the leaves below the split copies of leaf clock gates spread a dozen flops over most of the die's height, and clones of a gate drive their registers from an ``ICGx1``.
+     - Before global routing, each SRAM clock pin gets a buffer of its own fed beside its leaf's buffer (flow/macro_clocks.tcl), and each clock net with a pin over 60 ps keeps its near sinks and puts the far ones under buffers of their own, with a slow net's ``ICGx1`` or ``ICGx2`` sized up to ``ICGx3`` (flow/clock_leaves.tcl); the ECO's repair runs the second on extracted parasitics.
+     - runs/2026-12-23-stacked-gap.rst: on the tree's estimate at TT, the SRAM pins from 49.5 to 172.9 ps to 19.9 to 22.0 ps, and 0 clock pins over 60 ps against 105. Not yet measured on a routed database.
+   * - C-16
+     - high
+     - The balancing of the tree placed each delay chain at its load, so a tree buffer in the die's centre drove twelve chain heads spread over the die (654 um of guides); on global-route parasitics their slews reached 592 ps at FF and the first route's hold was -227.2 ps at FF where the tree's estimate had given +9.6 ps. No check read those pins, since the clocks check reads register and SRAM pins only.
+     - Each chain stands beside the driver of its load's net, so the driver's net stays short and the chain's last buffer drives the wire to its load alone (flow/clock_balance.tcl).
+     - runs/2026-12-23-stacked-gap.rst: the scratch first route and the tree stage run again with the change.

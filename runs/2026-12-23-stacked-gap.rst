@@ -62,3 +62,22 @@ Two changes follow, and the flow runs again from the tree stage:
 
 - ``flow/clock_balance.tcl`` places each chain beside the driver of its load's net, so that the driver's net stays short and the chain's last buffer drives the long wire to its load alone.
 - ``flow/grt.tcl`` takes the tree's non-default rules (double spacing on the root nets) off before routing, against the GRT-0229 stop; a like underflow on a clock net (GRT-0183) is known to go away without them.
+
+Tree and global routing with the chains beside their drivers
+------------------------------------------------------------
+
+The tree stage ran again with ``flow/clock_balance.tcl`` changed (fourteen threads, about 2 hours). Balancing added 1,455 and 1,194 buffers in its two passes, against 363 and 654 with the chains at their loads, from the same tree (sinks 211.9 to 518.8 ps before the first pass; 358.7 to 510.0 ps before the second). Why the count rose that much was not looked into. Figures, first run of the stage and this one:
+
+=============================  ===================  ===================
+Tree stage                     Chains at loads      Chains at drivers
+=============================  ===================  ===================
+Setup WNS at SS, ps            -94.7                -104.0
+Setup TNS at SS, ns            -13.4                -9.8
+Hold WNS at FF, ps             +9.6                 +9.3
+Hold buffers                   4,528                4,072
+Instances                      130,169              131,325
+``clk`` insertion at SS, ps    482.3 to 555.1       443.1 to 530.4
+``clk`` spread SS, TT, FF, ps  72.7, 54.0, n/a      87.3, 71.4, 67.9
+=============================  ===================  ===================
+
+The global-route stage then took the non-default rules off 592 nets, buffered the 8 SRAM clock pins and mended 14 slow clock nets (2 gates sized up, 17 buffers), and routed without overflow. Its first route gave setup WNS -235.5 ps and TNS -104.4 ns at SS and hold WNS -41.4 ps at FF, against -291.1 ps, -203.6 ns and -227.2 ps on the first start. When this record was written its setup repair had reached -87.5 ps (TNS -9.3 ns) after 970 iterations, without a GRT-0229 stop so far; the stage's end is not part of this record. The entry condition for detailed routing (setup within about 20 ps at SS, hold within about 10 ps at FF on global-route parasitics) is not met at that point, so detailed routing was not started in this session.

@@ -6,6 +6,23 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-23   2afd394   global       -235.5   -104.4   -41.4    0          not                 2026-12-23-stacked-gap.rst
+                       route, 1st,                                        run
+                       chains at
+                       drivers
+2026-12-23   2afd394   clock tree,  -104.0   -9.8     +9.3     not run    not                 2026-12-23-stacked-gap.rst
+                       chains at                                          run
+                       drivers
+2026-12-23   399d979   global       -291.1   -203.6   -227.2   0          not                 2026-12-23-stacked-gap.rst
+                       route, 1st,                                        run
+                       stopped
+                       (GRT-0229)
+2026-12-23   a036bc6   clock tree   -94.7    -13.4    +9.6     not run    not                 2026-12-23-stacked-gap.rst
+                                                                          run
+2026-12-23   a036bc6   scan chains  -107.4   -64.3    +18.3    not run    not                 2026-12-23-stacked-gap.rst
+                                                                          run
+2026-12-23   a036bc6   placement    -90.3    -43.2    +18.3    not run    not                 2026-12-23-stacked-gap.rst
+                                                                          run
 2026-12-23   3ed9818   sign-off,    -156.8   -69.8    -3.4     0          4      27,652       2026-12-23-routing-and-eco.rst
                        scratch, no
                        ECO

@@ -12,7 +12,7 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 
 Detailed routing has now run to its end on the global route of the incremental repair (runs/2026-12-23-routing-and-eco.rst): 72,465 violations after its first iteration, 4 from iteration 20 on, stopped after iteration 22 (3 hours 13 minutes on ten threads, 41.8 GB). Three of the four lie where the floorplan abutted the stacked macros: the upper macro's lowest pin touches the obstruction of the one below, and no route can clear it. Timed on extracted parasitics, that routing gives setup WNS -156.8 ps at SS (TNS -69.8 ns), where global routing had given -29.3 ps: its parasitics were about a tenth lighter than extraction. The first ECO round on it was killed by the kernel at 49 GB, with the router and the timing graph in one session; with its steps in sessions of their own, the round's routing of 1,972 nets again left 26,628 violations after its first iteration, and had not ended when these figures were written. A scratch sign-off of the routed database without ECO (not a sign-off of the design) found LVS, DRC on its 96 windows, the rtl and structure checks, IR drop and the port buffers passing, and setup, hold in both modes, clock and data slew and the four routing markers failing.
 
-The flow has since been changed at two of those causes (commit 0c73398): global-route parasitics are scaled by 1.13 (700 near-critical endpoints then came within 2.3 ps of their extracted slack on average, against 62.2 ps), and the ECO stage runs each step in an OpenROAD session of its own. The stacked macros now stand two rows apart, and the floorplan check passes a gap under 14 um only where no row reaches into it (a blocked gap, as the plan allows). The changed flow is being built again from synthesis on (runs/2026-12-23-stacked-gap.rst): about five hours to detailed routing on this machine. Each open item stands in `signoff/pending` with its figure.
+The flow has since been changed at two of those causes (commit 0c73398): global-route parasitics are scaled by 1.13 (700 near-critical endpoints then came within 2.3 ps of their extracted slack on average, against 62.2 ps), and the ECO stage runs each step in an OpenROAD session of its own. The stacked macros now stand two rows apart, and the floorplan check passes a gap under 14 um only where no row reaches into it (a blocked gap, as the plan allows). The flow was built again from synthesis on (runs/2026-12-23-stacked-gap.rst, commits a036bc6 to 2afd394). Three clock-tree faults were found on the way and mended in the flow: each SRAM clock pin (25 fF) now has a buffer of its own, slow clock leaves put their far sinks under buffers of their own, and the balancing chains stand beside the driver of their load's net, where before one tree buffer drove twelve chain heads spread over the die (hold -227.2 ps at FF on the first global route; -41.4 ps with the change). The tree's non-default rules come off before global routing, which had stopped with GRT-0229 in its repair. On the rebuilt tree, global routing's repair was at -87.5 ps at SS when these figures were written, outside the entry condition of detailed routing, so no routed database of this flow exists yet. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -44,7 +44,7 @@ The flow has since been changed at two of those causes (commit 0c73398): global-
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. On the routed database of runs/2026-12-23-routing-and-eco.rst, a scratch run of `signoff` passed LVS, DRC on its 96 windows, IR drop, port buffers and the rtl and structure checks; they are closed for that routing only, since the flow must be built again.
 
-Open: the routing of the two-row gap between stacked macros (C-12), the new flow's run (scaled global-route parasitics, shift-path hold repair), its first complete ECO stage, extracted setup (-156.8 ps before ECO), hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (69.1 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: the routing of the two-row gap between stacked macros (C-12), setup at global routing on the rebuilt tree, the clock-tree mends measured on a routed database (C-15, C-16), the new flow's run (scaled global-route parasitics, shift-path hold repair), its first complete ECO stage, extracted setup (-156.8 ps before ECO), hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (69.1 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
 
 ## Use
 
