@@ -21,6 +21,13 @@ set clock_leaf_group 25.0
 
 # Repair on global-route parasitics (see flow/grt.tcl)
 set repair_at_global_route 1
+# Share of the violating endpoints, in percent, whose total negative slack
+# the setup repair at global route works on. On the tree of
+# runs/2026-12-23-stacked-gap.rst, with 100, the repair had taken the worst
+# slack from -169.3 to -87.5 ps by its 360th iteration and to -86.1 ps by
+# its 3,370th, an hour later, while the total went from -9.8 to -4.7 ns; the
+# ECO stage repairs setup again on extracted parasitics.
+set grt_repair_tns 20
 # The platform's resistance and capacitance of M2 to M7 are scaled by this
 # factor for global-route parasitics. On the routed database of
 # runs/2026-12-23-routing-and-eco.rst, 700 endpoints within 150 ps of a

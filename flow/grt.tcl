@@ -133,7 +133,7 @@ if {$repair_at_global_route} {
   }
   estimate_parasitics -global_routing
   repair_design
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns -verbose
 
   # hold on the shift paths too, with scan_en free
   free_shift_paths
