@@ -26,7 +26,7 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 	$(call clock_report,$@,FF)
 
 $(FLOW_DIR)/6_grt.hash: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call stamp,flow/grt.tcl flow/shift_paths.tcl flow/macro_clocks.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/grt.tcl flow/shift_paths.tcl flow/launch_skew.tcl flow/macro_clocks.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
 	$(call openroad,6_grt,flow/grt.tcl)

@@ -28,6 +28,22 @@ set repair_at_global_route 1
 # its 3,370th, an hour later, while the total went from -9.8 to -4.7 ns; the
 # ECO stage repairs setup again on extracted parasitics.
 set grt_repair_tns 20
+# Earlier clocks for registers that launch at least launch_min_endpoints
+# setup misses at SS on global-route parasitics (see flow/launch_skew.tcl):
+# at most launch_max_advance ps earlier, by as much as the worst miss plus
+# launch_margin, no more than the register's own input slack less
+# launch_margin, and never more than launch_window ps before the mean
+# arrival of its clock's registers. launch_buffer_delay is the new clock
+# buffer's delay with its wire, as the walk up the branch reckons it (59 ps
+# were seen with the buffer among its registers, in a trial on the tree
+# stage's database of runs/2026-12-23-stacked-gap.rst).
+set advance_launch 1
+set launch_min_endpoints 5
+set launch_max_advance 60.0
+set launch_margin 10.0
+set launch_window 45.0
+set launch_least_advance 10.0
+set launch_buffer_delay 45.0
 # The platform's resistance and capacitance of M2 to M7 are scaled by this
 # factor for global-route parasitics. On the routed database of
 # runs/2026-12-23-routing-and-eco.rst, 700 endpoints within 150 ps of a

@@ -132,6 +132,16 @@ if {$repair_at_global_route} {
     global_route -start_incremental
   }
   estimate_parasitics -global_routing
+  # earlier clocks for the registers that launch many setup misses (see
+  # flow/launch_skew.tcl), on global-route parasitics; the new buffers'
+  # nets are routed when the incremental session ends
+  if {$advance_launch} {
+    source flow/launch_skew.tcl
+    lassign [advance_launch_clocks] planned buffers
+    puts "grt: $planned registers clocked earlier through $buffers new clock buffers"
+    estimate_parasitics -global_routing
+    report_grt_timing "after earlier launch clocks"
+  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns -verbose
 

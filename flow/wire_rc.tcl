@@ -9,7 +9,16 @@
 # -0.0014 ns at 1.0, -64.8 ps and -41 ns at 1.1, -144.2 ps and -166 ns at
 # 1.2 (runs/2026-12-22-global-route-timing.rst). The adjustments that the
 # flow uses gave -110.3 ps and -44 ns there.
-set wire_scale 1.1
+# Global-route parasitics have since been scaled by 1.13 to match extraction
+# (grt_rc_scale in flow/config_route.tcl), and this estimate was not moved
+# with them. On the tree stage's database of runs/2026-12-23-stacked-gap.rst
+# the first global route gave setup WNS -235.5 ps and TNS -104.4 ns at SS,
+# and this estimate -63.4 ps and -9.4 ns at 1.1, -111.6 ps and -46.4 ns at
+# 1.2, -136.7 ps and -81.0 ns at 1.25 (runs/2026-12-23-wire-estimate.rst):
+# placement and the tree stage repaired against wires about a tenth of
+# the total negative slack that routing then showed. 1.25 is about 1.1
+# times 1.13.
+set wire_scale 1.25
 if {[info exists ::env(WIRE_SCALE)]} {
   set wire_scale $::env(WIRE_SCALE)
 }
