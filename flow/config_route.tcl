@@ -34,16 +34,18 @@ set grt_repair_tns 20
 # launch_margin, no more than the register's own input slack less
 # launch_margin, and never more than launch_window ps before the mean
 # arrival of its clock's registers. launch_buffer_delay is the new clock
-# buffer's delay with its wire, as the walk up the branch reckons it (59 ps
-# were seen with the buffer among its registers, in a trial on the tree
-# stage's database of runs/2026-12-23-stacked-gap.rst).
+# buffer's delay with its wire, as the walk up the branch reckons it: in a
+# trial on the tree stage's database of runs/2026-12-23-stacked-gap.rst,
+# with wires estimated at 1.25, registers came 40 to 69 ps after the tap
+# net's arrival, and 20 registers moved to 13 buffers took the total
+# negative slack from -81.0 to -75.3 ns (runs/2026-12-23-wire-estimate.rst).
 set advance_launch 1
 set launch_min_endpoints 5
 set launch_max_advance 60.0
 set launch_margin 10.0
 set launch_window 45.0
 set launch_least_advance 10.0
-set launch_buffer_delay 45.0
+set launch_buffer_delay 60.0
 # The platform's resistance and capacitance of M2 to M7 are scaled by this
 # factor for global-route parasitics. On the routed database of
 # runs/2026-12-23-routing-and-eco.rst, 700 endpoints within 150 ps of a
