@@ -151,6 +151,11 @@ if {$repair_at_global_route} {
     puts "grt: WARNING hold repair stopped: $message"
   }
   hold_shift_paths
+  # Slews once more: setup and hold repair left pins over the 320 ps limit
+  # that the first repair_design had cleared (on the global route of commit
+  # 4a57f3e, 26 pins up to 448 ps at SS, one of them the input of a buffer
+  # on the worst path, runs/2026-12-23-wire-estimate.rst).
+  repair_design
   detailed_placement
   check_placement -verbose
   if {$repair_incremental} {
