@@ -43,7 +43,7 @@ set advance_launch 1
 set launch_min_endpoints 5
 set launch_max_advance 60.0
 set launch_margin 10.0
-set launch_window 45.0
+set launch_window 30.0
 set launch_least_advance 10.0
 set launch_buffer_delay 60.0
 # The platform's resistance and capacitance of M2 to M7 are scaled by this

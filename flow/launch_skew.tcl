@@ -12,9 +12,10 @@
 # branch of the tree, so that it is clocked up to launch_max_advance ps
 # earlier. The walk up the branch passes buffers only, never a clock gate,
 # so no register leaves its gate. A register is never clocked earlier than
-# launch_window ps before the mean arrival of the clock's registers, which
-# keeps port registers inside the clocks check's window (5% of the period
-# on this kit) with room for the other corners.
+# launch_window ps before the mean arrival of the clock's registers, since
+# the clocks check holds registers on port paths near that mean (on this
+# kit within 5% of the period or 30 ps, as its help gives it; the flow takes
+# the tighter reading).
 #
 # Figures are in the SDC's units (ps), at the slow corner, on the
 # parasitics in force when it is called.

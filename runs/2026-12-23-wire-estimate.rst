@@ -1,0 +1,59 @@
+Wire estimate matched to global routing, earlier launch clocks
+===============================================================
+
+Commits of the flow: 4a57f3e for the global route of the tree of runs/2026-12-23-stacked-gap.rst, and c705a9c for the rebuild from placement. Thread counts: 14 for that global route, 10 for the rebuild.
+
+Global route of the tree stage's database
+------------------------------------------
+
+The global-route stage of runs/2026-12-23-stacked-gap.rst had not ended when that session stopped. Its setup repair had worked the total negative slack of every violating endpoint (``setup_repair_tns`` 100): the worst slack was at -87.5 ps by its 360th iteration and at -86.1 ps after 3,370, an hour later. Commit 4a57f3e gives global routing a share of its own (``grt_repair_tns``, 20%), and the stage ran again on the same tree stage's database (``make grt THREADS=14``, 12:46 to 14:33)::
+
+    grt: non-default rules taken off 592 nets
+    grt: 8 SRAM clock pins buffered
+    clock leaves: 14 nets with a clock pin over 60.0 ps, 2 clock gates sized up, 17 buffers added
+    grt: overflow 0
+    grt: first route: setup WNS -235.5 ps, TNS -104425.2 ps (SS), hold WNS -41.4 ps (FF)
+    [INFO RSZ-0099] Repairing 279 out of 1398 (20.00%) violating endpoints...
+    [INFO RSZ-0046] Found 906 endpoints with hold violations.
+    [INFO GRT-0009] rerouting 5173 nets.
+    grt: overflow 0
+    grt: setup WNS -135.8 ps, TNS -48327.6 ps (SS), hold WNS -0.4 ps (FF), 9.4 ps (SS)
+    Design area 28128 um^2 63% utilization.
+
+The setup repair again reached -87.5 ps, on ``u_return.pick_entry[0]``; hold repair, legalization and the routing of the 5,173 changed nets then lost 48 ps. The worst path at the end (``6_grt_setup.rpt``) runs from ``nt_addr[30]`` into ``u_read_table.state_q[14][3]``: its launch clock arrives at 540.8 ps and its capture clock at 436.2 ps. The launch clock passes ``clkbuf_leaf_3_clk_free`` (91.3 ps into 29 fF) and ``clock_leaf_238419``, one of the buffers that ``flow/clock_leaves.tcl`` puts over a slow leaf's far sinks (48.8 ps): that mend adds a buffer's delay to the sinks it moves. The data path holds ``place23767``, a BUFx12f whose input slew is 344 ps and whose delay is 174.1 ps. 26 pins were over the 320 ps slew limit at SS at the end, worst 448.4 ps, which the repair's first ``repair_design`` had cleared: setup and hold repair made them.
+
+This global route was outside the entry condition of detailed routing. Its detailed routing was started on six threads beside the rebuild below, only to read the routing of the stacked macros' gap and the clock slews on routed wires.
+
+Wire estimate against global routing
+------------------------------------
+
+The tree stage and placement repair on wires estimated at 1.1 times the platform's figures (``flow/wire_rc.tcl``), a factor set against global routing with the platform's own resistance and capacitance. Global-route parasitics have since been scaled by 1.13 to match extraction (C-13), and the estimate was not moved with them. A scratch session on the tree stage's database (``5_cts.odb`` of runs/2026-12-23-stacked-gap.rst) timed it at SS with the estimate at several factors:
+
+========== ============ ============ ===============
+Factor     Setup WNS    TNS          Hold WNS at FF
+========== ============ ============ ===============
+1.1        -63.4 ps     -9.4 ns      -13.8 ps
+1.2        -111.6 ps    -46.4 ns     -22.1 ps
+1.25       -136.7 ps    -81.0 ns     -27.1 ps
+========== ============ ============ ===============
+
+Its first global route gave -235.5 ps and -104.4 ns. Placement and the tree stage had repaired against about a tenth of the total negative slack that routing then showed. Commit 8bc28e0 sets the factor to 1.25, about 1.1 times 1.13. The worst path of every row is the input port path from ``rr_valid`` into ``en_table_q``; the worst global-route paths are between registers, so the factor is matched on the total.
+
+Earlier launch clocks
+---------------------
+
+Grouped by the register that launches them, the endpoints within 20 ps of a setup miss on the tree stage's estimate (1.1) come mostly from a few registers: 390 of 535 from ``ret_entry[4]`` (the returning read's entry index, which the read table decodes for each of its 64 entries), 53 from ``nt_valid``, 38 from ``nt_addr[24]``, 18 from ``result_entry[5]``. ``ret_entry[4]`` was clocked at 476.5 ps, behind a split leaf gate and two balancing buffers after it, and the read-table registers that capture its paths at about 434 ps. Its own inputs had 208.2 ps of setup slack.
+
+``flow/launch_skew.tcl`` clocks such a register earlier: one that launches at least five violating endpoints, with setup slack at its own inputs, gets a clock buffer of its own fed from a net further up its branch of the tree. The walk up the branch passes buffers only, so no register leaves its clock gate, and no register is clocked earlier than 30 ps before the mean arrival of its clock's registers, since the clocks check holds registers on port paths within 5% of the period or 30 ps of that mean on this kit and the flow takes the tighter reading. Two trials (both with 45 ps) in scratch sessions on the tree stage's database:
+
+- estimate at 1.1, buffer among its registers: 5 registers under 4 buffers. ``ret_entry[4]`` and ``ret_entry[5]`` came 20.9 ps earlier, but the buffer's branch loaded the balancing chain that it hangs from, and the leaf's other four ``ret_entry`` registers came 11.4 ps later; TNS went from -9.4 to -10.1 ns.
+- estimate at 1.25, buffer beside the driver of the net it hangs from: 20 registers under 13 buffers; TNS from -81.0 to -75.3 ns, hold at FF from -27.1 to -33.5 ps (for hold repair). The registers came 40 to 69 ps after the arrival at their tap net, which the walk now reckons at 60 ps.
+
+The global-route stage runs it on global-route parasitics inside its incremental repair session, ahead of setup repair (``advance_launch`` in ``flow/config_route.tcl``), and repairs slews once more after hold repair.
+
+Rebuild from placement
+----------------------
+
+``make grt THREADS=10`` in a second checkout at commit c705a9c, with synthesis, floorplan and power grid taken from this build (their inputs are unchanged).
+
+Placement (43 minutes) ended at setup WNS -68.1 ps and TNS -37.8 ns at SS on the new estimate, with 123,801 instances and 60% utilization, against -90.3 ps and -43.2 ns on the old estimate (122,258 instances). Scan stitching left -76.7 ps and -50.7 ns.
