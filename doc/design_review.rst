@@ -203,3 +203,13 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - The balancing of the tree placed each delay chain at its load, so a tree buffer in the die's centre drove twelve chain heads spread over the die (654 um of guides); on global-route parasitics their slews reached 592 ps at FF and the first route's hold was -227.2 ps at FF where the tree's estimate had given +9.6 ps. No check read those pins, since the clocks check reads register and SRAM pins only.
      - Each chain stands beside the driver of its load's net, so the driver's net stays short and the chain's last buffer drives the wire to its load alone (flow/clock_balance.tcl).
      - runs/2026-12-23-stacked-gap.rst: the scratch first route and the tree stage run again with the change.
+   * - C-17
+     - high
+     - Placement and the tree stage repaired on wires estimated at 1.1 times the platform's figures, a factor set against global routing before its parasitics were scaled by 1.13 to match extraction (C-13). On the tree stage's database the estimate gave TNS -9.4 ns at SS where the first global route gave -104.4 ns, so global-route repair started from -235.5 ps and ended at -135.8 ps.
+     - Wires estimated at 1.25 times the platform's figures (flow/wire_rc.tcl), about 1.1 times 1.13; the estimate at 1.25 gave -81.0 ns on the same database.
+     - runs/2026-12-23-wire-estimate.rst: the estimate at 1.1, 1.2 and 1.25 against the first global route, and the rebuild from placement with the new factor (placement -68.1 ps, TNS -37.8 ns, against -90.3 ps and -43.2 ns).
+   * - C-18
+     - medium
+     - A few registers launch most setup misses and are clocked late in their branch: 390 of the 535 endpoints within 20 ps of a miss on the tree's estimate start at ``ret_entry[4]``, clocked at 476.5 ps behind a split leaf gate and two balancing buffers, while the read-table registers that capture them are clocked at about 434 ps. The far-sink buffers of flow/clock_leaves.tcl add a buffer's delay to the registers that they move (the worst global-route path of commit 4a57f3e launches 104.6 ps after its capture).
+     - At global route, a register that launches at least five misses and has input slack to spare gets a clock buffer of its own fed from further up its branch, without passing a clock gate and never more than 30 ps before the mean arrival (flow/launch_skew.tcl).
+     - runs/2026-12-23-wire-estimate.rst: scratch trials on the tree stage's database (TNS -81.0 to -75.3 ns on the estimate at 1.25); the global-route stage of the rebuild runs it.

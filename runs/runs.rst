@@ -6,6 +6,16 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-23   c705a9c   scan chains  -76.7    -50.7    +15.7    not run    not                 2026-12-23-wire-estimate.rst
+                       (estimate                                          run
+                       1.25)
+2026-12-23   c705a9c   placement    -68.1    -37.8    +15.7    not run    not    26,762       2026-12-23-wire-estimate.rst
+                       (estimate                                          run
+                       1.25)
+2026-12-23   4a57f3e   global       -135.8   -48.3    -0.4     0          not    28,128       2026-12-23-wire-estimate.rst
+                       route,                                             run
+                       after
+                       repair
 2026-12-23   2afd394   global       -235.5   -104.4   -41.4    0          not                 2026-12-23-stacked-gap.rst
                        route, 1st,                                        run
                        chains at
