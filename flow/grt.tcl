@@ -137,6 +137,10 @@ if {$repair_at_global_route} {
   # nets are routed when the incremental session ends
   if {$advance_launch} {
     source flow/launch_skew.tcl
+    # insert_buffer legalizes each new buffer through the detailed placer,
+    # which must hold the rows first (it stopped on a floating-point
+    # exception in a trial without)
+    detailed_placement
     lassign [advance_launch_clocks] planned buffers
     puts "grt: $planned registers clocked earlier through $buffers new clock buffers"
     estimate_parasitics -global_routing
