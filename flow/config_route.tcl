@@ -29,7 +29,8 @@ set repair_at_global_route 1
 # ECO stage repairs setup again on extracted parasitics.
 set grt_repair_tns 20
 # Earlier clocks for registers that launch at least launch_min_endpoints
-# setup misses at SS on global-route parasitics (see flow/launch_skew.tcl):
+# setup misses at SS on the placement's wire estimate, before the first
+# global route (see flow/launch_skew.tcl):
 # at most launch_max_advance ps earlier, by as much as the worst miss plus
 # launch_margin, no more than the register's own input slack less
 # launch_margin, and never more than launch_window ps before the mean

@@ -68,6 +68,23 @@ if {$mend_clock_leaves} {
   estimate_parasitics -placement
 }
 
+# earlier clocks for the registers that launch many setup misses (see
+# flow/launch_skew.tcl), on the placement's wire estimate at SS, so that
+# the first routing routes the new buffers' nets. In a trial inside the
+# repair's incremental routing session, on the global route of commit
+# 4a57f3e, the incremental routing that followed stopped with congestion
+# (GRT-0116). insert_buffer legalizes each new buffer through the detailed
+# placer, which must hold the rows first (it stopped on a floating-point
+# exception in another trial without).
+if {$advance_launch} {
+  source flow/launch_skew.tcl
+  detailed_placement
+  lassign [advance_launch_clocks] planned buffers
+  puts "grt: $planned registers clocked earlier through $buffers new clock buffers"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # global_route stops on overflow by itself; its total is taken from the
 # final congestion table, and a table that can't be read stops the stage too
 proc route_globally {args} {
@@ -132,20 +149,6 @@ if {$repair_at_global_route} {
     global_route -start_incremental
   }
   estimate_parasitics -global_routing
-  # earlier clocks for the registers that launch many setup misses (see
-  # flow/launch_skew.tcl), on global-route parasitics; the new buffers'
-  # nets are routed when the incremental session ends
-  if {$advance_launch} {
-    source flow/launch_skew.tcl
-    # insert_buffer legalizes each new buffer through the detailed placer,
-    # which must hold the rows first (it stopped on a floating-point
-    # exception in a trial without)
-    detailed_placement
-    lassign [advance_launch_clocks] planned buffers
-    puts "grt: $planned registers clocked earlier through $buffers new clock buffers"
-    estimate_parasitics -global_routing
-    report_grt_timing "after earlier launch clocks"
-  }
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns -verbose
 

@@ -49,7 +49,9 @@ Grouped by the register that launches them, the endpoints within 20 ps of a setu
 - estimate at 1.1, buffer among its registers: 5 registers under 4 buffers. ``ret_entry[4]`` and ``ret_entry[5]`` came 20.9 ps earlier, but the buffer's branch loaded the balancing chain that it hangs from, and the leaf's other four ``ret_entry`` registers came 11.4 ps later; TNS went from -9.4 to -10.1 ns.
 - estimate at 1.25, buffer beside the driver of the net it hangs from: 20 registers under 13 buffers; TNS from -81.0 to -75.3 ns, hold at FF from -27.1 to -33.5 ps (for hold repair). The registers came 40 to 69 ps after the arrival at their tap net, which the walk now reckons at 60 ps.
 
-The global-route stage runs it on global-route parasitics inside its incremental repair session, ahead of setup repair (``advance_launch`` in ``flow/config_route.tcl``), and repairs slews once more after hold repair.
+A third trial ran it on the global route of commit 4a57f3e, inside an incremental routing session as the repair does, with the walk at 60 ps and the window at 30 ps: 10 registers under 5 buffers (``nt_addr[30]``, ``nt_addr[28]``, ``nt_addr[14]`` and ``nt_addr[29]`` on one, ``ret_entry[4]``, ``ret_entry[3]`` and ``ret_meta`` on another). With the new buffers' nets estimated, setup went from -135.8 to -85.8 ps and TNS from -48.2 to -37.8 ns at SS, hold at FF from -0.4 to -25.6 ps, before any repair. The incremental routing after it stopped with congestion (GRT-0116), and the first start of that trial stopped on a floating-point exception in the detailed placer inside ``insert_buffer``, as the placer did not yet hold the rows.
+
+The global-route stage therefore runs it before its first routing, on the placement's wire estimate at 1.25, after the detailed placer has taken the rows (``advance_launch`` in ``flow/config_route.tcl``), and it repairs slews once more after hold repair.
 
 Rebuild from placement
 ----------------------
