@@ -19,6 +19,15 @@ set mend_clock_leaves 1
 set clock_leaf_slew 60.0
 set clock_leaf_group 25.0
 
+# Options of every global routing, incremental ones too (each call sets
+# them again, and -resistance_aware is off unless given). The router gives
+# the critical nets' share of its layer assignment to low-resistance
+# layers. On the tree stage's database of runs/2026-12-23-wire-estimate.rst
+# the first route gave setup WNS -192.7 ps, TNS -95.9 ns at SS and hold
+# -42.4 ps at FF without them, and -40.9 ps, -6.5 ns and -31.9 ps with
+# these, both without overflow.
+set grt_options {-critical_nets_percentage 10 -resistance_aware}
+
 # Repair on global-route parasitics (see flow/grt.tcl)
 set repair_at_global_route 1
 # Share of the violating endpoints, in percent, whose total negative slack

@@ -110,7 +110,7 @@ switch -- $step {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    global_route -start_incremental
+    global_route -start_incremental {*}$grt_options
     # slow clock leaves mended on the extracted parasitics too (see
     # flow/clock_leaves.tcl); the placer must hold the rows first
     if {$mend_clock_leaves} {
@@ -177,7 +177,7 @@ switch -- $step {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental
+    global_route -end_incremental {*}$grt_options
     puts "eco: round $round, [llength $changed] cells added or changed, [dict size $nets] nets to route again"
     dict set result changed [llength $changed]
     dict set result nets [dict size $nets]

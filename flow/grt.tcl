@@ -89,7 +89,7 @@ if {$advance_launch} {
 # final congestion table, and a table that can't be read stops the stage too
 proc route_globally {args} {
   utl::teeStringBegin
-  set failed [catch {global_route -verbose {*}$args} message]
+  set failed [catch {global_route -verbose {*}$::grt_options {*}$args} message]
   set log [utl::teeStringEnd]
   if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log -> overflow]} {
     set overflow "unknown"
@@ -146,7 +146,7 @@ if {$balance_at_global_route} {
 # routing (repair_incremental 0) is the fallback.
 if {$repair_at_global_route} {
   if {$repair_incremental} {
-    global_route -start_incremental
+    global_route -start_incremental {*}$grt_options
   }
   estimate_parasitics -global_routing
   repair_design

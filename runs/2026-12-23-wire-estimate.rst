@@ -59,3 +59,19 @@ Rebuild from placement
 ``make grt THREADS=10`` in a second checkout at commit c705a9c, with synthesis, floorplan and power grid taken from this build (their inputs are unchanged).
 
 Placement (43 minutes) ended at setup WNS -68.1 ps and TNS -37.8 ns at SS on the new estimate, with 123,801 instances and 60% utilization, against -90.3 ps and -43.2 ns on the old estimate (122,258 instances). Scan stitching left -76.7 ps and -50.7 ns.
+
+The tree stage (14:12 to 15:57) ended at setup WNS -83.9 ps and TNS -36.8 ns at SS on the new estimate, hold +9.0 ps at FF and +13.1 ps at SS, with 4,371 hold buffers, 132,735 instances and 63% utilization. Balancing added 1,017 and 1,128 buffers in its two passes. Its setup repair worked 2,216 violating endpoints for about 80 minutes. The ``clk`` registers are clocked 431.2 to 521.9 ps after the pin at SS (mean 479.2, spread 90.7 ps) and 253.4 to 317.8 ps at FF (spread 64.4 ps).
+
+The global-route stage then (``make grt``, from 15:57)::
+
+    grt: non-default rules taken off 560 nets
+    grt: 8 SRAM clock pins buffered
+    clock leaves: 20 nets with a clock pin over 60.0 ps, 0 clock gates sized up, 25 buffers added
+    grt: 3 registers clocked earlier through 3 new clock buffers
+    grt: overflow 0
+    grt: first route: setup WNS -192.7 ps, TNS -95919.9 ps (SS), hold WNS -42.4 ps (FF)
+
+After the tree's repair on the new estimate only three registers launched five misses or more on it. The first route is 42.8 ps and 8.5 ns better than that of the old tree (-235.5 ps, -104.4 ns), but its TNS is still 2.6 times the tree stage's own figure on the new estimate: the paths that repair fixed on estimated wires come out slower on routes.
+
+The detailed routing of the global route of commit 4a57f3e, started on six threads beside this rebuild, was stopped after 1 h 20 min while still in its first iteration (36.5 GB), to free memory for the global-route trials below.
+
