@@ -211,5 +211,10 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-18
      - medium
      - A few registers launch most setup misses and are clocked late in their branch: 390 of the 535 endpoints within 20 ps of a miss on the tree's estimate start at ``ret_entry[4]``, clocked at 476.5 ps behind a split leaf gate and two balancing buffers, while the read-table registers that capture them are clocked at about 434 ps. The far-sink buffers of flow/clock_leaves.tcl add a buffer's delay to the registers that they move (the worst global-route path of commit 4a57f3e launches 104.6 ps after its capture).
-     - At global route, a register that launches at least five misses and has input slack to spare gets a clock buffer of its own fed from further up its branch, without passing a clock gate and never more than 30 ps before the mean arrival (flow/launch_skew.tcl).
-     - runs/2026-12-23-wire-estimate.rst: scratch trials on the tree stage's database (TNS -81.0 to -75.3 ns on the estimate at 1.25); the global-route stage of the rebuild runs it.
+     - Before the first global route, a register that launches at least five misses on the placement's estimate and has input slack to spare gets a clock buffer of its own fed from further up its branch, without passing a clock gate and never more than 30 ps before the mean arrival (flow/launch_skew.tcl).
+     - runs/2026-12-23-wire-estimate.rst: scratch trials on the tree stage's database (TNS -81.0 to -75.3 ns on the estimate at 1.25) and on the global route of commit 4a57f3e (-135.8 to -85.8 ps before repair); the rebuild's global-route stage moved 3 registers.
+   * - C-19
+     - high
+     - Global routing placed critical nets on whatever layer had room, M2 and M3 among them, whose resistance is several times that of the layers above: on the rebuilt tree the first route gave setup WNS -192.7 ps and TNS -95.9 ns at SS, and a buffer on the worst path of commit 4a57f3e took 174.1 ps.
+     - Every global routing, the incremental sessions of the repair and the ECO included, runs with ``-critical_nets_percentage 10 -resistance_aware`` (``grt_options`` in flow/config_route.tcl).
+     - runs/2026-12-23-wire-estimate.rst: first route -40.9 ps and -6.5 ns with the options on the same database; after repair +0.2 ps, TNS 0, hold +8.1 ps at FF. Extraction of its detailed routing is still to come.

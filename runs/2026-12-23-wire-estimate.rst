@@ -1,7 +1,7 @@
 Wire estimate matched to global routing, earlier launch clocks
 ===============================================================
 
-Commits of the flow: 4a57f3e for the global route of the tree of runs/2026-12-23-stacked-gap.rst, and c705a9c for the rebuild from placement. Thread counts: 14 for that global route, 10 for the rebuild.
+Commits of the flow: 4a57f3e for the global route of the tree of runs/2026-12-23-stacked-gap.rst; c705a9c for the rebuild's placement and tree stage (their inputs are the same at c5f4af7); 0f20dbe for its first global route and c5f4af7 for its second. Thread counts: 14 for the global route of 4a57f3e, 10 for the rebuild, 4 for the scratch trials.
 
 Global route of the tree stage's database
 ------------------------------------------
@@ -62,7 +62,7 @@ Placement (43 minutes) ended at setup WNS -68.1 ps and TNS -37.8 ns at SS on the
 
 The tree stage (14:12 to 15:57) ended at setup WNS -83.9 ps and TNS -36.8 ns at SS on the new estimate, hold +9.0 ps at FF and +13.1 ps at SS, with 4,371 hold buffers, 132,735 instances and 63% utilization. Balancing added 1,017 and 1,128 buffers in its two passes. Its setup repair worked 2,216 violating endpoints for about 80 minutes. The ``clk`` registers are clocked 431.2 to 521.9 ps after the pin at SS (mean 479.2, spread 90.7 ps) and 253.4 to 317.8 ps at FF (spread 64.4 ps).
 
-The global-route stage then (``make grt``, from 15:57)::
+The global-route stage of commit 0f20dbe then (``make grt``, from 15:57)::
 
     grt: non-default rules taken off 560 nets
     grt: 8 SRAM clock pins buffered
@@ -74,4 +74,35 @@ The global-route stage then (``make grt``, from 15:57)::
 After the tree's repair on the new estimate only three registers launched five misses or more on it. The first route is 42.8 ps and 8.5 ns better than that of the old tree (-235.5 ps, -104.4 ns), but its TNS is still 2.6 times the tree stage's own figure on the new estimate: the paths that repair fixed on estimated wires come out slower on routes.
 
 The detailed routing of the global route of commit 4a57f3e, started on six threads beside this rebuild, was stopped after 1 h 20 min while still in its first iteration (36.5 GB), to free memory for the global-route trials below.
+
+Global routing of critical nets on low-resistance layers
+--------------------------------------------------------
+
+The worst paths on global routes were slower than on the estimate by far more than their wire lengths explain: a BUFx12f on the worst path of commit 4a57f3e took 174.1 ps. The router's layer assignment puts a net wherever capacity allows, and M2 and M3 have several times the resistance of the layers above. Two scratch runs of the global-route stage up to its first route, on the rebuild's tree stage database with the flow of commit 0f20dbe, four threads each:
+
+================================================== ============ ============ ============== =========
+Options of ``global_route``                        Setup WNS    TNS          Hold WNS at FF Overflow
+================================================== ============ ============ ============== =========
+none (as the flow)                                 -192.7 ps    -95.9 ns     -42.4 ps       0
+``-critical_nets_percentage 10 -resistance_aware`` -40.9 ps     -6.5 ns      -31.9 ps       0
+================================================== ============ ============ ============== =========
+
+The first equals the stage's own first route on ten threads. The worst path with the options ends at ``u_read_table.wait_owner_q[32][2]``. Commit c5f4af7 gives every global routing these options (``grt_options`` in ``flow/config_route.tcl``), the incremental sessions of the repair and of the ECO stage too, since each call of ``global_route`` sets them again. The first run of the stage with the old options was stopped in its hold repair.
+
+The global-route stage of commit c5f4af7 (``make grt THREADS=10``, 16:40 to 17:11)::
+
+    grt: non-default rules taken off 560 nets
+    grt: 8 SRAM clock pins buffered
+    grt: 3 registers clocked earlier through 3 new clock buffers
+    grt: overflow 0
+    grt: first route: setup WNS -40.9 ps, TNS -6536.1 ps (SS), hold WNS -31.9 ps (FF)
+    [INFO RSZ-0099] Repairing 100 out of 504 (20.00%) violating endpoints...
+    [INFO RSZ-0046] Found 273 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 287 hold buffers.
+    grt: overflow 0
+    grt: 0 nets break the antenna rules
+    grt: setup WNS 0.2 ps, TNS 0.0 ps (SS), hold WNS 8.1 ps (FF), 15.3 ps (SS)
+    Design area 28086 um^2 63% utilization.
+
+This is inside the entry condition of detailed routing (setup within about 20 ps at SS, hold within about 10 ps at FF, no overflow). Four pins stay over the 320 ps slew limit at SS: the scan-enable input of ``clone_1__192645__split1`` (351.7 ps) and three ``scan_out_driver`` outputs (up to 336.3 ps), left to the ECO stage's ``repair_design``. Detailed routing of this global route (``make route THREADS=10``) started at 17:12; its figures are not in this record.
 

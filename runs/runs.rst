@@ -6,6 +6,19 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-23   c5f4af7   global       +0.2     0.0      +8.1     0          not    28,086       2026-12-23-wire-estimate.rst
+                       route,                                             run
+                       after
+                       repair
+2026-12-23   c5f4af7   global       -40.9    -6.5     -31.9    0          not                 2026-12-23-wire-estimate.rst
+                       route, 1st,                                        run
+                       critical
+                       nets
+2026-12-23   0f20dbe   global       -192.7   -95.9    -42.4    0          not                 2026-12-23-wire-estimate.rst
+                       route, 1st                                         run
+2026-12-23   c705a9c   clock tree   -83.9    -36.8    +9.0     not run    not    28,051       2026-12-23-wire-estimate.rst
+                       (estimate                                          run
+                       1.25)
 2026-12-23   c705a9c   scan chains  -76.7    -50.7    +15.7    not run    not                 2026-12-23-wire-estimate.rst
                        (estimate                                          run
                        1.25)

@@ -12,18 +12,20 @@ The design is not signed off. The RTL is frozen at commit 0738087, and the outli
 
 Detailed routing has now run to its end on the global route of the incremental repair (runs/2026-12-23-routing-and-eco.rst): 72,465 violations after its first iteration, 4 from iteration 20 on, stopped after iteration 22 (3 hours 13 minutes on ten threads, 41.8 GB). Three of the four lie where the floorplan abutted the stacked macros: the upper macro's lowest pin touches the obstruction of the one below, and no route can clear it. Timed on extracted parasitics, that routing gives setup WNS -156.8 ps at SS (TNS -69.8 ns), where global routing had given -29.3 ps: its parasitics were about a tenth lighter than extraction. The first ECO round on it was killed by the kernel at 49 GB, with the router and the timing graph in one session; with its steps in sessions of their own, the round's routing of 1,972 nets again left 26,628 violations after its first iteration, and had not ended when these figures were written. A scratch sign-off of the routed database without ECO (not a sign-off of the design) found LVS, DRC on its 96 windows, the rtl and structure checks, IR drop and the port buffers passing, and setup, hold in both modes, clock and data slew and the four routing markers failing.
 
-The flow has since been changed at two of those causes (commit 0c73398): global-route parasitics are scaled by 1.13 (700 near-critical endpoints then came within 2.3 ps of their extracted slack on average, against 62.2 ps), and the ECO stage runs each step in an OpenROAD session of its own. The stacked macros now stand two rows apart, and the floorplan check passes a gap under 14 um only where no row reaches into it (a blocked gap, as the plan allows). The flow was built again from synthesis on (runs/2026-12-23-stacked-gap.rst, commits a036bc6 to 2afd394). Three clock-tree faults were found on the way and mended in the flow: each SRAM clock pin (25 fF) now has a buffer of its own, slow clock leaves put their far sinks under buffers of their own, and the balancing chains stand beside the driver of their load's net, where before one tree buffer drove twelve chain heads spread over the die (hold -227.2 ps at FF on the first global route; -41.4 ps with the change). The tree's non-default rules come off before global routing, which had stopped with GRT-0229 in its repair. On the rebuilt tree, global routing's repair was at -87.5 ps at SS when these figures were written, outside the entry condition of detailed routing, so no routed database of this flow exists yet. Each open item stands in `signoff/pending` with its figure.
+The flow has since been changed at several causes, and built again from synthesis and then from placement (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst). Global-route parasitics are scaled by 1.13 to match extraction, and the ECO stage runs each step in an OpenROAD session of its own (commit 0c73398). The stacked macros stand two rows apart, in a gap that the floorplan check passes only where no row reaches into it. Each SRAM clock pin has a clock buffer of its own, slow clock leaves put their far sinks under buffers of their own, the balancing chains stand beside the driver of their load's net, and the tree's non-default rules come off before global routing (a036bc6 to 2afd394). Placement and the tree stage now estimate wires at 1.25 times the platform's figures, since the old factor, set before the global-route scale, gave a tenth of the routes' total negative slack; registers that launch many misses are clocked earlier through a clock buffer of their own; and every global routing gives its critical tenth of nets low-resistance layers, which took the first route from -192.7 to -40.9 ps at SS (commits 8bc28e0 to c5f4af7).
+
+On that flow, global routing after repair gives setup WNS +0.2 ps and TNS 0 at SS and hold +8.1 ps at FF, without overflow (commit c5f4af7): inside the entry condition of detailed routing for the first time. Its detailed routing had started when these figures were written, so the ECO stage, extraction and the sign-off run of this flow are still to come, and the extracted figures in the table below are those of the older routing of commit 3ed9818. Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -36.9 ps on wires estimated 1.1 times the platform's figures (-0.7 ps at 1.0, commit c81807a) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| Core clock at SS, after the tree | 1.25 ns | -37.8 ps after repair, on wires estimated 1.1 times the platform's figures | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| Core clock at SS, global route | 1.25 ns | -29.3 ps, TNS -2.7 ns, after repair in an incremental routing session (open); -74.4 ps with a fresh routing after the repair (021a1d1, ec4d433) | runs/2026-12-22-global-route-repair.rst | 261a25a (trial on the tree of ecc1801) |
-| Hold at FF, global route | no violation | +9.9 ps after repair | runs/2026-12-22-global-route-repair.rst | 261a25a (trial on the tree of ecc1801) |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -68.1 ps, TNS -37.8 ns, on wires estimated 1.25 times the platform's figures (open) | runs/2026-12-23-wire-estimate.rst | c705a9c |
+| Core clock at SS, after the tree | 1.25 ns | -83.9 ps, TNS -36.8 ns, after repair on wires estimated 1.25 times the platform's figures | runs/2026-12-23-wire-estimate.rst | c705a9c |
+| Core clock at SS, global route | 1.25 ns | +0.2 ps, TNS 0, after repair, critical nets on low-resistance layers | runs/2026-12-23-wire-estimate.rst | c5f4af7 |
+| Hold at FF, global route | no violation | +8.1 ps after repair (+15.3 ps at SS) | runs/2026-12-23-wire-estimate.rst | c5f4af7 |
 | Clock slew at TT | at most 60 ps | 146 of 16,981 clock pins over, worst 138.7 ps, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Data slew at SS | at most 320 ps | 302 pins over, worst 447 ps, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
-| Hold at FF, after the tree | no violation | +9.9 ps, 5,162 hold buffers | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
-| `clk` insertion at SS, after the tree | under half the period | 449.2 to 518.3 ps, spread 69.1 ps on estimated wires (aim 40 ps, open) | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Hold at FF, after the tree | no violation | +9.0 ps, 4,371 hold buffers | runs/2026-12-23-wire-estimate.rst | c705a9c |
+| `clk` insertion at SS, after the tree | under half the period | 431.2 to 521.9 ps, spread 90.7 ps on estimated wires (64.4 ps at FF; aim 40 ps, open) | runs/2026-12-23-wire-estimate.rst | c705a9c |
 | Setup at SS, extracted | no violation | -156.8 ps, TNS -69.8 ns, 1,218 endpoints, routed database before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Hold at FF, extracted, functional | no violation | -3.4 ps, 3 endpoints, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Hold in shift, extracted | no violation | -49.9 ps at SS, 14 endpoints from the `scan_in` ports, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
@@ -37,18 +39,18 @@ The flow has since been changed at two of those causes (commit 0c73398): global-
 | Testbench runs | all pass | 16 of 16 items | runs/2026-12-21-mutants.rst | ee6801b |
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-21-mutants.rst | ee6801b |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | runs/2026-12-21-mutants.rst | ee6801b |
-| Cells | 100,000, up to 1.5 times synthesized | 106,689 synthesized, 130,075 instances after the tree | runs/2026-12-22-global-route-timing.rst | 021a1d1 |
+| Cells | 100,000, up to 1.5 times synthesized | 106,689 synthesized, 132,735 instances after the tree | runs/2026-12-23-wire-estimate.rst | c705a9c |
 | Outline | frozen, 45,700 to 45,710 um2 | 270.432 x 169.020 um, 56.3% starting utilization | runs/2026-12-22-clock-gates.rst | c81807a |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
 | SLVT instances | none | none in the final netlist of the pass (`make check-slvt`) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. On the routed database of runs/2026-12-23-routing-and-eco.rst, a scratch run of `signoff` passed LVS, DRC on its 96 windows, IR drop, port buffers and the rtl and structure checks; they are closed for that routing only, since the flow must be built again.
 
-Open: the routing of the two-row gap between stacked macros (C-12), setup at global routing on the rebuilt tree, the clock-tree mends measured on a routed database (C-15, C-16), the new flow's run (scaled global-route parasitics, shift-path hold repair), its first complete ECO stage, extracted setup (-156.8 ps before ECO), hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (69.1 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: the detailed routing of the new flow's global route (commit c5f4af7) and with it the routing of the two-row gap between stacked macros (C-12), the clock-tree mends measured on a routed database (C-15, C-16), the earlier launch clocks (C-18) and the shift-path hold repair on extracted parasitics, the first complete ECO stage, extracted setup (-156.8 ps before ECO), hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (90.7 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=12` takes about 90 minutes from an empty build folder. `make route THREADS=10` then takes about 3 hours 15 minutes at a peak of 42 GB, so nothing else of size can run beside it; a full `signoff run` took 42 minutes (runs/2026-12-23-routing-and-eco.rst).
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=10` takes about 3 hours 10 minutes from an empty build folder: synthesis, floorplan and grid 5 minutes, placement 43, scan 2, the tree stage 1 hour 45 minutes, global routing 31 (runs/2026-12-23-wire-estimate.rst). `make route THREADS=10` then takes about 3 hours 15 minutes at a peak of 42 GB, so nothing else of size can run beside it; a full `signoff run` took 42 minutes (runs/2026-12-23-routing-and-eco.rst).
 
 | Target | Does |
 |---|---|
