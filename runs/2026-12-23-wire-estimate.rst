@@ -104,7 +104,7 @@ The global-route stage of commit c5f4af7 (``make grt THREADS=10``, 16:40 to 17:1
     grt: setup WNS 0.2 ps, TNS 0.0 ps (SS), hold WNS 8.1 ps (FF), 15.3 ps (SS)
     Design area 28086 um^2 63% utilization.
 
-This is inside the entry condition of detailed routing (setup within about 20 ps at SS, hold within about 10 ps at FF, no overflow). Four pins stay over the 320 ps slew limit at SS: the scan-enable input of ``clone_1__192645__split1`` (351.7 ps) and three ``scan_out_driver`` outputs (up to 336.3 ps), left to the ECO stage's ``repair_design``. Detailed routing of this global route (``make route THREADS=10``) started at 17:12. Its first iteration left 63,144 violations after 35 minutes, at a peak of 38.8 GB (72,465 on the routing of runs/2026-12-23-routing-and-eco.rst); the later iterations had not run when this record was written.
+This is inside the entry condition of detailed routing (setup within about 20 ps at SS, hold within about 10 ps at FF, no overflow). Four pins stay over the 320 ps slew limit at SS: the scan-enable input of ``clone_1__192645__split1`` (351.7 ps) and three ``scan_out_driver`` outputs (up to 336.3 ps), left to the ECO stage's ``repair_design``. Detailed routing of this global route (``make route THREADS=10``) started at 17:12. Its first iteration left 63,144 violations after 35 minutes, at a peak of 38.8 GB (72,465 on the routing of runs/2026-12-23-routing-and-eco.rst); the next iterations left 17,606, 14,860, 2,166, 826, 386, 134 and 82 (iteration 7, at 20:11, 3 hours in). The later iterations had not run when this record was written.
 
 runs/grt-critical-nets.png is this global route (``make picture PICTURE_ODB=build/flow/6_grt.odb``, 127,766 cells and 8 macros): standard cells in grey, clock buffers and clock gates in orange, macros outlined. Black areas east of the metadata ways, in the north-east corner and south of the hold macros hold no standard cells; clock cells are densest in the south-west and in the channel between the metadata ways.
 
