@@ -132,7 +132,7 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
      - high
      - The root gates hung on the leaves of one tree over the die, 354 ps after the port, so ``clk`` registers were clocked 699 to 757 ps after it at SS.
      - A trunk from the centre feeds the root gates and the free-running branch, and the builder builds below them.
-     - runs/2026-12-22-clock-tree.rst: 428.6 to 520.2 ps at SS; runs/2026-12-22-global-route-timing.rst: 449.2 to 518.3 ps with the scaled wire estimate. The spread (69.1 ps) is still over the aim of 40 ps.
+     - runs/2026-12-22-clock-tree.rst: 428.6 to 520.2 ps at SS; runs/2026-12-22-global-route-timing.rst: 449.2 to 518.3 ps with the scaled wire estimate. The spread (69.1 ps) is still over the aim of 40 ps. runs/2026-12-23-rebuild-and-route.rst: 431.2 to 521.9 ps at SS with wires estimated at 1.25, 90% of the registers within 35.5 ps and the branches' medians within 18.6 ps; the spread lies in the tails of single branches.
    * - C-3
      - high
      - Chains stitched before the tree hopped between branches, and hold repair left 17,459 buffers and -54.7 ps at FF.
