@@ -14,11 +14,57 @@ set flow_dir $::env(FLOW_DIR)
 set log_dir $flow_dir/logs
 set openroad [list openroad -no_init -exit -threads $::env(THREADS)]
 
+# what each step leaves for the next, besides its result
+proc step_output {name round} {
+  switch -- $name {
+    time {return $::flow_dir/7_eco_$round.spef}
+    repair {return $::flow_dir/7_eco_${round}_repaired.odb}
+    route {return $::flow_dir/7_eco_$round.odb}
+  }
+  return ""
+}
+
+# A step is run again only when the content of its inputs changes: its
+# scripts, the constraints and kit lists, the database and the files that
+# it is given, the round and the thread count. A session that stops in a
+# later round then resumes from the steps that it had finished.
+proc step_key {name round in arguments} {
+  set files [list flow/eco_step.tcl flow/common.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/config.tcl \
+    flow/config_backend.tcl flow/config_route.tcl $::env(SDC_FUNC) $::env(KIT_TCL) $in]
+  foreach {key value} $arguments {
+    if {[file isfile $value]} {
+      lappend files $value
+    }
+  }
+  set sums [exec sha256sum {*}$files]
+  return [lindex [exec sha256sum << "$name $round $::env(THREADS) $arguments\n$sums"] 0]
+}
+
 # one step: its log, its "eco:" lines echoed, its result dict returned
 proc step {name round in args} {
   set log $::log_dir/7_eco_${round}_$name.log
   set result $::flow_dir/7_eco_${round}_$name.result
-  file delete -force $result
+  set hash [step_key $name $round $in $args]
+  set output [step_output $name $round]
+  if {$output ne "" && [file exists $result] && [file exists $result.key] && [file exists $output]} {
+    set channel [open $result.key]
+    set old [string trim [read $channel]]
+    close $channel
+    if {$old eq $hash} {
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+      foreach line [regexp -all -inline -line {^eco: .*$} $text] {
+        puts $line
+      }
+      puts "eco: round $round, step $name taken from its earlier run, whose inputs are unchanged"
+      set channel [open $result]
+      set values [read $channel]
+      close $channel
+      return $values
+    }
+  }
+  file delete -force $result $result.key
   set ::env(ECO_STEP) $name
   set ::env(ECO_ROUND) $round
   set ::env(ECO_IN) $in
@@ -37,6 +83,9 @@ proc step {name round in args} {
     puts [join [lrange [split [string trim $text] \n] end-19 end] \n]
     error "eco: step $name of round $round failed, see $log"
   }
+  set channel [open $result.key w]
+  puts $channel $hash
+  close $channel
   set channel [open $result]
   set values [read $channel]
   close $channel
@@ -87,7 +136,18 @@ while {$round < $eco_rounds} {
   set channel [open $nets_file w]
   puts $channel $nets
   close $channel
-  set repair [step repair $round $database ECO_SPEF $flow_dir/7_eco_[expr {$round - 1}].spef ECO_NETS $nets_file]
+  # A repair that stops after the first round leaves the last routed round
+  # standing, since nothing of it has been written to that round's database.
+  # Round 2's repair in runs/2026-12-23-rebuild-and-route.rst stopped with
+  # RSZ-0074 on the global route of a net that round 1 had cloned.
+  if {[catch {step repair $round $database ECO_SPEF $flow_dir/7_eco_[expr {$round - 1}].spef ECO_NETS $nets_file} repair]} {
+    if {$round == 1} {
+      error $repair
+    }
+    puts "eco: WARNING round $round, the repair stopped ($repair); the database of round [expr {$round - 1}] stands"
+    incr round -1
+    break
+  }
   if {![dict get $repair changed] && ![dict get $repair nets]} {
     puts "eco: round $round changed no cell and routes no net again"
     incr round -1
