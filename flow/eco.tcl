@@ -162,4 +162,7 @@ while {$round < $eco_rounds} {
 
 step report $round $database ECO_SPEF $flow_dir/7_eco_$round.spef
 file copy -force $database $flow_dir/7_eco.odb
+# the copy keeps the round's date, which make would read as older than the
+# stage's stamp
+file mtime $flow_dir/7_eco.odb [clock seconds]
 puts "eco: $round rounds, $violations routing violations left, database of round $round"
