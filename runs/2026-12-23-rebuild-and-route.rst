@@ -50,3 +50,70 @@ all                              16,898    447.2     479.1     504.4     431.2 t
 ================================ ========= ========= ========= ========= ==============
 
 Arrivals are in ps after the ``clk`` pin. 90% of the registers lie within 35.5 ps (460.3 to 495.8 ps), and the medians of the branches lie within 18.6 ps of each other. Every branch has 8 to 14 buffers from the pin to a register, and the 32 registers under most of the split leaf clock gates lie within 10 ps of each other. The spread of 90.7 ps comes from the tails of single branches, a few registers at each end, not from one branch against another. The tree stage's structure (root gates in the centre channel, a distribution under each) is therefore not what keeps the spread over the aim of about 40 ps; the far leaves of the larger branches are.
+
+Detailed routing
+----------------
+
+``make route THREADS=14`` (22:33 to 00:01, 1 hour 28 minutes; the router's own time 1 hour 24 minutes, peak 45.2 GB in its second iteration). The counts of violations after each iteration equal those of the detailed routing of the same global route on ten threads (runs/2026-12-23-wire-estimate.rst) as far as that one ran, so the router repeats its result across these thread counts; on ten threads its first iteration had taken 35 minutes and peaked at 38.8 GB, on fourteen 16 minutes and 39.8 GB.
+
+========= ========== ========= ========== ========= ==========
+Iteration Violations Iteration Violations Iteration Violations
+========= ========== ========= ========== ========= ==========
+0         63,144     8         61         16        1
+1         17,606     9         46         17        1
+2         14,860     10        19         18        1
+3         2,166      11        11         19        1
+4         826        12        5          20        1
+5         386        13        5          21        1
+6         134        14        1          22        1
+7         82         15        1
+========= ========== ========= ========== ========= ==========
+
+::
+
+    route: 1 violations after the last iteration
+    route: WARNING 1 routing violations left, see build/flow/reports/7_route_drc.rpt
+    route: 0 nets break the antenna rules
+
+    violation type: Metal Spacing
+        srcs: net:_079282_ net:VSS
+        bbox = (104.0250, 141.4630) - (104.0400, 141.4970) on Layer M3
+
+The one violation left lies between a signal net and a supply rail, on the two-cell net from ``_137631_`` to ``_137632_``, 10 um north of the metadata way ``u_way0``; none lies between the stacked macros, whose gap of two rows (C-12) routed clean, where the routing of runs/2026-12-23-routing-and-eco.rst had left three markers at the abutted macros. Total wire 1,226,077 um and 1,609,874 vias. The ECO stage routes the signal net of the violation again.
+
+runs/route.png is this routing (``make picture PICTURE_ODB=build/flow/7_route.odb``, 127,766 cells and 8 macros): standard cells in grey, clock buffers and clock gates in orange, macros outlined; the stacked macros in the centre and on the east edge stand apart by their gap.
+
+ECO stage
+---------
+
+``make eco THREADS=12`` at commit 83c6261 (00:01 to 01:06), each step an OpenROAD session of its own:
+
+======================================= ========= ========== ========== ========== ==========
+Step                                    Time      Setup WNS  TNS        Hold FF    Hold SS
+======================================= ========= ========== ========== ========== ==========
+round 0, extraction of the routing      5 min     -77.0 ps   -844.4 ps  -6.3 ps    -6.4 ps
+round 1, repair                         4 min
+round 1, detailed routing               49 min
+round 1, extraction                     3 min     -18.8 ps   -454.7 ps  +0.7 ps    +5.9 ps
+round 2, repair                         stopped
+======================================= ========= ========== ========== ========== ==========
+
+Extraction of the routed database gave setup WNS -77.0 ps at SS, but a total of only -0.84 ns over 122 endpoints: global-route parasitics scaled by 1.13 (C-13) and the critical nets on low-resistance layers left far less to the ECO than the routing of runs/2026-12-23-routing-and-eco.rst, which came out at -156.8 ps and -69.8 ns. Round 1's repair fixed 27 slew violations (4 resized, 17 buffers), took setup on the extracted parasitics of the unchanged nets to +0.014 ns (32 resized, 23 of them to a faster threshold voltage, 7 pin swaps, 1 clone) and added 50 hold buffers: 100 cells added or changed and 233 nets to route again, against 809 cells and 1,972 nets on the older routing. Its detailed routing stopped once on a pin without an access point (DRT-1231, ``u_read_table.lanes_q[14][0]``'s scan enable), routed that net again as the step does, and then left 1,601, 238, 81, 19, 18, 18 and 2 violations, holding 2 to its end (38 min 51 s in the router, peak 42.5 GB)::
+
+    violation type: Short
+        srcs: net:net26466 net:net43255
+        bbox = (71.4130, 156.4800) - (71.9390, 156.5120) on Layer M6
+    violation type: Metal Spacing
+        srcs: net:_079282_ net:VSS
+        bbox = (104.0250, 141.4630) - (104.0400, 141.4970) on Layer M3
+
+The spacing violation beside the supply rail is the one that the route stage left, and it stayed where it was after that net's wires were routed again.
+
+Round 2's repair stopped with RSZ-0074: the setup repair could not build a tree from the global route of ``net43263``, the net of the one gate that round 1 had cloned (``clone43269``, a BUFx4 with 11 loads within 6 x 5 um), which it read back reaching 1 of its 11 pins, although the net's guides in the database cover every pin. The stage then failed, so no ``7_eco.odb`` was written. Three scratch runs of round 2's repair step on round 1's database (twelve threads) tried to pass it: a setup repair without rebuffering (``-skip_buffering``) after the stop, ``set_dont_touch`` on the net, and ``set_dont_touch`` on the net and its 12 cells. Each stopped again with RSZ-0074 on the same net, so the repair estimates that net anew from its global route whatever is held, and none of the three was kept.
+
+Commit 1e49e98 changes the stage's driver (``flow/eco.tcl``) in two ways:
+
+- a repair that stops after the first round leaves the last routed round standing, with a warning in the log, since it has written nothing to that round's database; a stop in round 1 still fails the stage;
+- each step is run again only when the content of its inputs changes (its scripts, the constraints and kit lists, its database and files, the round and the thread count), so that a session that stops in a later round resumes from the steps it had finished. A key beside each step's result holds the hash.
+
+The steps of rounds 0 and 1 above had run with the same step script (``flow/eco_step.tcl``) and inputs; their keys were written after them by the driver's own ``step_key``, and the stage ran again from round 2.

@@ -6,6 +6,16 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-23   83c6261   ECO round 1, -18.8    -0.5     +0.7     0          2                   2026-12-23-rebuild-and-route.rst
+                       extracted
+2026-12-23   740e89d   detailed     -77.0    -0.8     -6.3     0          1      28,086       2026-12-23-rebuild-and-route.rst
+                       route,
+                       extracted
+2026-12-23   740e89d   global       +0.2     0.0      +8.1     0          not    28,086       2026-12-23-rebuild-and-route.rst
+                       route,                                             run
+                       after
+                       repair
+                       (rebuild)
 2026-12-23   c5f4af7   global       +0.2     0.0      +8.1     0          not    28,086       2026-12-23-wire-estimate.rst
                        route,                                             run
                        after

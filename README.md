@@ -4,17 +4,17 @@ Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 cha
 
 ![Design after detailed routing](runs/route.png)
 
-Detailed routing of the incremental-repair global route, before the fillers (flow of commit 3ed9818 from the tree stage of a rebuild of commit ecc1801), standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, the hold macros on the east edge, and the read table filling the west half. Drawn by `make picture` (runs/2026-12-23-routing-and-eco.rst).
+Detailed routing of the flow of commit c5f4af7 (`make route THREADS=14` at commit 740e89d, from an empty build folder), before the ECO stage and the fillers, standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, with a gap of two rows between each stacked pair, the hold macros on the east edge, and the read table filling the west half. Drawn by `make picture` (runs/2026-12-23-rebuild-and-route.rst).
 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). No full run of the flow to its final stage has been recorded with `--record`.
 
-Detailed routing has now run to its end on the global route of the incremental repair (runs/2026-12-23-routing-and-eco.rst): 72,465 violations after its first iteration, 4 from iteration 20 on, stopped after iteration 22 (3 hours 13 minutes on ten threads, 41.8 GB). Three of the four lie where the floorplan abutted the stacked macros: the upper macro's lowest pin touches the obstruction of the one below, and no route can clear it. Timed on extracted parasitics, that routing gives setup WNS -156.8 ps at SS (TNS -69.8 ns), where global routing had given -29.3 ps: its parasitics were about a tenth lighter than extraction. The first ECO round on it was killed by the kernel at 49 GB, with the router and the timing graph in one session; with its steps in sessions of their own, the round's routing of 1,972 nets again left 26,628 violations after its first iteration, and had not ended when these figures were written. A scratch sign-off of the routed database without ECO (not a sign-off of the design) found LVS, DRC on its 96 windows, the rtl and structure checks, IR drop and the port buffers passing, and setup, hold in both modes, clock and data slew and the four routing markers failing.
+The flow of commit c5f4af7 has now run from an empty build folder to GDS (runs/2026-12-23-rebuild-and-route.rst): every stage to global routing repeated the figures of its first build to the last digit, in 1 hour 48 minutes on ten threads. Global routing after repair gives setup WNS +0.2 ps, TNS 0 at SS and hold +8.1 ps at FF without overflow. Detailed routing left 1 violation after its 22 iterations (1 hour 28 minutes on fourteen threads, 45.2 GB), a metal spacing on M3 between a signal net and a supply rail; the two-row gap between the stacked macros routed clean. Extracted, the routing gives setup WNS -77.0 ps but TNS only -0.84 ns at SS, and hold -6.3 ps at FF. The ECO stage's first round changed 100 cells and routed 233 nets again, which took setup to -18.8 ps (TNS -0.45 ns) and hold to +0.7 ps at FF and +5.9 ps at SS, leaving 2 routing violations (the spacing beside the rail and a short on M6). Its second round's repair stopped with RSZ-0074 on the global route of the net that round 1 had cloned, so the stage keeps round 1 (commit 1e49e98), and its steps now resume from the last one finished when a session stops.
 
-The flow has since been changed at several causes, and built again from synthesis and then from placement (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst). Global-route parasitics are scaled by 1.13 to match extraction, and the ECO stage runs each step in an OpenROAD session of its own (commit 0c73398). The stacked macros stand two rows apart, in a gap that the floorplan check passes only where no row reaches into it. Each SRAM clock pin has a clock buffer of its own, slow clock leaves put their far sinks under buffers of their own, the balancing chains stand beside the driver of their load's net, and the tree's non-default rules come off before global routing (a036bc6 to 2afd394). Placement and the tree stage now estimate wires at 1.25 times the platform's figures, since the old factor, set before the global-route scale, gave a tenth of the routes' total negative slack; registers that launch many misses are clocked earlier through a clock buffer of their own; and every global routing gives its critical tenth of nets low-resistance layers, which took the first route from -192.7 to -40.9 ps at SS (commits 8bc28e0 to c5f4af7).
+The flow reached this through changes at several causes (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst): global-route parasitics scaled by 1.13 to match extraction, ECO steps in OpenROAD sessions of their own, the stacked macros two rows apart, a clock buffer of its own for each SRAM clock pin, slow clock leaves split, balancing chains beside their driver, the tree's non-default rules taken off before global routing, a wire estimate of 1.25 times the platform's figures at placement and the tree stage, earlier clocks for registers that launch many misses, and global routing that gives its critical tenth of nets low-resistance layers. The older routing of commit 3ed9818 (runs/2026-12-23-routing-and-eco.rst) had come out at -156.8 ps and -69.8 ns extracted, with 4 routing violations at abutted macros; its scratch sign-off is the source of the figures below that name that commit.
 
-On that flow, global routing after repair gives setup WNS +0.2 ps and TNS 0 at SS and hold +8.1 ps at FF, without overflow (commit c5f4af7): inside the entry condition of detailed routing for the first time. Its detailed routing had started when these figures were written, so the ECO stage, extraction and the sign-off run of this flow are still to come, and the extracted figures in the table below are those of the older routing of commit 3ed9818. Each open item stands in `signoff/pending` with its figure.
+Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -26,10 +26,10 @@ On that flow, global routing after repair gives setup WNS +0.2 ps and TNS 0 at S
 | Data slew at SS | at most 320 ps | 302 pins over, worst 447 ps, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Hold at FF, after the tree | no violation | +9.0 ps, 4,371 hold buffers | runs/2026-12-23-wire-estimate.rst | c705a9c |
 | `clk` insertion at SS, after the tree | under half the period | 431.2 to 521.9 ps, spread 90.7 ps on estimated wires (64.4 ps at FF; aim 40 ps, open) | runs/2026-12-23-wire-estimate.rst | c705a9c |
-| Setup at SS, extracted | no violation | -156.8 ps, TNS -69.8 ns, 1,218 endpoints, routed database before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
-| Hold at FF, extracted, functional | no violation | -3.4 ps, 3 endpoints, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| Setup at SS, extracted | no violation | -18.8 ps, TNS -0.45 ns after ECO round 1, from -77.0 ps and -0.84 ns on the routing, by the flow's extraction (open) | runs/2026-12-23-rebuild-and-route.rst | 83c6261 |
+| Hold at FF, extracted, functional | no violation | +0.7 ps after ECO round 1 (+5.9 ps at SS), from -6.3 ps on the routing, by the flow's extraction | runs/2026-12-23-rebuild-and-route.rst | 83c6261 |
 | Hold in shift, extracted | no violation | -49.9 ps at SS, 14 endpoints from the `scan_in` ports, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
-| Detailed routing | no violation | 4 after iteration 22, 3 of them at abutted macros (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 |
+| Detailed routing | no violation | 1 after iteration 22, 2 after ECO round 1 (open) | runs/2026-12-23-rebuild-and-route.rst | 740e89d, 83c6261 |
 | DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; no LVS item fails | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | IR drop | at most 3% | 1.38% (9.6 mV), static | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
 | Idle power | at most 15% of full load | 4.22% at placement; 11.00% on the routed pass | runs/2026-12-22-clock-gates.rst | c81807a |
@@ -46,11 +46,11 @@ On that flow, global routing after repair gives setup WNS +0.2 ps and TNS 0 at S
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. On the routed database of runs/2026-12-23-routing-and-eco.rst, a scratch run of `signoff` passed LVS, DRC on its 96 windows, IR drop, port buffers and the rtl and structure checks; they are closed for that routing only, since the flow must be built again.
 
-Open: the detailed routing of the new flow's global route (commit c5f4af7) and with it the routing of the two-row gap between stacked macros (C-12), the clock-tree mends measured on a routed database (C-15, C-16), the earlier launch clocks (C-18) and the shift-path hold repair on extracted parasitics, the first complete ECO stage, extracted setup (-156.8 ps before ECO), hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (90.7 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: the ECO stage's later rounds (round 2's repair stops with RSZ-0074), extracted setup (-18.8 ps after ECO round 1), the 2 routing violations left after it, the clock-tree mends measured on a routed database (C-15, C-16) and the shift-path hold repair on extracted parasitics, until a sign-off run of this routing judges them, hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (90.7 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=10` takes about 3 hours 10 minutes from an empty build folder: synthesis, floorplan and grid 5 minutes, placement 43, scan 2, the tree stage 1 hour 45 minutes, global routing 31 (runs/2026-12-23-wire-estimate.rst). `make route THREADS=10` then takes about 3 hours 15 minutes at a peak of 42 GB, so nothing else of size can run beside it; a full `signoff run` took 42 minutes (runs/2026-12-23-routing-and-eco.rst).
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=10` takes 1 hour 48 minutes from an empty build folder on an otherwise idle machine: synthesis, floorplan and grid 5 minutes, placement 28, scan 1, the tree stage 54 and its clock reports 2, global routing 19 (runs/2026-12-23-rebuild-and-route.rst). `make route THREADS=14` then takes 1 hour 28 minutes at a peak of 45.2 GB, and `make eco THREADS=12` about an hour for a round at 42.5 GB, so nothing else of size can run beside them; a full `signoff run` took 42 minutes (runs/2026-12-23-routing-and-eco.rst).
 
 | Target | Does |
 |---|---|
