@@ -133,18 +133,37 @@ while {$round < $eco_rounds} {
   }
   incr round
   set nets_file $flow_dir/7_eco_${round}_nets.txt
-  set channel [open $nets_file w]
-  puts $channel $nets
-  close $channel
-  # A repair that stops after the first round leaves the last routed round
-  # standing, since nothing of it has been written to that round's database.
-  # Round 2's repair in runs/2026-12-23-rebuild-and-route.rst stopped with
-  # RSZ-0074 on the global route of a net that round 1 had cloned.
-  if {[catch {step repair $round $database ECO_SPEF $flow_dir/7_eco_[expr {$round - 1}].spef ECO_NETS $nets_file} repair]} {
+  # A repair that stops with RSZ-0074 on a net whose global route it cannot
+  # read back runs again with that net's wires gone before its incremental
+  # session (round 2 of runs/2026-12-23-rebuild-and-route.rst, on a net that
+  # round 1 had cloned), at most three times. A repair that stops otherwise
+  # after the first round leaves the last routed round standing, since
+  # nothing of it has been written to that round's database.
+  set repaired 0
+  for {set attempt 1} {1} {incr attempt} {
+    set channel [open $nets_file w]
+    puts $channel $nets
+    close $channel
+    if {![catch {step repair $round $database ECO_SPEF $flow_dir/7_eco_[expr {$round - 1}].spef ECO_NETS $nets_file} repair]} {
+      set repaired 1
+      break
+    }
+    set channel [open $log_dir/7_eco_${round}_repair.log]
+    set text [read $channel]
+    close $channel
+    if {$attempt <= 3 && [regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $text -> name]
+        && $name ni $nets} {
+      puts "eco: round $round, the repair stopped on the global route of $name (RSZ-0074), run again with its wires gone"
+      lappend nets $name
+      continue
+    }
     if {$round == 1} {
       error $repair
     }
     puts "eco: WARNING round $round, the repair stopped ($repair); the database of round [expr {$round - 1}] stands"
+    break
+  }
+  if {!$repaired} {
     incr round -1
     break
   }

@@ -110,6 +110,35 @@ switch -- $step {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
+    # Wires of every net in a routing violation, or named by the stage's
+    # driver, go before the incremental session, and are routed again. A net
+    # whose global route the repair could not read back (RSZ-0074, on a net
+    # that the round before had cloned, in round 2 of
+    # runs/2026-12-23-rebuild-and-route.rst) passed once its wires were gone
+    # before the session.
+    set nets {}
+    set channel [open $::env(ECO_NETS)]
+    set names [read $channel]
+    close $channel
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: net $name, named to be routed again, is not in the database"
+      }
+      if {![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+    foreach net [dict keys $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+
     global_route -start_incremental {*}$grt_options
     # slow clock leaves mended on the extracted parasitics too (see
     # flow/clock_leaves.tcl); the placer must hold the rows first
@@ -145,24 +174,7 @@ switch -- $step {
       }
     }
 
-    # wires of every net on a changed cell or in a routing violation go,
-    # and are routed again
-    set nets {}
-    set channel [open $::env(ECO_NETS)]
-    set names [read $channel]
-    close $channel
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: net $name of a routing violation is not in the database"
-      }
-      if {![$net isSpecial]} {
-        dict set nets $net 1
-      }
-    }
+    # wires of every net on a changed cell go too, and are routed again
     foreach inst $changed {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
