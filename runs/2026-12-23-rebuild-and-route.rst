@@ -116,4 +116,35 @@ Commit 1e49e98 changes the stage's driver (``flow/eco.tcl``) in two ways:
 - a repair that stops after the first round leaves the last routed round standing, with a warning in the log, since it has written nothing to that round's database; a stop in round 1 still fails the stage;
 - each step is run again only when the content of its inputs changes (its scripts, the constraints and kit lists, its database and files, the round and the thread count), so that a session that stops in a later round resumes from the steps it had finished. A key beside each step's result holds the hash.
 
+Two more scratch runs of round 2's repair step (three threads) looked for the cause. A full global routing of the routed database before the incremental session stopped on the same net, so the fault is not a stale guide in the database. With that net's wires destroyed before the incremental session the step passed: the setup repair took WNS on extracted parasitics from -18.8 ps to +0.025 ns with 3 cells sized up and 6 pin swaps, hold repair added 2 buffers, and 5 cells and 13 nets were left to route again. Commit b8257ff therefore has the repair step destroy the wires of the nets that it is given (those of routing violations) before its incremental session rather than after its repair, and has the driver run a repair that stops with RSZ-0074 again with that net added, at most three times. That stage has not run yet.
+
 The steps of rounds 0 and 1 above had run with the same step script (``flow/eco_step.tcl``) and inputs; their keys were written after them by the driver's own ``step_key``, and the stage ran again from round 2.
+
+Finish and hand-off package
+---------------------------
+
+``make gds THREADS=12`` took round 1's database through ``flow/finish.tcl`` (526,804 fillers, 2,349,015 instances in the GDS, design area 28,091 um2 at 63%) and wrote the clock reports on the final SPEF::
+
+    finish: setup WNS -18.8 ps, TNS -454.7 ps (SS), hold WNS 0.7 ps (FF), 5.9 ps (SS), extracted
+
+======== ====== ============= ============= ============= ============
+Clock    Corner Insertion min Insertion max Mean          Spread
+======== ====== ============= ============= ============= ============
+``clk``  SS     385.8 ps      512.0 ps      450.9 ps      126.3 ps
+``clk``  TT     283.0 ps      381.9 ps      331.2 ps      98.9 ps
+``clk``  FF     225.1 ps      308.9 ps      264.7 ps      83.8 ps
+reg_clk  SS     143.6 ps      165.4 ps      154.3 ps      21.7 ps
+reg_clk  TT     103.8 ps      119.1 ps      111.3 ps      15.4 ps
+reg_clk  FF     81.7 ps       93.5 ps       87.6 ps       11.8 ps
+======== ====== ============= ============= ============= ============
+
+The insertion of ``clk`` on routed wires is about 30 ps below the tree stage's estimate at SS (mean 479.2 ps there), and its spread 35.6 ps wider (90.7 ps there). The SRAM clock pins lie at 408.6 to 482.1 ps at SS.
+
+``make handoff`` and ``make handoff-commit`` (commit 42158b1) rebuilt the package from this database in 7 minutes; the three timing models changed and the abstract did not. Its checks::
+
+    handoff_liberty: PASS, 1319 ports of build/flow/handoff/cru.v and the supplies VSS VDD in every model, constant outputs without arcs: sc_vrd_id[6], sc_vrd_id[7]
+    check_slvt: build/flow/handoff/cru.v has 127842 instances, by flavour: R 96231 L 31603 other 8
+    check_slvt: PASS, no SLVT instance
+    idle_power: corner TT, idle 2.547 mW, full load 40.619 mW, ratio 6.27%, limit 15%, PASS
+
+Full-load standard-cell power is 40.619 mW at TT (clock 16.759 mW), idle 2.547 mW (clock 1.827 mW), with the macros' 17.299 and 1.031 mW apart.
