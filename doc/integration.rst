@@ -3,18 +3,23 @@ Quiberon-CRU integration
 
 Quiberon-CRU is placed in the chip as one hardened block, ``cru``, of 270.432 x 169.020 um in ASAP7, with its eight SRAM macros inside. It has two clocks (``clk`` at 800 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other), two active-low resets, 1,319 signal pins on the north, south and west edges, and the supplies ``VDD`` and ``VSS`` as straps on M9. Signals inside the block use M1 to M7. The behaviour at the ports is specified in the interface document (Quiberon-CRU interface), and the pipeline, clocking and sizes in the specification (Quiberon-CRU specification).
 
-The block is not signed off. The views were written from the final database of the sign-off pass on the frozen RTL, whose detailed routing was stopped after its first iteration with 51,840 violations. They will be written again from the signed-off database. Every figure below names the run that produced it, in the Run column of its table or beside it, so that a later run changes only those entries. The runs are these:
+The block is not signed off. The views were written from the final database of the flow of commit c5f4af7, built from an empty build folder, whose detailed routing left 1 violation and whose ECO stage kept its first round, with setup at -18.8 ps at SS and 2 routing violations left. They will be written again from the signed-off database. Every figure below names the run that produced it, in the Run column of its table or beside it, so that a later run changes only those entries. The runs are these:
 
 =========== ============================================================================ ============================
 Run         Description                                                                   Commits
 =========== ============================================================================ ============================
+build       the flow of commit c5f4af7 from an empty build folder to GDS: global          flow 740e89d to 1e49e98,
+            routing, detailed routing, one ECO round and the finish (Rebuild from an      RTL 0738087
+            empty build folder, and detailed routing, run record of 2026-12-23)
+package     ``make handoff`` and ``make handoff-commit``, with the package's check, on    42158b1
+            the final database of the build
+sign-off    ``signoff run signoff/cru.toml --record`` in full on the build                 49a09cf
 pass        sign-off pass on the frozen RTL, which ran the flow to GDS with detailed      flow 120ee3d, RTL 0738087
             routing stopped after its first iteration, then ``signoff run`` in full
             and the project's scripts (Sign-off pass on the frozen RTL, run record
-            of 2026-12-21)
-package     ``make handoff`` and ``make handoff-check`` on the final database of the      handoff scripts of 90ee483
-            pass
+            of 2026-12-21); only the scan shift simulation below comes from it
 =========== ============================================================================ ============================
+
 
 Hand-off package
 ----------------
@@ -56,8 +61,8 @@ pin shapes and labels, LEF against GDS              1,319 signal pins and 26    
                                                     supply straps, 1,345 shapes
                                                     equal
 models against the ports of ``cru.v``               1,319 ports at every corner    package
-SLVT instances in ``cru.v`` (119,203 instances)     none                           package
-SLVT instances in ``cru_physical.v`` (683,084)      none                           package
+SLVT instances in ``cru.v`` (127,842 instances)     none                           package
+SLVT instances in ``cru_physical.v`` (659,953)      none                           package
 cell lists                                          404 cells in 10 libraries,     package
                                                     none SLVT
 =================================================== ============================== ========
@@ -114,7 +119,7 @@ west     M4    ``wn_slot``       6      153.612            162.876
 west     M4    ``wn_valid``      1      164.700
 ======== ===== ================= ====== ================== ==============
 
-The table was read from ``cru.lef`` of the package, written from the database of the pass. ``rg_addr`` holds bits 2 to 9. The north edge carries 585 pins, the south edge 581 and the west edge 153.
+The table was read from ``cru.lef`` of the package, written from the database of the build; the pins have not moved since the pass. ``rg_addr`` holds bits 2 to 9. The north edge carries 585 pins, the south edge 581 and the west edge 153.
 
 The abstract obstructs M1 to M9 from the west edge to x = 269.352 um over the full height, which covers the core and the pins. Only the core margin of 1.08 um along the east edge is left free. Chip wiring therefore does not cross the block, and the chip's power grid joins it on its M9 pins only.
 
@@ -133,13 +138,13 @@ The limit is 3% of the supply per rail, shared between the block and the chip, w
 ====== ============= ============= ================ ==================== ========
 Rail   Block drop    Limit         Left for chip    Total power          Run
 ====== ============= ============= ================ ==================== ========
-VDD    1.52%         3% (21 mV)    1.48% (10.3 mV)  75.7 mW at 0.7 V     pass
-       (10.7 mV)
-VSS    1.34%         3% (21 mV)    1.66% (11.6 mV)  75.7 mW at 0.7 V     pass
-       (9.37 mV)
+VDD    1.50%         3% (21 mV)    1.50% (10.5 mV)  85.3 mW at 0.7 V     sign-off
+       (10.5 mV)
+VSS    1.50%         3% (21 mV)    1.50% (10.5 mV)  85.3 mW at 0.7 V     sign-off
+       (10.5 mV)
 ====== ============= ============= ================ ==================== ========
 
-The drop is an estimate, because the SRAMs are taken at 4 mW each, the figure that the specification assumes for them, and their Liberty is a typical view only. The worst point of the pass lies near the middle of the block (139.3 um, 85.6 um).
+The drop is an estimate, because the SRAMs are taken at 4 mW each, the figure that the specification assumes for them, and their Liberty is a typical view only. 
 
 Power
 -----
@@ -149,14 +154,11 @@ Full-load power is that of the testbench's workload run (``test=workload``), the
 ================================== ============= ============ ========== ================== ========
 Measure                            Full load     Idle         Ratio      Corner, workload   Run
 ================================== ============= ============ ========== ================== ========
-standard cells, idle check         30.406 mW     3.344 mW     11.00%     TT, workload and   pass,
-                                                                         idle runs          package
-of it clock                        13.183 mW     2.638 mW                TT                 pass,
-                                                                                            package
-SRAMs, idle check                  17.302 mW     1.031 mW                TT                 pass,
-                                                                                            package
-whole block, sign-off command      75.72 mW                              TT, workload       pass
-of it SRAMs (estimate)             49.41 mW                              TT, workload       pass
+standard cells, idle check         40.619 mW     2.547 mW     6.27%      TT, workload and   package
+                                                                         idle runs
+of it clock                        16.759 mW     1.827 mW                TT                 package
+SRAMs, idle check                  17.299 mW     1.031 mW                TT                 package
+whole block, sign-off command      85.3 mW                               TT, workload       sign-off
 ================================== ============= ============ ========== ================== ========
 
 The specification's limit on the ratio of idle to full-load standard-cell power is 15%. Most of the idle power is clock power, and which parts of the tree carry it has not been broken down.
@@ -172,18 +174,18 @@ A timer or clock tree builder that reads the models takes the block's insertion 
 Clock    Corner Model min    Model max    Mean arrival,  Port register  Run
                 path, ps     path, ps     ps             skew, ps
 ======== ====== ============ ============ ============== ============== ========
-``clk``  SS     606.2        708.5        699.2          48.5           package,
-                                                                        pass
-``clk``  TT     462.5        539.0        521.6          30.5           package,
-                                                                        pass
-``clk``  FF     376.3        446.7        422.2          28.1           package,
-                                                                        pass
-reg_clk  SS     107.5        131.5        146.2          9.8            package,
-                                                                        pass
-reg_clk  TT     83.0         100.3        106.6          6.8            package,
-                                                                        pass
-reg_clk  FF     69.0         82.5         84.8           5.5            package,
-                                                                        pass
+``clk``  SS     317.6        447.4        422.9          59.6           package,
+                                                                        sign-off
+``clk``  TT     240.3        342.1        310.9          40.2           package,
+                                                                        sign-off
+``clk``  FF     195.7        281.1        248.7          29.3           package,
+                                                                        sign-off
+reg_clk  SS     101.3        125.4        144.4          9.7            package,
+                                                                        sign-off
+reg_clk  TT     77.4         94.6         104.2          6.9            package,
+                                                                        sign-off
+reg_clk  FF     63.8         77.0         82.1           5.4            package,
+                                                                        sign-off
 ======== ====== ============ ============ ============== ============== ========
 
 The project's clock report gives the late arrival of the rising edge at every register clock pin, from which the insertion delay and its spread follow, and OpenSTA's skew between launch and capture of the timed paths. These figures were taken with the final SPEF read in place of the report's own extraction, as the final stage now does (``CLOCK_SPEF``):
@@ -192,15 +194,15 @@ The project's clock report gives the late arrival of the rising edge at every re
 Clock    Corner Insertion  Insertion  Insertion  Spread, ps Setup      Hold       SRAM clock   Run
                 min, ps    max, ps    mean, ps              skew, ps   skew, ps   pins, ps
 ======== ====== ========== ========== ========== ========== ========== ========== ============ ========
-``clk``  SS     692.5      781.1      744.0      88.6       521.7      363.3      731 to 772   package
-``clk``  TT     518.9      586.2      554.8      67.3       400.2      269.3      548 to 586   package
-``clk``  FF     418.0      481.5      448.7      63.5       332.1      217.1      446 to 482   package
-reg_clk  SS     146.7      167.5      156.4      20.8       109.1      -53.6                   package
-reg_clk  TT     106.9      121.5      113.9      14.6       90.7       -40.1                   package
-reg_clk  FF     84.8       96.7       90.5       11.9       80.2       -32.8                   package
+``clk``  SS     385.8      512.0      450.9      126.3      421.5      309.7      409 to 482   build
+``clk``  TT     283.0      381.9      331.2      98.9       327.3      233.0      301 to 350   build
+``clk``  FF     225.1      308.9      264.7      83.8       273.7      189.2      239 to 277   build
+reg_clk  SS     143.6      165.4      154.3      21.7       106.2      -53.1                   build
+reg_clk  TT     103.8      119.1      111.3      15.4       88.5       -39.8                   build
+reg_clk  FF     81.7       93.5       87.6       11.8       78.6       -32.2                   build
 ======== ====== ========== ========== ========== ========== ========== ========== ============ ========
 
-With its own extraction in place of the SPEF the report had read ``clk`` about 200 ps lower (package run, at SS 441.5 to 605.1 ps, at FF 260.8 to 359.9 ps), below both the models and the sign-off command. The final stage's clock reports, which the package copies, now read the final SPEF.
+The final stage's clock reports, which the package copies, read the final SPEF. In the pass, with the report's own extraction in place of the SPEF, the report had read ``clk`` about 200 ps lower than with it, below both the models and the sign-off command.
 
 Resets
 ------
@@ -343,19 +345,14 @@ Each item stands in the project's pending list of the sign-off command, with its
 ================================ ============================================================================== ========
 Item                             Figure                                                                         Run
 ================================ ============================================================================== ========
-routing                          51,840 violations after the first detailed-routing iteration, 38 rule classes   pass
-                                 and 6,079 shorts in the router's deck
-DRC                              18 rule items fail in the 96 of 476 windows that the deck ran on                pass
-LVS                              2,546 shorts, one of them joining ``VDD``, ``VSS`` and signal nets              pass
-setup, functional                -129.7 ps at SS, 1,134 endpoints, -43.5 ns in all                               pass
-hold, functional                 -58.0 ps at SS, -57.4 ps at TT, -55.7 ps at FF (766 endpoints at FF), on         pass
-                                 ``wn_`` and ``rr_`` inputs and a scan input
-hold, shift                      -134.1 ps at SS, -93.4 ps at FF, within ``clk``: the pass's routing timed      pass
-                                 with the shift SDC of runs/2026-12-22-shift-exceptions.rst
-clock slew                       121 of 16,988 clock pins over 60 ps at TT, worst 138 ps                         pass
-slew                             389 pins over 320 ps at SS, worst 430 ps                                        pass
-scan input buffers               the 16 ``scan_in`` ports drive their first flop with no buffer; the flow now    pass
-                                 buffers them at stitching
+routing                          2 violations: a metal spacing on M3 between a signal net and a ``VSS`` rail,   sign-off
+                                 and a short on M6 between two signal nets
+LVS                              the same short on M6                                                           sign-off
+setup, functional                -18.8 ps at SS, 76 of 35,843 endpoints, -0.45 ns in all                        sign-off
+slew                             18 pins over 320 ps at SS and 1 at TT and FF, worst 392 ps at the scan         sign-off
+                                 enable of a copy of a leaf clock gate
 ================================ ============================================================================== ========
 
-The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops, which the SDC of the pass did not. It has not been through a full sign-off run. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).
+Hold in both modes, clock slew, DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the sign-off run.
+
+The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run timed it without a hold miss. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).

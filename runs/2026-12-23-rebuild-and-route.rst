@@ -148,3 +148,23 @@ The insertion of ``clk`` on routed wires is about 30 ps below the tree stage's e
     idle_power: corner TT, idle 2.547 mW, full load 40.619 mW, ratio 6.27%, limit 15%, PASS
 
 Full-load standard-cell power is 40.619 mW at TT (clock 16.759 mW), idle 2.547 mW (clock 1.827 mW), with the macros' 17.299 and 1.031 mW apart.
+
+Sign-off run
+------------
+
+``signoff run signoff/cru.toml --record --out build/signoff_full`` (signoff 1.6d) at commit 49a09cf on this build, from 01:53 to 02:37 (44 minutes), after ``make handoff-commit``. It wrote runs/signoff.csv, the first recorded row of the project::
+
+    figures: bench_reads_per_cycle=0.606 bench_confirm_cycles=8 synth_cells=1.0668e+05 die_area_um2=45708 core_area_um2=44764 cell_area_um2=17195 wire_length_um=1.2257e+06 power_mw=85.314 period_ns=1.25 setup_slack_ns=-0.018818 hold_slack_ns=0.00066 timed_endpoints=72964 exceptions=15 excepted_endpoints=364 max_delays_ns=1.25
+    SIGNOFF FAIL cru (not signed off): 24 passed; failed: lvs, slack, clocks, record; open: routing, electrical; not applicable: frozen, antenna, levels, faults
+
+What failed or stayed open::
+
+    fail setup/func/SS: -0.018818 ns (at least 0), ret_entry[0]$_DFFE_PP_/QN to u_metadata.fill_word[202]$_DFFE_PP_/D; 76 of 35843 endpoints miss, by 0.4547 ns in all
+    fail slew/func/SS: 18 pins over; worst clone_1__192645__split1/SE 0.392 ns (at most 0.32), _124562_/B1 0.3391 ns (at most 0.32)
+    fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and _079282_ at 104.032 141.480 um
+    fail rules/Short/M6: 1 in .../routing/violations.txt: net26466 and net43255 at 71.676 156.496 um
+    fail shorts: 1 shorts: net26466 to net43255 on M6 at 71.436 156.496 um      (lvs)
+
+The setup figure equals the ECO stage's own extraction to the digit. Slew at TT and FF fails on the one pin only. The other failures were pending rows with nothing left under them (hold in the functional and shift modes, clock slew, record), which the command asks to remove; they are removed, and the LVS short has a row of its own. Passed among the 24: lock, rebuilt, size, structure, bench, design, coverage, crossings, equiv, gatesim, mutants, power, drc (96 of 476 windows), grid, macros, parasitics, corners, ir (1.50% on each rail, 10.5 mV, at 85.3 mW), rtl, placement, exceptions, constrained, sdc and goals. The clocks check put the ``clk`` port registers within 59.6 ps of the mean arrival at SS (limit 62.5 ps), 40.2 at TT and 29.3 at FF.
+
+Not run here: the project's own scripts of ``make signoff`` on the final netlist (scan shift, four-state, SLVT of the synthesized and scan netlists), the ECO stage of commit b8257ff, and CI.

@@ -6,6 +6,8 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-23   49a09cf   sign-off     -18.8    -0.5     +0.7     0          2      28,091       2026-12-23-rebuild-and-route.rst
+                       (--record)
 2026-12-23   83c6261   ECO round 1, -18.8    -0.5     +0.7     0          2                   2026-12-23-rebuild-and-route.rst
                        extracted
 2026-12-23   740e89d   detailed     -77.0    -0.8     -6.3     0          1      28,086       2026-12-23-rebuild-and-route.rst

@@ -8,7 +8,7 @@ Detailed routing of the flow of commit c5f4af7 (`make route THREADS=14` at commi
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). No full run of the flow to its final stage has been recorded with `--record`.
+The design is not signed off. The RTL is frozen at commit 0738087, and the outline with it: a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The first full run with `--record` (`signoff run signoff/cru.toml --record` at commit 49a09cf, on the rebuild below; runs/signoff.csv) ended in SIGNOFF FAIL: 24 checks passed, among them DRC on its 96 windows, IR drop, power, the rtl and equivalence checks, gate-level simulation, the mutants, hold in both modes and the clocks check with its slew; setup (-18.8 ps at SS), data slew (18 pins), the 2 routing violations and the LVS short that one of them makes are open, and the verdict is FAIL rather than OPEN because four pending rows had nothing left under them, which are now removed, and the LVS short had no row.
 
 The flow of commit c5f4af7 has now run from an empty build folder to GDS (runs/2026-12-23-rebuild-and-route.rst): every stage to global routing repeated the figures of its first build to the last digit, in 1 hour 48 minutes on ten threads. Global routing after repair gives setup WNS +0.2 ps, TNS 0 at SS and hold +8.1 ps at FF without overflow. Detailed routing left 1 violation after its 22 iterations (1 hour 28 minutes on fourteen threads, 45.2 GB), a metal spacing on M3 between a signal net and a supply rail; the two-row gap between the stacked macros routed clean. Extracted, the routing gives setup WNS -77.0 ps but TNS only -0.84 ns at SS, and hold -6.3 ps at FF. The ECO stage's first round changed 100 cells and routed 233 nets again, which took setup to -18.8 ps (TNS -0.45 ns) and hold to +0.7 ps at FF and +5.9 ps at SS, leaving 2 routing violations (the spacing beside the rail and a short on M6). Its second round's repair stopped with RSZ-0074 on the global route of the net that round 1 had cloned, so the stage keeps round 1 (commit 1e49e98), and its steps now resume from the last one finished when a session stops.
 
@@ -22,18 +22,18 @@ Each open item stands in `signoff/pending` with its figure.
 | Core clock at SS, after the tree | 1.25 ns | -83.9 ps, TNS -36.8 ns, after repair on wires estimated 1.25 times the platform's figures | runs/2026-12-23-wire-estimate.rst | c705a9c |
 | Core clock at SS, global route | 1.25 ns | +0.2 ps, TNS 0, after repair, critical nets on low-resistance layers | runs/2026-12-23-wire-estimate.rst | c5f4af7 |
 | Hold at FF, global route | no violation | +8.1 ps after repair (+15.3 ps at SS) | runs/2026-12-23-wire-estimate.rst | c5f4af7 |
-| Clock slew at TT | at most 60 ps | 146 of 16,981 clock pins over, worst 138.7 ps, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
-| Data slew at SS | at most 320 ps | 302 pins over, worst 447 ps, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| Clock slew at TT | at most 60 ps | no clock pin over (clocks check) | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
+| Data slew at SS | at most 320 ps | 18 pins over, worst 392 ps at a cloned clock gate's scan enable; 1 at TT and FF (open) | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
 | Hold at FF, after the tree | no violation | +9.0 ps, 4,371 hold buffers | runs/2026-12-23-wire-estimate.rst | c705a9c |
 | `clk` insertion at SS, after the tree | under half the period | 431.2 to 521.9 ps, spread 90.7 ps on estimated wires (64.4 ps at FF; aim 40 ps, open) | runs/2026-12-23-wire-estimate.rst | c705a9c |
-| Setup at SS, extracted | no violation | -18.8 ps, TNS -0.45 ns after ECO round 1, from -77.0 ps and -0.84 ns on the routing, by the flow's extraction (open) | runs/2026-12-23-rebuild-and-route.rst | 83c6261 |
-| Hold at FF, extracted, functional | no violation | +0.7 ps after ECO round 1 (+5.9 ps at SS), from -6.3 ps on the routing, by the flow's extraction | runs/2026-12-23-rebuild-and-route.rst | 83c6261 |
-| Hold in shift, extracted | no violation | -49.9 ps at SS, 14 endpoints from the `scan_in` ports, before ECO (open) | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
-| Detailed routing | no violation | 1 after iteration 22, 2 after ECO round 1 (open) | runs/2026-12-23-rebuild-and-route.rst | 740e89d, 83c6261 |
-| DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; no LVS item fails | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
-| IR drop | at most 3% | 1.38% (9.6 mV), static | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
-| Idle power | at most 15% of full load | 4.22% at placement; 11.00% on the routed pass | runs/2026-12-22-clock-gates.rst | c81807a |
-| RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,332 points on random cycles | runs/2026-12-23-routing-and-eco.rst | 3ed9818 (scratch sign-off) |
+| Setup at SS, extracted | no violation | -18.8 ps, 76 of 35,843 endpoints, TNS -0.45 ns, after ECO round 1 (open) | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
+| Hold, extracted, functional | no violation | +0.66 ps worst over the corners, after ECO round 1 | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
+| Hold in shift, extracted | no violation | none fails | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
+| Detailed routing | no violation | 1 after iteration 22; 2 after ECO round 1, a spacing beside a VSS rail and a short on M6 (open) | runs/2026-12-23-rebuild-and-route.rst | 740e89d, 49a09cf (sign-off) |
+| DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the one short on M6 (open) | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
+| IR drop | at most 3% | 1.50% (10.5 mV) on each rail, static, 85.3 mW | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
+| Idle power | at most 15% of full load | 6.27% (2.547 of 40.619 mW at TT, standard cells) | runs/2026-12-23-rebuild-and-route.rst | 42158b1 (package) |
+| RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,332 points on random cycles | runs/2026-12-23-rebuild-and-route.rst | 49a09cf (sign-off) |
 | Reads per cycle, workload | at least 0.6 | 0.606 | runs/2026-12-21-throughput.rst | 0738087 |
 | Request to verdict | at most 8 cycles | 8 | runs/2026-12-20-bench.rst | |
 | Testbench runs | all pass | 16 of 16 items | runs/2026-12-21-mutants.rst | ee6801b |
@@ -42,11 +42,11 @@ Each open item stands in `signoff/pending` with its figure.
 | Cells | 100,000, up to 1.5 times synthesized | 106,689 synthesized, 132,735 instances after the tree | runs/2026-12-23-wire-estimate.rst | c705a9c |
 | Outline | frozen, 45,700 to 45,710 um2 | 270.432 x 169.020 um, 56.3% starting utilization | runs/2026-12-22-clock-gates.rst | c81807a |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
-| SLVT instances | none | none in the final netlist of the pass (`make check-slvt`) | runs/2026-12-21-signoff-pass.rst | 120ee3d |
+| SLVT instances | none | none in the final netlists (127,842 and 659,953 instances) | runs/2026-12-23-rebuild-and-route.rst | 42158b1 (package) |
 
-Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. On the routed database of runs/2026-12-23-routing-and-eco.rst, a scratch run of `signoff` passed LVS, DRC on its 96 windows, IR drop, port buffers and the rtl and structure checks; they are closed for that routing only, since the flow must be built again.
+Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 49a09cf, DRC on its 96 windows, IR drop, power, hold in both modes, the clocks check with clock slew and port skew, the rtl, equivalence and structure checks, gate-level simulation and the mutants pass; they are closed for that routing.
 
-Open: the ECO stage's later rounds (round 2's repair stops with RSZ-0074), extracted setup (-18.8 ps after ECO round 1), the 2 routing violations left after it, the clock-tree mends measured on a routed database (C-15, C-16) and the shift-path hold repair on extracted parasitics, until a sign-off run of this routing judges them, hold in both modes (shift misses start at the `scan_in` ports, which the functional constraints that hold repair uses leave untimed), clock slew (146 pins over 60 ps at TT) and data slew (302 pins over 320 ps at SS), the clock spread after the tree (90.7 ps at SS against an aim of about 40), the full sign-off run with `--record`, and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the pass's database and must be written again from the signed-off one.
+Open: the ECO stage's later rounds (commit b8257ff lets round 2's repair pass RSZ-0074 and has not run in the stage), extracted setup (-18.8 ps after ECO round 1), data slew (18 pins at SS), the 2 routing violations left after it and the LVS short of one of them, the clock spread (126.3 ps at SS on routed wires against an aim of about 40, though the port registers lie within the clocks check's window), and a departure from the command order of the specification shown by the run `part_order` (`make sim-one TEST=part_order`), which fails in 10 of its 36 rounds on the frozen RTL and stands outside the bench's twelve sign-off runs (doc/design_review.rst, C-10). The hand-off views in `handoff/` were written from the final database of this rebuild (commit 49a09cf) and must be written again from the signed-off one.
 
 ## Use
 
