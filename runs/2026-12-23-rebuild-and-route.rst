@@ -168,3 +168,8 @@ What failed or stayed open::
 The setup figure equals the ECO stage's own extraction to the digit. Slew at TT and FF fails on the one pin only. The other failures were pending rows with nothing left under them (hold in the functional and shift modes, clock slew, record), which the command asks to remove; they are removed, and the LVS short has a row of its own. Passed among the 24: lock, rebuilt, size, structure, bench, design, coverage, crossings, equiv, gatesim, mutants, power, drc (96 of 476 windows), grid, macros, parasitics, corners, ir (1.50% on each rail, 10.5 mV, at 85.3 mW), rtl, placement, exceptions, constrained, sdc and goals. The clocks check put the ``clk`` port registers within 59.6 ps of the mean arrival at SS (limit 62.5 ps), 40.2 at TT and 29.3 at FF.
 
 Not run here: the project's own scripts of ``make signoff`` on the final netlist (scan shift, four-state, SLVT of the synthesized and scan netlists), the ECO stage of commit b8257ff, and CI.
+
+ECO stage of commit b8257ff
+---------------------------
+
+``make eco THREADS=12`` at commit 94d5e97, from 02:44, with every step run again since the step script changed. Round 0 and round 1 repeated their figures to the digit (100 cells and 233 nets, the same DRT-1231 on the same pin, 2 violations, -18.8 ps, TNS -454.7 ps, hold +0.7 ps FF). Round 2's repair then passed at its first attempt, without RSZ-0074: with the wires of the violation nets (``net26466`` and ``net43255`` of the short on M6, and ``_079282_``) gone before the incremental session, the global route of the cloned net read back whole. It gave the same figures as the scratch run with the cloned net's wires destroyed: setup repair to +0.025 ns on extracted parasitics with 3 cells sized up and 6 pin swaps, 2 hold buffers, 5 cells and 13 nets to route again. Its detailed routing started at 03:47; its end and round 2's extraction are not part of this record unless given below.
