@@ -172,4 +172,4 @@ Not run here: the project's own scripts of ``make signoff`` on the final netlist
 ECO stage of commit b8257ff
 ---------------------------
 
-``make eco THREADS=12`` at commit 94d5e97, from 02:44, with every step run again since the step script changed. Round 0 and round 1 repeated their figures to the digit (100 cells and 233 nets, the same DRT-1231 on the same pin, 2 violations, -18.8 ps, TNS -454.7 ps, hold +0.7 ps FF). Round 2's repair then passed at its first attempt, without RSZ-0074: with the wires of the violation nets (``net26466`` and ``net43255`` of the short on M6, and ``_079282_``) gone before the incremental session, the global route of the cloned net read back whole. It gave the same figures as the scratch run with the cloned net's wires destroyed: setup repair to +0.025 ns on extracted parasitics with 3 cells sized up and 6 pin swaps, 2 hold buffers, 5 cells and 13 nets to route again. Its detailed routing started at 03:47; its end and round 2's extraction are not part of this record unless given below.
+``make eco THREADS=12`` at commit 94d5e97, from 02:44, with every step run again since the step script changed. Round 0 and round 1 repeated their figures to the digit (100 cells and 233 nets, the same DRT-1231 on the same pin, 2 violations, -18.8 ps, TNS -454.7 ps, hold +0.7 ps FF). Round 2's repair then passed at its first attempt, without RSZ-0074: with the wires of the violation nets (``net26466`` and ``net43255`` of the short on M6, and ``_079282_``) gone before the incremental session, the global route of the cloned net read back whole. It gave the same figures as the scratch run with the cloned net's wires destroyed: setup repair to +0.025 ns on extracted parasitics with 3 cells sized up and 6 pin swaps, 2 hold buffers, 5 cells and 13 nets to route again. Its detailed routing (03:47 to 04:27) left 79, 2, 2, 2, 1 violations and held 1 to its last iteration, the spacing on M3 beside the VSS rail; the short on M6 is gone. Round 2's extraction gave setup WNS -12.6 ps and TNS -169.7 ps at SS, hold +3.0 ps at FF and +6.0 ps at SS. Round 3's repair changed no cell on those parasitics, leaving only the rail spacing's net to route again; the stage was still in round 3 when this record was written, and no sign-off run has judged round 2.
