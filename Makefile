@@ -126,9 +126,10 @@ endef
 
 check-floorplan: $(FLOW_DIR)/4_scan.odb
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|NOTE|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|NOTE|check_floorplan)' $(FLOW_DIR)/logs/check_floorplan.log; exit $$status
 	$(call floorplan_bad,move_pin,check_floorplan_bad,FAIL pins: dc_valid,the moved pin)
 	$(call floorplan_bad,row_in_gap,check_floorplan_gap,FAIL channel: .*u_hold.*rows reach into it: 1$(comma),the row in the blocked gap)
+	$(call floorplan_bad,utilization_high,check_floorplan_utilization,FAIL utilization: starting,the larger netlist)
 
 ci-flow: scan check-floorplan check-scan-bad scan-shift
 

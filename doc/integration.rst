@@ -209,7 +209,7 @@ Resets
 
 Both resets are asserted asynchronously and released through synchronizers inside the block, ``rst_n`` through six flops on ``clk`` and ``reg_rst_n`` through two flops on ``reg_clk``. A release therefore takes effect only at edges of the reset's own clock, and the chip needs no reset synchronizer of its own for them. The exact edges at which the unit resumes after each reset are given in the interface document (Quiberon-CRU interface, Resets and Reset release).
 
-``rst_n`` is the channel reset, and the transaction layer, the memory scheduler and the write and compaction engine are reset with it. At power-up both resets are held low with both clocks running, ``rst_n`` for at least four ``clk`` cycles and ``reg_rst_n`` for at least one ``reg_clk`` cycle, and are then released in either order. From the assertion of ``rst_n`` until eight ``clk`` cycles after its release, ``rq_valid``, ``rr_valid``, ``wn_valid`` and ``sc_credit`` must be low. Software then writes ``CONTROL`` and ``META_BASE`` before the first request.
+``rst_n`` is the channel reset, and the transaction layer, the memory scheduler and the write and compaction engine are reset with it. At power-up both resets are held low with both clocks running, ``rst_n`` for at least four ``clk`` cycles and ``reg_rst_n`` for at least one ``reg_clk`` cycle, and are then released in either order. From the assertion of ``rst_n`` until eight ``clk`` cycles after its release, ``rq_valid``, ``rr_valid``, ``wn_valid`` and ``sc_credit`` must be low. A request uses the values of ``CONTROL`` and ``META_BASE`` in force, which are the reset values until software writes them.
 
 A core reset alone (``rst_n`` with ``reg_rst_n`` high) returns the core side to its reset state, with no credits, reads, notices or cached metadata and every register of the map at its reset value, and ``rq_ready`` and ``rg_ack`` fall at once. The register port gives no acknowledge during it, and an access that was waiting or in progress completes after the reset ends. The neighbours on ``rq_``, ``rr_``, ``wn_`` and ``sc_`` must be reset with it, as at power-up.
 

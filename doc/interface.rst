@@ -1,7 +1,7 @@
 Quiberon-CRU interface
 ======================
 
-Quiberon-CRU has six interfaces on the core clock ``clk`` (800 MHz) and a register port on ``reg_clk`` (100 MHz, asynchronous). Every signal is sampled or launched on the rising edge of its clock. The data format (pages, size codes, home chunk, overflow region and metadata beats) is given in the specification (Quiberon-CRU specification, Data format).
+Quiberon-CRU has six interfaces on the core clock ``clk`` (800 MHz) and a register port on ``reg_clk`` (100 MHz, asynchronous). Every signal is sampled or launched on the rising edge of its clock. Edge figures count rising edges of the named clock, and a signal at edge n is the value that edge n samples. The data format (pages, size codes, home chunk, overflow region and metadata beats) is given in the specification (Quiberon-CRU specification, Data format).
 
 Ports
 -----
@@ -53,6 +53,8 @@ Port                           Dir   Width  Meaning
 ``scan_mode``                  in    1      scan test mode, 0 in functional mode
 ============================== ===== ====== ==========================================================================
 
+Byte k of a beat on ``rr_data`` (a metadata beat included) and of the line on ``dc_data`` is bits 8k+7 to 8k.
+
 Transaction layer requests
 --------------------------
 
@@ -61,14 +63,14 @@ A request is transferred at an edge where ``rq_valid`` and ``rq_ready`` are both
 Decompressor
 ------------
 
-A line is transferred at an edge where ``dc_valid`` and ``dc_ready`` are both high. Once ``dc_valid`` is raised, the unit holds it and ``dc_data``, ``dc_tag``, ``dc_size`` and ``dc_poison`` until the transfer. Lines are delivered in any order, not in request order.
+A line is transferred at an edge where ``dc_valid`` and ``dc_ready`` are both high. Once ``dc_valid`` is raised, the unit holds it and ``dc_data``, ``dc_tag``, ``dc_size`` and ``dc_poison`` until the transfer or a core reset. Lines are delivered in any order, not in request order.
 
-A delivered line is the line's content at some moment between the request's acceptance and its delivery, as described in Ordering, and is never a mix of two versions. A zero line (size code 0) is delivered as 512 zero bits with ``dc_size`` 0. When ``dc_poison`` is set, ``dc_data`` carries no meaning.
+A delivered line is the line's content at some moment between the request's acceptance and its delivery, as described in Ordering, and is never a mix of two versions. A zero line (size code 0) is delivered as 512 zero bits with ``dc_size`` 0. When ``dc_poison`` is set, ``dc_data`` and ``dc_size`` carry no meaning.
 
 Scheduler commands, credits and verdicts
 ----------------------------------------
 
-The scheduler returns one credit per cycle at most on ``sc_credit``. After reset the unit holds no credits, and the scheduler grants its first credits no earlier than the eighth cycle after ``rst_n`` rises. The unit counts up to 63 credits, so the scheduler must never let the unit hold more than 63. The unit sends a command (``sc_cmd_valid`` for one cycle) only with a credit in hand, so a command is never stalled.
+The scheduler returns one credit per cycle at most on ``sc_credit``. After reset the unit holds no credits. The unit counts up to 63 credits, so the scheduler must never let the unit hold more than 63. The unit sends a command (``sc_cmd_valid`` for one cycle) only with a credit in hand, so a command is never stalled.
 
 The scheduler issues a verified or metadata command to DRAM as it wishes. It holds a speculative command until its verdict, which arrives exactly two cycles after the command (command in cycle t, verdict in cycle t+2). On confirm or proceed it issues the command. On cancel it issues nothing and returns nothing. Every speculative command gets exactly one verdict, and a verdict names only a speculative command that the scheduler holds. At most one verdict is given per cycle.
 
@@ -79,7 +81,7 @@ Read return
 
 The scheduler returns every beat of every issued command on ``rr_`` (no back-pressure). A metadata command returns one beat, which holds the metadata of the page pair (the specification, Data format). ``rr_poison`` marks a beat whose data is corrupt.
 
-A poisoned data beat makes its line poisoned. A poisoned metadata beat is never cached: every read waiting for it is delivered poisoned, and a later read of the page fetches the metadata again.
+A poisoned data beat makes its line poisoned. A beat that is dropped (see Ordering), or discarded as unverified data, does not poison the line. A poisoned metadata beat is never cached: every read waiting for it is delivered poisoned, and a later read of the page fetches the metadata again.
 
 Write and compaction notices
 ----------------------------
@@ -94,7 +96,7 @@ The write and compaction engine posts one notice per cycle at most. Notices cann
 Register port
 -------------
 
-The register side starts an access by raising ``rg_req`` with ``rg_write``, ``rg_addr`` and ``rg_wdata``, and holds all four until it samples ``rg_ack`` high. ``rg_ack`` is high for one ``reg_clk`` cycle, with ``rg_rdata`` valid in that cycle for a read. ``rg_req`` is then low for at least one cycle before the next access. ``rg_ack`` is high at the fifth ``reg_clk`` edge after ``rg_req`` rises when no reset intervenes. ``rg_ack`` falls at once with either reset.
+The register side starts an access by raising ``rg_req`` with ``rg_write``, ``rg_addr`` and ``rg_wdata``, and holds all four until it samples ``rg_ack`` high. ``rg_ack`` is high for one ``reg_clk`` cycle, with ``rg_rdata`` valid in that cycle for a read. ``rg_req`` is then low for at least one cycle before the next access. When no reset intervenes, ``rg_ack`` is high at edge 5, where edge 1 is the first ``reg_clk`` edge that samples ``rg_req`` high. ``rg_ack`` falls at once with either reset.
 
 ============ ============= ====== ========== ==========================================================
 Address      Name          Access Reset      Contents
@@ -113,12 +115,16 @@ Address      Name          Access Reset      Contents
 0x02C        POISONED      RO     0          lines delivered with poison
 ============ ============= ====== ========== ==========================================================
 
-Counters are 32 bits and wrap. A write to a read-only register is ignored, and a read of an unlisted address returns 0. All registers are on the core side and are reset by the core reset. ``CONTROL`` and ``META_BASE`` must be written before the first request after a core reset.
+Bits that a register does not name (``CONTROL`` bits 31 to 2, ``STATUS`` bits 31 to 7) read as 0 and ignore writes. Counters are 32 bits and wrap. A write to a read-only register is ignored, and a read of an unlisted address returns 0. All registers are on the core side and are reset by the core reset.
+
+A request uses the values of ``CONTROL`` and ``META_BASE`` in force, which are the reset values until software writes them. ``META_BASE`` is written only while ``STATUS`` reads 0.
 
 Resets
 ------
 
-``rst_n`` is the channel reset. The transaction layer, the memory scheduler and the write and compaction engine are reset with it. ``rq_valid``, ``rr_valid``, ``wn_valid`` and ``sc_credit`` must be low from the assertion of ``rst_n`` until eight cycles after its release. The unit's internal reset ends no later than seven cycles after the release. ``rq_ready`` falls asynchronously with ``rst_n`` and rises when the unit can accept a request. ``rst_n`` must be held low for at least four ``clk`` cycles. After a core reset the unit holds no credits, no read, no notice and no cached metadata, and the registers hold their reset values.
+``rst_n`` is the channel reset. The transaction layer, the memory scheduler and the write and compaction engine are reset with it. ``rst_n`` must be held low for at least four ``clk`` cycles. ``rq_valid``, ``rr_valid``, ``wn_valid`` and ``sc_credit`` must be low from the assertion of ``rst_n`` to edge 8 after its release (see Reset release). ``rq_ready``, ``dc_valid``, ``sc_cmd_valid`` and ``sc_vrd_valid`` fall asynchronously with ``rst_n``, so no transfer takes place at these ports once a reset has begun. ``rq_ready`` rises when the unit can accept a request. After a core reset the unit holds no credits, no read, no notice and no cached metadata, and the registers hold their reset values.
+
+A core reset leaves the contents of the predictor as they are. They are arbitrary after power-up and decide only which reads are speculated.
 
 During a core reset the register port gives no acknowledge. An access that is waiting or in progress completes after the core reset ends.
 
@@ -134,15 +140,15 @@ After ``rst_n`` rises, the core side resumes at these ``clk`` edges:
 ================================ ======= ============================================================
 Event                            Edge    Remark
 ================================ ======= ============================================================
-internal core reset ends         6
-``sc_credit`` counted            7       a credit sampled at this edge or later is kept
-``rq_ready`` rises               8       a request can be accepted from edge 9, the first edge at
+internal core reset, last edge   6       the core logic runs from edge 7
+``sc_credit`` counted            7       a credit at this edge or later is kept
+``rq_ready`` high                9       a request can be accepted from edge 9, the first edge at
                                          which ``rq_valid`` may be high
 ================================ ======= ============================================================
 
 A single credit granted at edge 9 serves a request accepted at edge 9 without delay. The scheduler samples its speculative command at edge 14 or, for a miss that is not speculated, its metadata command at edge 15.
 
-The register side leaves reset at the second ``reg_clk`` edge after the later of two events: the end of the internal core reset (``clk`` edge 6 above) and the rise of ``reg_rst_n``. An access whose ``rg_req`` rises before the third edge starts there, and ``rg_ack`` is high at the seventh. An access whose ``rg_req`` rises later is acknowledged at the fifth edge after the rise, as in normal operation.
+The register side runs from ``reg_clk`` edge 3, with edges counted as in the table below. An access whose ``rg_req`` is high at edge 3 starts there, and ``rg_ack`` is high at edge 7. For an access whose ``rg_req`` is first high at a later edge, that edge is its edge 1, as in normal operation.
 
 ======================== ================================================ ==================================
 Reset released           ``reg_clk`` edges counted from                    ``rg_ack`` of a waiting access

@@ -119,7 +119,7 @@ Two ``fakeram_256x64`` banks hold 2,048 entries of 16 bits. The bank is P[0], th
 
 A prediction is made when the tag matches, the confidence is 2 or 3 and the code is not 0. The predicted offset is L × size(code), the predicted size code is the entry's code, and the predicted beats follow from them as in Data format.
 
-The predictor is trained on every lookup that hits in the metadata cache, while ``CONTROL.TRAIN_ENABLE`` is set. The prediction was right when the tag matched and the predicted offset and code equal the true ones. The new entry is:
+While ``CONTROL.TRAIN_ENABLE`` is set, the predictor is trained by every lookup that hits in the metadata cache, including a lookup marked while in flight. A held read does not train it, because its lookup result is ignored. The prediction was right when the tag matched and the predicted offset and code equal the true ones. The new entry is:
 
 * right: confidence increased by one, saturating at 3;
 * wrong, tag matched and confidence above 0: confidence decreased by one;
@@ -198,6 +198,8 @@ Refills. When the owner's metadata beat returns, its owner flag is cleared and o
 * poisoned: the word is not cached. The owner and every entry waiting on it complete with poison once their beat counts are 0, and a later read of the page fetches the metadata again;
 * otherwise: the page's half of the beat is presented on ``rf_*`` and is also kept in the read table's refill register. The owner and every entry waiting on it are then served one per cycle from that register. An entry that was speculated and proceeded is verified at once when every size code of lines 0 to L equals its predicted code, because its predicted offset and size are then the true ones. Every other such entry replays. The compare for a served entry is registered and applied one cycle later, so a served entry becomes verified or replays two cycles after it is picked. A new refill replaces the register's contents, and entries of the older refill that are still unserved replay, as do they when a metadata beat meets a start of its own page in the same cycle. This keeps most misses of a page that is visited by several reads in a row out of the lookup slot (DR-7).
 
+A beat that is not discarded also drops a metadata command that the owner queued behind it, since the refill serves the owner as well. Only a later miss of the owner's read makes it the owner again and sends a new command.
+
 Marks. The read table compares N with every entry in the cycle that N is valid:
 
 ====================== ============================================ ====================================================
@@ -274,13 +276,13 @@ Sizes and margins
 
 The derivations below use the figures of the first synthesis where they exist, and the run that produced each figure is named in runs/.
 
-Throughput. An entry lives from allocation to delivery, about 4 + 80 + 4 = 88 cycles with an 80-cycle memory round trip. With ``OUTSTANDING`` entries the read table sustains ``OUTSTANDING`` / 88 reads per cycle: 0.73 at 64 entries and 0.55 at 48. The floor of 0.6 reads per cycle needs at least 53 entries. A miss holds its entry for a second round trip, so the workload's miss share lowers this figure, and the testbench's workload states its mix. The memory delivers one beat per cycle, so at 0.6 reads per cycle the mix may average at most 1.6 beats per read.
+Throughput. An entry lives from allocation to delivery. For a speculated hit that is about 4 + 2 + 80 + 4 = 90 cycles: 4 from allocation until the scheduler samples the speculative command, 2 in which the scheduler holds it until its verdict, an 80-cycle memory round trip counted from the scheduler's issue to the first returned beat, and 4 from that beat to delivery. With ``OUTSTANDING`` entries the read table sustains ``OUTSTANDING`` / 90 reads per cycle, 0.71 at 64 entries and 0.6 at 54, which is the smallest table that meets the floor of 0.6 reads per cycle. A miss holds its entry for a second round trip, so misses lower this figure. The memory delivers one beat per cycle, so at 0.6 reads per cycle the mix may average at most 1.6 beats per read. Three properties of the testbench's workload (``test=workload``) decide its rate. The misses of its measured window are of pages whose predictor entries are trained, its memory round trip is 40 to 200 cycles (80 on average), and the decompressor is ready in 95% of cycles.
 
-The testbench's workload, with one metadata read in 3.5 reads, brings an entry round every 106 cycles, 103 of them from allocation to free, so 64 entries give 0.606 reads per cycle there (Workload throughput record of 2026-12-21). ``OUTSTANDING`` is therefore 64, the largest size allowed, although 64 entries gave 81,982 cells and 53 gave 75,276 in the first synthesis, both above the planned 50,000 (First synthesis record of 2026-12-20).
+The workload, with one metadata read in 3.5 reads, brings an entry round every 106 cycles, 103 of them from allocation to free, so 64 entries give 0.606 reads per cycle there (Workload throughput record of 2026-12-21). ``OUTSTANDING`` is therefore 64, the largest of the supported sizes (54 to 64), although 64 entries gave 81,982 cells and 53 gave 75,276 in the first synthesis, both above the planned 50,000 (First synthesis record of 2026-12-20).
 
 Verdict bound. A clean read is accepted at E0 and its verdict is sampled at E7, or at E8 when a replay delayed it by one cycle in the intake. Both lie within the scheduler's bound of 8 cycles, and every longer wait removes the read from speculation.
 
-Outline. The synthesized standard cells take 12,419 um2 after the swap to scan flops, and the eight macros 10,741 um2 (six ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeram_256x64`` of 16.72 x 42.0 um). At 53% starting utilization the core is 265.7 x 165.2 um and the die 267.8 x 167.4 um at 1.6:1 (Placement record of 2026-12-20). The outline follows the netlist until the RTL is frozen.
+Outline. The outline is frozen at 270.432 x 169.020 um (core 268.272 x 166.860 um, 1.6:1), derived at a starting utilization of 53%. The eight macros take 10,741 um2 of it (six ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeram_256x64`` of 16.72 x 42.0 um). The standard cells of the current netlist take 14,486 um2 after the swap to scan flops (RTL repairs in a new layout, Floorplan), so the starting utilization is 56.4%, a miss of the target by more than the floorplan check's tolerance of one point. The cells grew by the enable multiplexers that synthesis keeps in front of flops whose enables arrive late, where it formerly put leaf clock gates (Leaf clock gates on early enables only, Rule).
 
 Pins. The block has 1,319 signal pins.
 
@@ -289,11 +291,11 @@ Edge       Interfaces                                           Pins
 ========== ==================================================== =======
 north      ``rq_`` (51) in the west half, ``dc_`` (534) in the  585
            east half
-south      ``sc_`` (56) in the west half, ``rr_`` (523) in the   580
-           east half, ``clk`` at the centre
-west       ``wn_`` (42) in the upper half, ``rg_`` (75),         154
-           ``reg_clk`` and the resets in the lower half, scan
-           (34)
+south      ``sc_`` (56) in the west half, ``rr_`` (523) in the   581
+           east half, ``rst_n`` and ``clk`` at the centre
+west       ``wn_`` (42) in the upper half, ``rg_`` (75),         153
+           ``reg_clk`` and ``reg_rst_n`` in the lower half,
+           scan (34)
 ========== ==================================================== =======
 
 The densest stretch is ``dc_`` with 534 pins along 132 um, about one pin in every 0.25 um on M5. Pins on the north and south edges are on M5, and those on the west edge on M4.

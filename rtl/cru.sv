@@ -76,6 +76,15 @@ module cru
 
   assign rst = !core_rst_n;
 
+  // output valids fall with rst_n, ahead of the first edge of the reset
+  logic line_valid;
+  logic cmd_valid;
+  logic vrd_out_valid;
+
+  assign dc_valid = line_valid & core_rst_n;
+  assign sc_cmd_valid = cmd_valid & core_rst_n;
+  assign sc_vrd_valid = vrd_out_valid & core_rst_n;
+
   cru_reset_sync #(.STAGES(2)) u_reg_reset (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
@@ -528,12 +537,12 @@ module cru
     .clk_table     (clk_table),
     .rst           (rst),
     .sc_credit     (sc_credit),
-    .sc_cmd_valid  (sc_cmd_valid),
+    .sc_cmd_valid  (cmd_valid),
     .sc_cmd_addr   (sc_cmd_addr),
     .sc_cmd_beats  (sc_cmd_beats),
     .sc_cmd_id     (sc_cmd_id),
     .sc_cmd_kind   (sc_cmd_kind),
-    .sc_vrd_valid  (sc_vrd_valid),
+    .sc_vrd_valid  (vrd_out_valid),
     .sc_vrd_id     (sc_vrd_id),
     .sc_vrd_kind   (sc_vrd_kind),
     .meta_base     (meta_base),
@@ -590,7 +599,7 @@ module cru
     .rr_beat         (rr_beat),
     .rr_data         (rr_data),
     .rr_poison       (rr_poison),
-    .dc_valid        (dc_valid),
+    .dc_valid        (line_valid),
     .dc_data         (dc_data),
     .dc_tag          (dc_tag),
     .dc_size         (dc_size),

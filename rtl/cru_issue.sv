@@ -98,7 +98,7 @@ module cru_issue
   assign pick_ready = pick_valid & (pick_meta | pick_data);
   assign needs_page = pick_meta | (pick_split & !pick_part);
   // part 1 of a split line takes the slot after its part 0 unless a speculative command does
-  assign part_one = pick_ready & pick_split & pick_part;
+  assign part_one = pick_valid & pick_data & !pick_meta & pick_split & pick_part;
   assign early_sent = early_request & has_credit & !spec_grant & !part_one;
   assign fast_sent = fast_ready & has_credit & !spec_grant & !part_one & !early_sent;
   assign other_send = pick_ready & has_credit & !spec_grant & !early_sent & !fast_sent & (page_ok | !needs_page);

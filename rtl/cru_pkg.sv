@@ -1,6 +1,6 @@
 package cru_pkg;
 
-  // read table size, 53 to 64; synthesis may pass another through CRU_OUTSTANDING
+  // read table size, 54 to 64; synthesis may pass another through CRU_OUTSTANDING
 `ifndef CRU_OUTSTANDING
 `define CRU_OUTSTANDING 64
 `endif

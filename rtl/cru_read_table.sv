@@ -473,7 +473,7 @@ module cru_read_table
       end
       if (sent_data) begin
         count_d = count_d + ((two_q[e] & !split_q[e]) ? 2'd2 : 2'd1);
-        part_d = split_q[e];
+        part_d = split_q[e] & !part_q[e];
       end
       // a verified command sent from V1 is counted with the result
       if ((result & speculated_open) | early_data) begin
@@ -495,6 +495,7 @@ module cru_read_table
         unverified_d = 1'b0;
         done_d = 1'b0;
         poison_d = 1'b0;
+        part_d = 1'b0;
         half_d = 1'b0;
       end
 
@@ -619,12 +620,14 @@ module cru_read_table
         meta_send_d = 1'b0;
         meta_open_d = 1'b1;
       end
+      // the returning refill serves the owner itself, so a command queued behind it is dropped
       if (meta_back) begin
         meta_open_d = 1'b0;
         if (stale_q[e]) begin
           stale_d = 1'b0;
         end else begin
           owner_d = 1'b0;
+          meta_send_d = 1'b0;
         end
       end
       if (result & new_owner) begin

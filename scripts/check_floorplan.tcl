@@ -44,14 +44,38 @@ foreach inst [$block getInsts] {
 # outline as frozen, and the utilization that it gives
 result [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] outline \
   [format "die %.3f x %.3f um against %.3f x %.3f" $width $height $die_width $die_height]
+
+# The starting utilization must be 53% within a point. A miss may be listed in
+# signoff/pending under check-floorplan/utilization, and that row excuses only
+# the figure that it gives, so any other netlist still fails.
+set start_target 0.53
+set start_tolerance 0.01
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set listed ""
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^check-floorplan/utilization\s.*starting utilization ([0-9.]+)%} $line -> figure]} {
+      set listed $figure
+    }
+  }
+  close $handle
+}
 set property [odb::dbDoubleProperty_find $block start_cell_area]
 if {$property eq "NULL"} {
   result 0 utilization "the database has no start_cell_area, so the starting utilization can't be read"
 } else {
   set start [expr {([$property getValue] + $macro_area) / $core_area}]
-  result [expr {$start < 1.0}] utilization \
-    [format "starting %.1f%%, placed %.1f%% with taps and repair" \
-      [expr {100 * $start}] [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  set detail [format "starting %.1f%% against %.0f%% within %.0f point, placed %.1f%% with taps and repair" \
+    [expr {100 * $start}] [expr {100 * $start_target}] [expr {100 * $start_tolerance}] \
+    [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+  if {abs($start - $start_target) <= $start_tolerance} {
+    result 1 utilization $detail
+  } elseif {$listed ne "" && [format %.1f [expr {100 * $start}]] eq [format %.1f $listed]} {
+    puts "OPEN utilization: $detail, a miss listed in $pending_file"
+  } else {
+    result 0 utilization $detail
+  }
 }
 
 # macros: inside the core, on the manufacturing grid, apart, held
