@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mix",
-      "+test=ordering",
+      "+test=ordering,part_order,refill_owner",
       "+test=relocation",
       "+test=idle",
       "+test=core_reset",

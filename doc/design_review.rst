@@ -171,8 +171,8 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-10
      - medium
      - An owner whose refill a start discarded, which then hits on a split line after a second owner's refill, keeps a stale part flag, and its metadata command is taken for a part 1 that holds back a V1 or newest-result command, against the command order of the specification (Issue).
-     - None. The RTL is frozen, so the fault is listed open.
-     - The run ``part_order`` (``make sim-one TEST=part_order``) fails on the design in 10 of its 36 rounds, with a new miss's metadata command sampled 8 or 9 cycles after its acceptance instead of 6 or 7, and passes on a copy with mutant 23 applied. It is a listed miss and stands outside design.json, whose bench already has twelve runs, the most that sign-off takes, so sign-off's bench and mutant checks do not run it.
+     - Part 1's slot goes only to the data command of a split line whose part 1 is due, and the part flag clears when part 1 is sent or the entry's data is discarded.
+     - ``test=ordering,part_order,refill_owner``: ``part_order`` fails on the RTL before the fix in 10 of its 36 rounds, with a new miss's metadata command sampled 8 or 9 cycles after its acceptance instead of 6 or 7, and passes after it (runs/2026-12-24-rtl-repairs.rst).
    * - C-11
      - high
      - On its own parasitics, global routing of the tree stage's database gave setup WNS -428.5 ps and TNS -706 ns at SS where the placement's estimate gave -0.9 ps: with 0.45, 0.3 and 0.15 of M2 to M4 held back the router detoured, and every repair before it had seen wires about 1.4 times shorter.

@@ -59,7 +59,9 @@ module cru_tb;
     pins.dc_valid = dc_valid;
     pins.rg_ack = rg_ack;
     pins.rg_rdata = rg_rdata;
-    @(rq_ready or dc_valid or rg_ack or rg_rdata);
+    command_valid = sc_cmd_valid;
+    verdict_valid = sc_vrd_valid;
+    @(rq_ready or dc_valid or rg_ack or rg_rdata or sc_cmd_valid or sc_vrd_valid);
   end
 
   cru dut (
@@ -156,6 +158,10 @@ module cru_tb;
         if (rq_ready !== 1'b0) begin
           fail("rq_ready high while rst_n is asserted");
         end
+        if (dc_valid !== 1'b0 || sc_cmd_valid !== 1'b0 || sc_vrd_valid !== 1'b0) begin
+          fail($sformatf("dc_valid %b, sc_cmd_valid %b, sc_vrd_valid %b at a clk edge while rst_n is asserted",
+                         dc_valid, sc_cmd_valid, sc_vrd_valid));
+        end
       end else begin
         release_edges++;
         if (release_edges == 6) begin
@@ -211,8 +217,8 @@ module cru_tb;
     wn_addr <= engine.wn_addr;
     dc_ready <= sink.dc_ready;
 
-    if (now > cycle_limit) begin
-      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+    if (now - test_start > cycle_limit) begin
+      fail($sformatf("watchdog: the test ran past %0d cycles", cycle_limit));
       finish_run();
     end
     if (now % 64 == 0 && model.oldest_age() > age_limit) begin

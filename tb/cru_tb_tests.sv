@@ -39,7 +39,41 @@ package cru_tb_tests;
       this.period_ns = period_ns;
     endfunction
 
-    task run(string name);
+    // a comma-separated list runs its tests in turn, each from its own power-on
+    task run(string names);
+      string list[$];
+      split_names(names, list);
+      foreach (list[index]) begin
+        restore_defaults();
+        run_one(list[index]);
+      end
+    endtask
+
+    function void split_names(string names, output string list[$]);
+      int first;
+      first = 0;
+      for (int k = 0; k <= names.len(); k++) begin
+        if (k == names.len() || names[k] == ",") begin
+          list.push_back(names.substr(first, k - 1));
+          first = k + 1;
+        end
+      end
+    endfunction
+
+    // neighbour settings that a test may leave changed
+    function void restore_defaults();
+      test_start = now;
+      age_limit = 3000;
+      background_running = 0;
+      sink.ready_percent = 100;
+      sink.stalled = 0;
+      scheduler.credit_target = 63;
+      scheduler.credit_percent = 100;
+      scheduler.poison_permille = 0;
+      scheduler.use_fixed_latency = 0;
+    endfunction
+
+    task run_one(string name);
       case (name)
         "workload": test_workload();
         "mix": test_mix();
@@ -53,6 +87,7 @@ package cru_tb_tests;
         "full": test_full();
         "random": test_random();
         "part_order": test_part_order();
+        "refill_owner": test_refill_owner();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -64,6 +99,10 @@ package cru_tb_tests;
     task assert_core_reset(real phase = 0.37);
       @(posedge pins.clk);
       #(phase * period_ns);
+      core_reset_now();
+    endtask
+
+    task core_reset_now();
       pins.rst_n = 0;
       core_resets++;
       powered = 1;
@@ -76,6 +115,15 @@ package cru_tb_tests;
       #0.001;
       if (pins.rq_ready !== 1'b0) begin
         fail("rq_ready did not fall with rst_n");
+      end
+      if (pins.dc_valid !== 1'b0) begin
+        fail("dc_valid did not fall with rst_n");
+      end
+      if (command_valid !== 1'b0) begin
+        fail("sc_cmd_valid did not fall with rst_n");
+      end
+      if (verdict_valid !== 1'b0) begin
+        fail("sc_vrd_valid did not fall with rst_n");
       end
       if (pins.rg_ack !== 1'b0) begin
         fail("rg_ack did not fall with rst_n");
@@ -1294,8 +1342,49 @@ package cru_tb_tests;
       wait_delivered(later, 1000);
     endtask
 
+    // A core reset falls between two clk edges of a cycle in which the port is valid. The
+    // decompressor is always ready, so a line still valid at the next edge would be taken.
+    task reset_beside_valid(page_t pages[$], string port);
+      longint start;
+      int ready_percent;
+      ready_percent = sink.ready_percent;
+      sink.ready_percent = 100;
+      background_running = 1;
+      fork
+        background_notices(pages, 40, 300);
+      join_none
+      random_reads(pages, 300, 10);
+      cycles(200);
+      start = now;
+      do begin
+        @(posedge pins.clk);
+        #(0.45 * period_ns);
+        if (now - start > 2000) begin
+          fail($sformatf("reset beside %s: the port was not valid in 2000 cycles, so the case was not exercised", port));
+          finish_run();
+        end
+      end while (port_valid(port) !== 1'b1);
+      core_reset_now();
+      background_running = 0;
+      repeat (6) @(posedge pins.clk);
+      release_core_reset(0.5);
+      wait_inputs_open();
+      setup_registers(model.meta_base);
+      scheduler.credits_enabled = 1;
+      sink.ready_percent = ready_percent;
+    endtask
+
+    function logic port_valid(string port);
+      case (port)
+        "dc_valid": return pins.dc_valid;
+        "sc_cmd_valid": return command_valid;
+        default: return verdict_valid;
+      endcase
+    endfunction
+
     task test_core_reset();
       page_t pages[$];
+      page_t trained[$];
       cycle_limit = 20000;
       power_on(32'he000_0000);
       scheduler.credits_enabled = 1;
@@ -1317,6 +1406,13 @@ package cru_tb_tests;
       random_reads(pages, 1500, 10);
       cycles(900);
       first_cycle_after_reset(pages, 0.93, 0.55, 32'h0000_0000);
+      reset_beside_valid(pages, "dc_valid");
+      reset_beside_valid(pages, "sc_cmd_valid");
+
+      // verdicts need predicted reads
+      trained.push_back(add_page(2));
+      train_predictor(trained[0], 2);
+      reset_beside_valid(trained, "sc_vrd_valid");
       both_resets(pages, 1);
       both_resets(pages, 0);
       random_reads(pages, 400, 10);
@@ -2247,6 +2343,15 @@ package cru_tb_tests;
       finish_checks("full");
     endtask
 
+    // a post whose close waits for release_close
+    task post_held(page_t page, int line, output engine_operation write);
+      write = engine.post_write({page, 6'(line)}, now);
+      write.hold_close = 1;
+      while (write.state != CLOSING) begin
+        @(negedge pins.clk);
+      end
+    endtask
+
     // An owner whose refill a start discarded misses again after the land and waits for its own ID.
     // A second owner refills the page, the first one hits on its split line, sends both parts and is
     // marked by a post. Its discarded metadata beat returns while its replay is in the lookup after
@@ -2324,11 +2429,7 @@ package cru_tb_tests;
       settle_engine(what);
 
       // the owner hits on its split line after a post and sends both parts, which a second post marks
-      write = engine.post_write({page, 6'(line)}, now);
-      write.hold_close = 1;
-      while (write.state != CLOSING) begin
-        @(negedge pins.clk);
-      end
+      post_held(page, line, write);
       cycles(20);
       parts[0] = scheduler.add_rule(where.address, VERIFIED);
       parts[1] = scheduler.add_rule(where.second_address, VERIFIED);
@@ -2343,11 +2444,7 @@ package cru_tb_tests;
           finish_run();
         end
       end
-      write = engine.post_write({page, 6'(line)}, now);
-      write.hold_close = 1;
-      while (write.state != CLOSING) begin
-        @(negedge pins.clk);
-      end
+      post_held(page, line, write);
       scheduler.release_rule(parts[0], 1);
       scheduler.release_rule(parts[1], 2);
       cycles(30);
@@ -2455,6 +2552,78 @@ package cru_tb_tests;
       scheduler.use_fixed_latency = 0;
       write_register(CONTROL, 3);
       finish_checks("part order");
+    endtask
+
+    // A write post marks an owner while its metadata command is open, and the retire releases it.
+    // Its replay misses again, and a notice of another page in N at its owner search hides the
+    // owner flag that it still holds, so it becomes the owner once more and queues a command
+    // behind its open ID. The refill that returns serves it, so the queued command must not be sent.
+    // The notice is moved across the replay's lookup, cycle by cycle.
+    task refill_owner_round(int notice_delay);
+      page_t page;
+      page_t noticed;
+      int line;
+      return_rule refill;
+      read_request owner;
+      engine_operation write;
+      engine_operation notice;
+      longint retire_due;
+      longint start;
+      string what;
+      what = $sformatf("owner served by its own refill, notice %0d cycles after the retire", notice_delay);
+
+      page = add_page(-1);
+      line = nonzero_line(page, 40);
+      noticed = add_page(3);
+      refill = scheduler.add_rule(model.meta_base + {6'b0, page[26:1]}, METADATA, 4);
+      refill.release_at = FOREVER;
+      owner = read_line(page, line, "owner marked while its metadata command is open");
+      start = now;
+      while (refill.matched == 0) begin
+        @(negedge pins.clk);
+        if (now - start > 100) begin
+          fail($sformatf("%s: the owner sent no metadata command", what));
+          finish_run();
+        end
+      end
+
+      // the post holds the replay until the retire
+      post_held(page, line, write);
+      cycles(20);
+
+      // the retire, then a post of another page while the replay looks up
+      retire_due = now + 2;
+      write.close_at = now + 1;
+      engine.release_close(write);
+      notice = engine.post_write({noticed, 6'd5}, retire_due + notice_delay - 1);
+      cycles(notice_delay + 20);
+      if (write.closed != retire_due || notice.opened != retire_due + notice_delay) begin
+        fail($sformatf("%s: the retire reached the unit at cycle %0d and the post at %0d, not at %0d and %0d, so the case was not exercised",
+                       what, write.closed, notice.opened, retire_due, retire_due + notice_delay));
+      end
+      scheduler.release_rule(refill, 1);
+      wait_delivered(owner, 600);
+      settle(what);
+      if (refill.matched != 1) begin
+        fail($sformatf("%s: %0d metadata commands for page %h, where its first refill served the only read",
+                       what, refill.matched, page));
+      end
+      refill.uses = 0;
+    endtask
+
+    task test_refill_owner();
+      cycle_limit = 20000;
+      power_on(32'he000_0000);
+      write_register(CONTROL, 2);
+      scheduler.credits_enabled = 1;
+      scheduler.use_fixed_latency = 1;
+      scheduler.fixed_latency = 40;
+      for (int delay = 1; delay <= 9; delay++) begin
+        refill_owner_round(delay);
+      end
+      scheduler.use_fixed_latency = 0;
+      write_register(CONTROL, 3);
+      finish_checks("refill owner");
     endtask
 
     // random mix

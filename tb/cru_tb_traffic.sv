@@ -11,9 +11,14 @@ package cru_tb_traffic;
   int reset_edges = 0;
   int release_edges = 0;
   longint first_open_edge = 0;
+  longint test_start = 0;
   longint cycle_limit = 60000;
   longint age_limit = 3000;
   int progress = 0;
+
+  // scheduler valids, copied for the checks at the fall of rst_n
+  logic command_valid;
+  logic verdict_valid;
 
   class read_request;
     line_address_t address;
