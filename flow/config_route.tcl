@@ -91,8 +91,9 @@ set layer_adjustments {M2 0.15 M3 0.1 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 set route_end_iteration 22
 
 # ECO rounds on the routed database; hold is repaired there on extracted
-# parasitics, so only a small margin remains
-set eco_rounds 3
+# parasitics, so only a small margin remains. ECO_ROUNDS can lower the count
+# for one run, and a round already finished is kept either way.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set eco_hold_margin 3
 
 # finish

@@ -154,6 +154,11 @@ switch -- $step {
       puts "eco: WARNING hold repair stopped: $message"
     }
     hold_shift_paths
+    # Slews once more, as at global routing: a clock gate that round 1's
+    # setup repair cloned kept its scan enable at 392 ps at SS through
+    # sign-off, because this round's repair_design had run before the clone
+    # (runs/2026-12-23-rebuild-and-route.rst).
+    repair_design
 
     # unchanged cells held in place while the new ones are legalized
     set changed {}

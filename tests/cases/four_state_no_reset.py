@@ -2,9 +2,9 @@
 import re
 import sys
 
-# the flop behind sc_cmd_valid loses its reset: its D pin is fed from its own QN, so it keeps
-# its unknown power-up value for ever.
-FLOP = r"\\sc_cmd_valid\$_\w+_"
+# the flop behind sc_cmd_valid (cmd_valid, gated with the core reset at the port) loses its
+# reset: its D pin is fed from its own QN, so it keeps its unknown power-up value for ever.
+FLOP = r"\\cmd_valid\$_\w+_"
 
 source, target = sys.argv[1:3]
 with open(source) as handle:
