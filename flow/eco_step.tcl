@@ -19,6 +19,16 @@ set result [dict create]
 # the whole die.
 set eco_route_end_iteration 12
 
+# Case analysis holds scan_en and scan_mode, and repair_design left the scan
+# enable of a cloned clock gate over the slew limit through two rounds and
+# global routing (351.7 ps there, 392 ps at sign-off), while it mended 27
+# other pins. Both are freed for the repair, as at placement, and held again.
+proc repair_slews {} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
 proc write_result {} {
   set channel [open $::env(ECO_RESULT) w]
   puts $channel $::result
@@ -146,7 +156,7 @@ switch -- $step {
       detailed_placement
       mend_clock_leaves
     }
-    repair_design
+    repair_slews
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
     # hold on the shift paths too, with scan_en free
     free_shift_paths
@@ -158,7 +168,7 @@ switch -- $step {
     # setup repair cloned kept its scan enable at 392 ps at SS through
     # sign-off, because this round's repair_design had run before the clone
     # (runs/2026-12-23-rebuild-and-route.rst).
-    repair_design
+    repair_slews
 
     # unchanged cells held in place while the new ones are legalized
     set changed {}
