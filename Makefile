@@ -139,8 +139,10 @@ ci-flow: scan check-floorplan check-scan-bad scan-shift
 SIGNOFF_SCRIPTS := check-slvt check-floorplan check-scan-bad scan-shift scan-shift-bad \
   four-state four-state-bad idle-power idle-power-bad check-clock
 
+SIGNOFF_FLAGS ?=
+
 signoff: $(FLOW_DIR)/8_final.gds handoff
-	status=0; signoff run signoff/cru.toml --out build/signoff_full || status=1; \
+	status=0; signoff run signoff/cru.toml $(SIGNOFF_FLAGS) --out build/signoff_full || status=1; \
 	$(MAKE) -k $(SIGNOFF_SCRIPTS) SLVT_NETLISTS="$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/4_scan.v $(FLOW_DIR)/8_final.v" \
 	  SCAN_NETLIST=$(FLOW_DIR)/8_final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.txt POWER_ODB=$(FLOW_DIR)/8_final.odb POWER_SPEF=$(FLOW_DIR)/8_final.spef || status=1; \
 	exit $$status

@@ -37,9 +37,15 @@ $(FLOW_DIR)/7_route.hash: $(FLOW_DIR)/6_grt.odb FORCE
 $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/7_route.hash
 	$(call openroad,7_route,flow/route.tcl)
 
-# repair on extracted parasitics and incremental routing, in rounds
+# repair on extracted parasitics and incremental routing, in rounds; a
+# count of rounds given in ECO_ROUNDS joins the stamp, so that a later run
+# with another count goes on from the rounds already finished
+ECO_ROUNDS ?=
+ifneq ($(ECO_ROUNDS),)
+export ECO_ROUNDS
+endif
 $(FLOW_DIR)/7_eco.hash: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
+	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,$(ECO_ROUNDS))
 
 # each step of a round is an OpenROAD session of its own, run by tclsh
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash
