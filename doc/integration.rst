@@ -211,7 +211,7 @@ Both resets are asserted asynchronously and released through synchronizers insid
 
 ``rst_n`` is the channel reset, and the transaction layer, the memory scheduler and the write and compaction engine are reset with it. At power-up both resets are held low with both clocks running, ``rst_n`` for at least four ``clk`` cycles and ``reg_rst_n`` for at least one ``reg_clk`` cycle, and are then released in either order. From the assertion of ``rst_n`` until eight ``clk`` cycles after its release, ``rq_valid``, ``rr_valid``, ``wn_valid`` and ``sc_credit`` must be low. A request uses the values of ``CONTROL`` and ``META_BASE`` in force, which are the reset values until software writes them.
 
-A core reset alone (``rst_n`` with ``reg_rst_n`` high) returns the core side to its reset state, with no credits, reads, notices or cached metadata and every register of the map at its reset value, and ``rq_ready`` and ``rg_ack`` fall at once. The register port gives no acknowledge during it, and an access that was waiting or in progress completes after the reset ends. The neighbours on ``rq_``, ``rr_``, ``wn_`` and ``sc_`` must be reset with it, as at power-up.
+A core reset alone (``rst_n`` with ``reg_rst_n`` high) returns the core side to its reset state, with no credits, reads, notices or cached metadata and every register of the map at its reset value, and ``rq_ready``, ``dc_valid``, ``sc_cmd_valid``, ``sc_vrd_valid`` and ``rg_ack`` fall at once. The register port gives no acknowledge during it, and an access that was waiting or in progress completes after the reset ends. The neighbours on ``rq_``, ``rr_``, ``wn_`` and ``sc_`` must be reset with it, as at power-up.
 
 A register-port reset alone (``reg_rst_n`` with ``rst_n`` high) leaves the core state and its traffic alone. ``rg_ack`` is low during it, an access that the core side had started is completed there and its result is discarded, and a new access starts only when both sides of the crossing are idle.
 

@@ -6,6 +6,21 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-24   9af494e   detailed     -48.9    -4.4     -4.7     0          11     27,964       2026-12-24-rtl-repairs.rst
+                       route,
+                       extracted
+2026-12-24   9af494e   global       -0.1     -0.0     +5.8     0          not    27,964       2026-12-24-rtl-repairs.rst
+                       route,                                             run
+                       after
+                       repair
+2026-12-24   9af494e   global       -90.2    -9.3     -39.6    0          not                 2026-12-24-rtl-repairs.rst
+                       route, 1st                                         run
+2026-12-24   5b603ca   clock tree   -99.1    -99.0    -27.6    not run    not    27,908       2026-12-24-rtl-repairs.rst
+                                                                          run
+2026-12-24   5b603ca   scan chains  -85.3    -49.5    +14.2    not run    not                 2026-12-24-rtl-repairs.rst
+                                                                          run
+2026-12-24   5b603ca   placement    -73.7    -36.8    +14.2    not run    not    26,782       2026-12-24-rtl-repairs.rst
+                                                                          run
 2026-12-23   49a09cf   sign-off     -18.8    -0.5     +0.7     0          2      28,091       2026-12-23-rebuild-and-route.rst
                        (--record)
 2026-12-23   83c6261   ECO round 1, -18.8    -0.5     +0.7     0          2                   2026-12-23-rebuild-and-route.rst

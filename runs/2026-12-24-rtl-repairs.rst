@@ -1,0 +1,91 @@
+RTL repairs in a new layout
+===========================
+
+Three faults of the RTL were mended at their causes, each with a testbench test that fails on the RTL before the mend, and the floorplan check holds the starting utilization to its target again. The repaired RTL then ran through the whole flow from an empty build folder.
+
+RTL repairs
+-----------
+
+An owner whose metadata ID was still open could become the owner again when its replay missed and its owner search met a notice. When the older beat returned clean it cleared the owner flag and woke every entry waiting on that entry, the owner included, but the queued request stayed set, so the entry sent a second metadata command that no read needed. The return of a beat that is not discarded now clears the queued request with the owner flag (``cru_read_table``), and the specification's Refills paragraph says so.
+
+``dc_valid``, ``sc_cmd_valid`` and ``sc_vrd_valid`` were flops with a synchronous reset, so each stayed high until the first ``clk`` edge after ``rst_n`` fell, and a line could be transferred at that edge. All three are now gated with the internal core reset, which falls asynchronously with ``rst_n``, as ``rq_ready`` was already (``cru``). The interface's Resets section states it.
+
+The part flag of an entry, set when part 0 of a split line is sent, was cleared only at the entry's next lookup result or allocation, and the issue unit gave part 1's slot to any request of a picked entry with its split and part flags set, a metadata request included. Part 1's slot now goes only to the data command of a split line whose part 1 is due, and the flag clears when part 1 is sent or the entry's data is discarded (``cru_issue``, ``cru_read_table``). This is C-10 of the design review.
+
+The package comment gives the supported read-table sizes as 54 to 64.
+
+================================= =========================================== ==============
+Test (``make sim``)               RTL before the repairs (commit 955a50b)      Repaired RTL
+================================= =========================================== ==============
+``refill_owner``                  fails: 2 metadata commands for the page      passes
+                                  with the notice 6 cycles after the retire
+``core_reset``                    fails in all 7 directed resets, e.g.         passes
+                                  ``dc_valid did not fall with rst_n``
+``part_order``                    fails in 10 of 36 rounds, a new miss's       passes
+                                  metadata command 8 or 9 cycles after its
+                                  acceptance instead of 6 or 7
+================================= =========================================== ==============
+
+The bench keeps twelve runs, the most that sign-off takes: ``+test`` takes a list, and the ordering run holds ``ordering``, ``part_order`` and ``refill_owner``. All twelve pass on the repaired RTL, each in under 1.5 s. ``signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants`` on commit 5ec9f1d passed all five checks (mutants in 305 s), with 0.606 reads per cycle on the workload and 8 cycles at most from request to verdict. The survivors are those of runs/2026-12-21-mutants.rst: 7, 14, 20 and 23 over all modules, 96 and 101 in control logic. Survivor 23 clears the part flag during the lookup cycles rather than at the result. With the repair the flag is already clear at every lookup result, because the flag clears when part 1 is sent or a mark discards the entry's data, the only ways out of the issue state, so the mutant changes no output. This was read from the RTL and not simulated.
+
+Floorplan
+---------
+
+The floorplan check again holds the starting utilization to 53% within one point. The repaired RTL synthesizes to 106,779 cells (106,689 before) whose standard cells take 14,486.0 um2 after the swap to scan flops, so in the frozen outline the design starts at 56.4%::
+
+    floorplan: cells 14486.0 um2, macros 10741.1 um2, die 270.432 x 169.020 um, core 268.272 x 166.860 um, utilization 56.4%
+    OPEN utilization: starting 56.4% against 53% within 1 point, placed 59.3% with taps and repair, a miss listed in signoff/pending
+
+The figure is a miss, listed in ``signoff/pending`` under ``check-floorplan/utilization``. The check excuses only the figure that the row gives, so a copy of the database with a tenth more cell area (``tests/cases/utilization_high.tcl``) fails at 59.6%. The cells grew with the enable multiplexers that synthesis keeps for flops with late enables (Leaf clock gates on early enables only, Rule), and the outline stays frozen.
+
+Flow to global routing
+----------------------
+
+``make grt THREADS=10`` from an empty build folder, on commit 5b603ca (the flow files of commit c5f4af7 and the repaired RTL), with the testbench runs, CI and scratch sessions of up to four threads beside it:
+
+================================== ==================== ====================
+Stage                              Rebuild of           Repaired RTL
+                                   c5f4af7
+================================== ==================== ====================
+Placement, WNS and TNS             -68.1 ps, -37.8 ns   -73.7 ps, -36.8 ns
+Scan stitching, WNS and TNS        -76.7 ps, -50.7 ns   -85.3 ps, -49.5 ns
+Clock tree, WNS and TNS            -83.9 ps, -36.8 ns   -99.1 ps, -99.0 ns
+Clock tree, hold at FF             +9.0 ps              -27.6 ps
+``clk`` insertion at SS            431.2 to 521.9 ps    438.6 to 527.0 ps
+Global route, first                -40.9 ps, -6.5 ns    -90.2 ps, -9.3 ns
+Global route after repair          +0.2 ps, 0 ns        -0.1 ps, -0.1 ps
+Hold at FF after repair            +8.1 ps              +5.8 ps
+Hold buffers at global routing     287                  422
+Time to ``6_grt.odb``              1 h 48 min           1 h 31 min
+================================== ==================== ====================
+
+The tree stage's hold repair stopped with RSZ-0064 at a scan input, ``u_locator.l3_data_clear``'s SI, at -27.6 ps at FF. Its capture clock ends in a balancing buffer that drives the flop over a long wire (49.8 ps of wire delay and a slew of 150.5 ps at the clock pin at FF, on estimated wires), so the capture clock is late. Global routing's leaf mending and hold repair brought hold to +5.8 ps at FF.
+
+Global routing left 3 slew violations at SS: two scan-out drivers (354.3 and 328.7 ps) and the scan enable of ``clone_1__192793__split8``, a copy of a leaf clock gate made by the tree stage's setup repair (327.1 ps), as the last layout had at its sign-off. A scratch session on ``6_grt.odb`` (wires estimated from the placement, a slew limit of 120 ps to expose them) showed the cause: with the functional case analysis holding ``scan_en``, ``repair_design`` left all 21 scan enable pins over that limit, and with ``scan_en`` and ``scan_mode`` freed a second ``repair_design`` mended every one. The ECO stage's repair now frees both around ``repair_design`` and repairs slews again after its setup and hold repair. The tree and global-route stages are unchanged in this build, so that they need not run again.
+
+Detailed routing
+----------------
+
+``make route THREADS=12`` (17:48 to 21:05, 3 hours 17 minutes; the router's own time 3 hours 12 minutes, peak 43.5 GB). It left 11 violations after its 23 iterations, against 1 in the rebuild of commit c5f4af7, and converged far more slowly from the fourth iteration on. From there most iterations took 4 to 9 minutes of elapsed time for as little as 1.1 times as much processor time, which points to one region that held back each of them:
+
+========= ========== ========= ========== ========= ==========
+Iteration Violations Iteration Violations Iteration Violations
+========= ========== ========= ========== ========= ==========
+0         64,640     8         436        16        30
+1         18,323     9         344        17        30
+2         16,401     10        173        18        29
+3         2,864      11        116        19        27
+4         1,595      12        112        20        23
+5         1,010      13        108        21        23
+6         722        14        95         22        11
+7         490        15        50
+========= ========== ========= ========== ========= ==========
+
+Every one of the 11 lies in the centre channel between the lower pair of metadata ways (``u_way2`` and ``u_way3``), from x 136.5 to 138.9 um and y 39.6 to 88.3 um, where the two ways' read data pins face each other across 14 um (``make drc-map``)::
+
+    M2     Short                              5
+    M2     Lef58EolKeepOut                    3
+    M3     Metal Spacing                      2
+    M3     Short                              1
+
+Eight are shorts and end-of-line keep-outs on M2 between the ways' ``rdata`` nets and their neighbours, and three lie on M3 against the VDD rail. The placement fills that channel with logic and clock buffers (``runs/route.png``), which take the tracks that the read data needs to leave the pins. The rebuild of c5f4af7 had the same floorplan and routed that channel clean, so the margin there is small rather than absent. A soft placement blockage over the channel, which keeps cells out of it unless they must go there, is the change that answers this cause; it changes placement, so it waits for the next run of the flow.
