@@ -3,17 +3,17 @@ Quiberon-CRU integration
 
 Quiberon-CRU is placed in the chip as one hardened block, ``cru``, of 270.432 x 169.020 um in ASAP7, with its eight SRAM macros inside. It has two clocks (``clk`` at 800 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other), two active-low resets, 1,319 signal pins on the north, south and west edges, and the supplies ``VDD`` and ``VSS`` as straps on M9. Signals inside the block use M1 to M7. The behaviour at the ports is specified in the interface document (Quiberon-CRU interface), and the pipeline, clocking and sizes in the specification (Quiberon-CRU specification).
 
-The block is not signed off. The views were written from the final database of the flow of commit c5f4af7, built from an empty build folder, whose detailed routing left 1 violation and whose ECO stage kept its first round, with setup at -18.8 ps at SS and 2 routing violations left. They will be written again from the signed-off database. Every figure below names the run that produced it, in the Run column of its table or beside it, so that a later run changes only those entries. The runs are these:
+The block is not signed off. The views were written from the final database of the repaired RTL (commit 5b603ca), built from an empty build folder, whose detailed routing left 11 violations and whose ECO stage ran only its extraction, with setup at -48.9 ps at SS. They will be written again from the signed-off database. Every figure below names the run that produced it, in the Run column of its table or beside it, so that a later run changes only those entries. The runs are these:
 
 =========== ============================================================================ ============================
 Run         Description                                                                   Commits
 =========== ============================================================================ ============================
-build       the flow of commit c5f4af7 from an empty build folder to GDS: global          flow 740e89d to 1e49e98,
-            routing, detailed routing, one ECO round and the finish (Rebuild from an      RTL 0738087
-            empty build folder, and detailed routing, run record of 2026-12-23)
-package     ``make handoff`` and ``make handoff-commit``, with the package's check, on    42158b1
+build       the repaired RTL from an empty build folder to GDS: global routing, detailed flow 9af494e to 92078ab,
+            routing, the ECO stage's extraction without a repair round and the finish    RTL 5b603ca
+            (RTL repairs in a new layout, run record of 2026-12-24)
+package     ``make handoff`` and ``make handoff-commit``, with the package's check, on    92078ab
             the final database of the build
-sign-off    ``signoff run signoff/cru.toml --record`` in full on the build                 49a09cf
+sign-off    ``signoff run signoff/cru.toml --record`` in full on the build                 92078ab
 pass        sign-off pass on the frozen RTL, which ran the flow to GDS with detailed      flow 120ee3d, RTL 0738087
             routing stopped after its first iteration, then ``signoff run`` in full
             and the project's scripts (Sign-off pass on the frozen RTL, run record
@@ -138,10 +138,10 @@ The limit is 3% of the supply per rail, shared between the block and the chip, w
 ====== ============= ============= ================ ==================== ========
 Rail   Block drop    Limit         Left for chip    Total power          Run
 ====== ============= ============= ================ ==================== ========
-VDD    1.50%         3% (21 mV)    1.50% (10.5 mV)  85.3 mW at 0.7 V     sign-off
-       (10.5 mV)
-VSS    1.50%         3% (21 mV)    1.50% (10.5 mV)  85.3 mW at 0.7 V     sign-off
-       (10.5 mV)
+VDD    1.45%         3% (21 mV)    1.55% (10.9 mV)  83.4 mW at 0.7 V     sign-off
+       (10.1 mV)
+VSS    1.55%         3% (21 mV)    1.45% (10.2 mV)  83.4 mW at 0.7 V     sign-off
+       (10.8 mV)
 ====== ============= ============= ================ ==================== ========
 
 The drop is an estimate, because the SRAMs are taken at 4 mW each, the figure that the specification assumes for them, and their Liberty is a typical view only. 
@@ -154,11 +154,11 @@ Full-load power is that of the testbench's workload run (``test=workload``), the
 ================================== ============= ============ ========== ================== ========
 Measure                            Full load     Idle         Ratio      Corner, workload   Run
 ================================== ============= ============ ========== ================== ========
-standard cells, idle check         40.619 mW     2.547 mW     6.27%      TT, workload and   package
+standard cells, idle check         38.891 mW     2.557 mW     6.57%      TT, workload and   package
                                                                          idle runs
-of it clock                        16.759 mW     1.827 mW                TT                 package
+of it clock                        15.152 mW     1.840 mW                TT                 package
 SRAMs, idle check                  17.299 mW     1.031 mW                TT                 package
-whole block, sign-off command      85.3 mW                               TT, workload       sign-off
+whole block, sign-off command      83.4 mW                               TT, workload       sign-off
 ================================== ============= ============ ========== ================== ========
 
 The specification's limit on the ratio of idle to full-load standard-cell power is 15%. Most of the idle power is clock power, and which parts of the tree carry it has not been broken down.
@@ -174,17 +174,17 @@ A timer or clock tree builder that reads the models takes the block's insertion 
 Clock    Corner Model min    Model max    Mean arrival,  Port register  Run
                 path, ps     path, ps     ps             skew, ps
 ======== ====== ============ ============ ============== ============== ========
-``clk``  SS     317.6        447.4        422.9          59.6           package,
+``clk``  SS     307.5        469.7        425.7          55.5           package,
                                                                         sign-off
-``clk``  TT     240.3        342.1        310.9          40.2           package,
+``clk``  TT     230.4        354.7        313.1          40.6           package,
                                                                         sign-off
-``clk``  FF     195.7        281.1        248.7          29.3           package,
+``clk``  FF     185.2        288.5        250.5          32.3           package,
                                                                         sign-off
-reg_clk  SS     101.3        125.4        144.4          9.7            package,
+reg_clk  SS     104.2        125.1        144.7          8.2            package,
                                                                         sign-off
-reg_clk  TT     77.4         94.6         104.2          6.9            package,
+reg_clk  TT     79.5         94.2         104.6          5.7            package,
                                                                         sign-off
-reg_clk  FF     63.8         77.0         82.1           5.4            package,
+reg_clk  FF     65.4         76.7         82.5           4.4            package,
                                                                         sign-off
 ======== ====== ============ ============ ============== ============== ========
 
@@ -194,12 +194,12 @@ The project's clock report gives the late arrival of the rising edge at every re
 Clock    Corner Insertion  Insertion  Insertion  Spread, ps Setup      Hold       SRAM clock   Run
                 min, ps    max, ps    mean, ps              skew, ps   skew, ps   pins, ps
 ======== ====== ========== ========== ========== ========== ========== ========== ============ ========
-``clk``  SS     385.8      512.0      450.9      126.3      421.5      309.7      409 to 482   build
-``clk``  TT     283.0      381.9      331.2      98.9       327.3      233.0      301 to 350   build
-``clk``  FF     225.1      308.9      264.7      83.8       273.7      189.2      239 to 277   build
-reg_clk  SS     143.6      165.4      154.3      21.7       106.2      -53.1                   build
-reg_clk  TT     103.8      119.1      111.3      15.4       88.5       -39.8                   build
-reg_clk  FF     81.7       93.5       87.6       11.8       78.6       -32.2                   build
+``clk``  SS     373.2      536.1      453.7      162.9      440.1      327.1      420 to 497   build
+``clk``  TT     270.2      395.4      333.5      125.2      340.5      245.4      311 to 360   build
+``clk``  FF     212.5      316.8      266.6      104.4      284.6      199.2      247 to 285   build
+reg_clk  SS     145.4      164.0      154.6      18.6       110.5      -52.5                   build
+reg_clk  TT     105.3      118.2      111.7      12.9       91.7       -39.4                   build
+reg_clk  FF     83.0       92.9       87.9       9.9        81.0       -31.8                   build
 ======== ====== ========== ========== ========== ========== ========== ========== ============ ========
 
 The final stage's clock reports, which the package copies, read the final SPEF. In the pass, with the report's own extraction in place of the SPEF, the report had read ``clk`` about 200 ps lower than with it, below both the models and the sign-off command.
@@ -345,14 +345,17 @@ Each item stands in the project's pending list of the sign-off command, with its
 ================================ ============================================================================== ========
 Item                             Figure                                                                         Run
 ================================ ============================================================================== ========
-routing                          2 violations: a metal spacing on M3 between a signal net and a ``VSS`` rail,   sign-off
-                                 and a short on M6 between two signal nets
-LVS                              the same short on M6                                                           sign-off
-setup, functional                -18.8 ps at SS, 76 of 35,843 endpoints, -0.45 ns in all                        sign-off
-slew                             18 pins over 320 ps at SS and 1 at TT and FF, worst 392 ps at the scan         sign-off
-                                 enable of a copy of a leaf clock gate
+routing                          11 violations, all in the centre channel between the lower pair of metadata    sign-off
+                                 ways: shorts and end-of-line keep-outs on M2 among their read data nets, and
+                                 spacings and a short on M3 against ``VDD``
+LVS                              the 6 shorts among those violations                                            sign-off
+setup, functional                -48.9 ps at SS, 404 of 35,840 endpoints, -4.41 ns in all                       sign-off
+hold, functional                 -4.6 ps at FF, 14 endpoints from ``rr_data`` ports to their registers           sign-off
+hold, shift                      -18.3 ps at SS, ``scan_in[12]`` to its first flop                              sign-off
+clock slew                       4 clock pins over 60 ps at TT, worst 99.4 ps                                   sign-off
+slew                             29 pins over 320 ps at SS, worst 367.9 ps                                      sign-off
 ================================ ============================================================================== ========
 
-Hold in both modes, clock slew, DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the sign-off run.
+DRC on the deck's 96 windows, IR drop, power, port skew and the match of the netlist with the RTL pass in the sign-off run. No ECO round has run on this routing, so the timing and slew items are those of the routing itself.
 
-The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run timed it without a hold miss. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).
+The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run found one hold miss in it, at a scan input port. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).

@@ -31,7 +31,7 @@ The bench keeps twelve runs, the most that sign-off takes: ``+test`` takes a lis
 Floorplan
 ---------
 
-The floorplan check again holds the starting utilization to 53% within one point. The repaired RTL synthesizes to 106,779 cells (106,689 before) whose standard cells take 14,486.0 um2 after the swap to scan flops, so in the frozen outline the design starts at 56.4%::
+The floorplan check again holds the starting utilization to 53% within one point. The repaired RTL synthesizes to 106,771 cells (sign-off's count), which take 14,486.0 um2 after the swap to scan flops, so in the frozen outline the design starts at 56.4%::
 
     floorplan: cells 14486.0 um2, macros 10741.1 um2, die 270.432 x 169.020 um, core 268.272 x 166.860 um, utilization 56.4%
     OPEN utilization: starting 56.4% against 53% within 1 point, placed 59.3% with taps and repair, a miss listed in signoff/pending
@@ -89,3 +89,39 @@ Every one of the 11 lies in the centre channel between the lower pair of metadat
     M3     Short                              1
 
 Eight are shorts and end-of-line keep-outs on M2 between the ways' ``rdata`` nets and their neighbours, and three lie on M3 against the VDD rail. The placement fills that channel with logic and clock buffers (``runs/route.png``), which take the tracks that the read data needs to leave the pins. The rebuild of c5f4af7 had the same floorplan and routed that channel clean, so the margin there is small rather than absent. A soft placement blockage over the channel, which keeps cells out of it unless they must go there, is the change that answers this cause; it changes placement, so it waits for the next run of the flow.
+
+ECO stage and sign-off
+----------------------
+
+The ECO stage ran only its extraction (``make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record``), which keeps the routing as it is: setup WNS -48.9 ps and TNS -4.41 ns at SS, hold -4.7 ps at FF, against -77.0 ps, -0.84 ns and -6.3 ps on the routing of the rebuild. The finish stage, the hand-off package and ``signoff run signoff/cru.toml --record`` followed (21:31 to 22:25, runs/signoff.csv), with the pending rows of the last layout::
+
+    FAIL  slack        34 of 39 items passed, 1101 s
+    FAIL  clocks       14 of 16 items passed, 2212 s
+    FAIL  rebuilt      14 of 17 items passed, 2 s
+    OPEN  routing      4 of 9 items passed, 3204 s
+    OPEN  lvs          6 of 7 items passed, 735 s
+    OPEN  electrical   11 of 13 items passed, 1099 s
+    SIGNOFF FAIL cru (not signed off): 23 passed; failed: slack, clocks, rebuilt; open: routing, lvs, electrical; not applicable: frozen, antenna, levels, faults, record
+
+================================ ====================================== ======================================
+Item                             Rebuild of c5f4af7, ECO round 1         Repaired RTL, no ECO round
+                                 (sign-off of 49a09cf)                   (this run)
+================================ ====================================== ======================================
+Setup at SS                      -18.8 ps, 76 endpoints, -0.45 ns        -48.9 ps, 404 endpoints, -4.41 ns
+Hold, functional, at FF          +0.7 ps                                 -4.6 ps, 14 endpoints (``rr_data``
+                                                                         ports to their registers)
+Hold in shift                    none fails                              -18.3 ps at SS, ``scan_in[12]`` to its
+                                                                         first flop
+Data slew at SS                  18 pins, worst 392 ps                   29 pins, worst 367.9 ps
+Clock slew at TT                 none over 60 ps                         4 pins, worst 99.4 ps at
+                                                                         ``read_entry[3]``'s clock pin
+Port skew of ``clk`` at SS       59.6 ps                                 55.5 ps (at most 62.5)
+Routing violations, LVS shorts   2, 1                                    11, 6
+DRC on 96 of 476 windows         none judged                             none judged
+IR drop                          1.50%                                   1.55% on VSS, 1.45% on VDD
+Power at TT, workload            85.3 mW                                 83.4 mW
+================================ ====================================== ======================================
+
+Lock, size, structure, design, bench, placement, crossings, coverage, equivalence, gate-level simulation, mutants, DRC, grid, parasitics, corners, power, macros, rtl, exceptions, constrained, sdc, IR drop and goals passed, so the repairs hold in every netlist of the flow. ``rebuilt`` failed because ``handoff/`` still held the timing models of the last layout. They were copied from this run's package afterwards (``make handoff-commit``), and no sign-off run has judged that copy. The other failures are those of a routing that no ECO round has repaired, and each stands in ``signoff/pending`` with its figure, together with the two new ones (hold and clock slew).
+
+The clock arrival spread at SS on the routed wires is 162.9 ps (373.2 to 536.1 ps), against 126.3 ps on the last layout, while the port registers stay within the clocks check's window.

@@ -6,6 +6,8 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-24   92078ab   sign-off     -48.9    -4.4     -4.6     0          11     27,964       2026-12-24-rtl-repairs.rst
+                       (--record)
 2026-12-24   9af494e   detailed     -48.9    -4.4     -4.7     0          11     27,964       2026-12-24-rtl-repairs.rst
                        route,
                        extracted
