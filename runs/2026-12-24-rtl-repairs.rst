@@ -122,6 +122,10 @@ IR drop                          1.50%                                   1.55% o
 Power at TT, workload            85.3 mW                                 83.4 mW
 ================================ ====================================== ======================================
 
-Lock, size, structure, design, bench, placement, crossings, coverage, equivalence, gate-level simulation, mutants, DRC, grid, parasitics, corners, power, macros, rtl, exceptions, constrained, sdc, IR drop and goals passed, so the repairs hold in every netlist of the flow. ``rebuilt`` failed because ``handoff/`` still held the timing models of the last layout. They were copied from this run's package afterwards (``make handoff-commit``), and no sign-off run has judged that copy. The other failures are those of a routing that no ECO round has repaired, and each stands in ``signoff/pending`` with its figure, together with the two new ones (hold and clock slew).
+Lock, size, structure, design, bench, placement, crossings, coverage, equivalence, gate-level simulation, mutants, DRC, grid, parasitics, corners, power, macros, rtl, exceptions, constrained, sdc, IR drop and goals passed, so the repairs hold in every netlist of the flow. ``rebuilt`` failed because ``handoff/`` still held the timing models of the last layout. They were copied from this run's package afterwards (``make handoff-commit``), and ``signoff run signoff/cru.toml --only rebuilt`` then passed 17 of 17 items. The other failures are those of a routing that no ECO round has repaired, and each stands in ``signoff/pending`` with its figure, together with the two new ones (hold and clock slew).
 
 The clock arrival spread at SS on the routed wires is 162.9 ps (373.2 to 536.1 ps), against 126.3 ps on the last layout, while the port registers stay within the clocks check's window.
+
+The project's own scripts of ``make signoff`` ran after the command on the final netlist and database, and each passed with its bad input failing as it should: the SLVT check on the synthesized, scan, final and hand-off netlists (132,680 instances in the final netlist, 663,888 with fill and taps, none SLVT), the floorplan check with its three bad copies, the scan checks and the shift simulation through all 16 chains of the final netlist, the four-state simulation of the synthesized netlist, the idle-power check (6.57% at TT, 2.557 of 38.891 mW of standard-cell power) and the clock report's check.
+
+Not run in this session: the ECO stage's repair rounds on this routing, and ``.ci/run`` in a fresh clone (``make ci THREADS=4`` passed in the work tree).

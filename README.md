@@ -12,7 +12,7 @@ The design is not signed off. The RTL of commit 5b603ca carries three repairs, e
 
 The repaired RTL ran through the flow from an empty build folder (runs/2026-12-24-rtl-repairs.rst). Global routing after repair gives setup WNS -0.1 ps, TNS -0.1 ps at SS and hold +5.8 ps at FF without overflow. Detailed routing (3 hours 17 minutes on twelve threads, 43.5 GB) left 11 violations, all in the centre channel between the lower pair of metadata ways, where the placement fills the channel between the ways' facing read data pins with logic. Extracted, the routing gives setup WNS -48.9 ps, TNS -4.41 ns at SS and hold -4.7 ps at FF. The ECO stage ran only its extraction (`ECO_ROUNDS=0`), so no repair round has run on this routing, and the sign-off figures below are those of the routing itself.
 
-The first full sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 92078ab; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench and mutants, DRC on its 96 windows, IR drop (1.55%), power and port skew. Setup (-48.9 ps at SS), hold (-4.6 ps at FF functional, -18.3 ps at SS in shift), clock slew (4 pins at TT), data slew (29 pins at SS), the 11 routing violations and their 6 LVS shorts are open, as is `rebuilt`, which compared the package with the hand-off views of the last layout; those views were then copied from this run's package. The project's own scripts of `make signoff` ran on the final netlist and database after it.
+The first full sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 92078ab; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench and mutants, DRC on its 96 windows, IR drop (1.55%), power and port skew. Setup (-48.9 ps at SS), hold (-4.6 ps at FF functional, -18.3 ps at SS in shift), clock slew (4 pins at TT), data slew (29 pins at SS), the 11 routing violations and their 6 LVS shorts are open, as is `rebuilt`, which compared the package with the hand-off views of the last layout; those views were then copied from this run's package, and `rebuilt` alone passed on the copy. The project's own scripts of `make signoff` ran on the final netlist and database after it.
 
 The flow reached this through changes at several causes (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst): global-route parasitics scaled by 1.13 to match extraction, ECO steps in OpenROAD sessions of their own, the stacked macros two rows apart, a clock buffer of its own for each SRAM clock pin, slow clock leaves split, balancing chains beside their driver, the tree's non-default rules taken off before global routing, a wire estimate of 1.25 times the platform's figures at placement and the tree stage, earlier clocks for registers that launch many misses, and global routing that gives its critical tenth of nets low-resistance layers. The ECO stage's repair now frees `scan_en` and `scan_mode` around `repair_design` and repairs slews once more after its setup and hold repair, because the functional case analysis had kept `repair_design` off the scan enable nets.
 
