@@ -123,6 +123,9 @@ if {$violations} {
 }
 puts "eco: round 0, $violations routing violations from the route stage, [llength $nets] nets to route again"
 
+# the report whose violations the next repair makes room for
+set drc_report [expr {$violations ? "$flow_dir/reports/7_route_drc.rpt" : ""}]
+
 set round 0
 set database $flow_dir/7_route.odb
 set figures [step time 0 $database]
@@ -144,7 +147,8 @@ while {$round < $eco_rounds} {
     set channel [open $nets_file w]
     puts $channel $nets
     close $channel
-    if {![catch {step repair $round $database ECO_SPEF $flow_dir/7_eco_[expr {$round - 1}].spef ECO_NETS $nets_file} repair]} {
+    if {![catch {step repair $round $database ECO_SPEF $flow_dir/7_eco_[expr {$round - 1}].spef ECO_NETS $nets_file \
+        ECO_DRC $drc_report} repair]} {
       set repaired 1
       break
     }
@@ -175,6 +179,7 @@ while {$round < $eco_rounds} {
   set routed [step route $round $flow_dir/7_eco_${round}_repaired.odb]
   set violations [dict get $routed violations]
   set nets [dict get $routed violation_nets]
+  set drc_report [expr {$violations ? "$flow_dir/reports/7_eco_${round}_drc.rpt" : ""}]
   set database $flow_dir/7_eco_$round.odb
   set figures [step time $round $database]
 }

@@ -29,6 +29,14 @@ proc repair_slews {} {
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
+# Standard cells within this many um of a violation of the last routing
+# move out of its way before the round's routing, so that the router finds
+# room where it had failed. On the routed database of
+# runs/2026-12-24-rtl-repairs.rst, whose 11 violations lie at the south end
+# of the centre channel, a box widened by 1 um around each moved 134 cells
+# by at most 4.9 um, all legally, in a scratch session.
+set eco_spread_margin 1.0
+
 proc write_result {} {
   set channel [open $::env(ECO_RESULT) w]
   puts $channel $::result
@@ -67,6 +75,31 @@ proc violation_nets {report {count -1}} {
     }
   }
   return [list [regexp -all -line {^\s*violation type:} $text] [dict keys $names]]
+}
+
+# Boxes of the violations in a router's report, widened by margin um, in
+# database units. A violation against an instance's own shapes is left out,
+# as in violation_nets. Each violation must give its sources and its box.
+proc violation_boxes {report margin} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  set blocks [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end]
+  if {[llength $blocks] != [regexp -all -line {^\s*violation type:} $text]} {
+    error "eco: $report has a violation type inside another violation"
+  }
+  foreach block $blocks {
+    if {![regexp {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer} $block -> sources x1 y1 x2 y2]} {
+      error "eco: a violation in $report gives no sources and box: [string range $block 0 200]"
+    }
+    if {[string match *inst:* $sources]} {
+      continue
+    }
+    lappend boxes [list [dbu [expr {$x1 - $margin}]] [dbu [expr {$y1 - $margin}]] \
+      [dbu [expr {$x2 + $margin}]] [dbu [expr {$y2 + $margin}]]]
+  }
+  return $boxes
 }
 
 proc read_parasitics {spef} {
@@ -170,10 +203,39 @@ switch -- $step {
     # (runs/2026-12-23-rebuild-and-route.rst).
     repair_slews
 
-    # unchanged cells held in place while the new ones are legalized
+    # Cells beside the last routing's violations move out of the widened
+    # boxes, which are placement blockages while the legalizer runs.
+    set boxes {}
+    if {$::env(ECO_DRC) ne ""} {
+      set boxes [violation_boxes $::env(ECO_DRC) $eco_spread_margin]
+    }
+    set blockages {}
+    foreach box $boxes {
+      lappend blockages [odb::dbBlockage_create $block {*}$box]
+    }
+    set spread {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$bbox xMax] > $x1 && [$bbox xMin] < $x2 && [$bbox yMax] > $y1 && [$bbox yMin] < $y2} {
+          dict set spread [$inst getName] 1
+          break
+        }
+      }
+    }
+
+    # unchanged cells held in place while the new ones, and those beside the
+    # violations, are legalized
     set changed {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
+      if {[dict exists $spread $name]} {
+        continue
+      }
       if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
           $inst setPlacementStatus LOCKED
@@ -188,6 +250,19 @@ switch -- $step {
         $inst setPlacementStatus PLACED
       }
     }
+    foreach blockage $blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+    set moved 0
+    foreach name [dict keys $spread] {
+      set inst [$block findInst $name]
+      if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr moved
+        lappend changed $inst
+      }
+    }
+    puts "eco: round $round, [dict size $spread] cells beside [llength $boxes] routing violations, $moved of them moved"
+    dict set result spread $moved
 
     # wires of every net on a changed cell go too, and are routed again
     foreach inst $changed {
