@@ -356,6 +356,6 @@ clock slew                       4 clock pins over 60 ps at TT, worst 99.4 ps   
 slew                             29 pins over 320 ps at SS, worst 367.9 ps                                      sign-off
 ================================ ============================================================================== ========
 
-DRC on the deck's 96 windows, IR drop, power, port skew and the match of the netlist with the RTL pass in the sign-off run. No ECO round has run on this routing, so the timing and slew items are those of the routing itself.
+DRC on the deck's 96 windows, IR drop, power, port skew and the match of the netlist with the RTL pass in the sign-off run. An ECO round on this routing was not kept, because its own routing left 5,524 violations (Channel blockages tried, and room made at routing violations by ECO, run record of 2026-12-25), so the timing and slew items are those of the routing itself.
 
 The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run found one hold miss in it, at a scan input port. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).

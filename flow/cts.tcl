@@ -169,7 +169,7 @@ detailed_placement
 
 # slew and load repair, then timing repair at both corners
 estimate_parasitics -placement
-repair_design
+repair_slews
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns -verbose
 
 # The functional constraints hold scan_en low, which leaves the chains

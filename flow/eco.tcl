@@ -177,6 +177,16 @@ while {$round < $eco_rounds} {
     break
   }
   set routed [step route $round $flow_dir/7_eco_${round}_repaired.odb]
+  # A round whose routing leaves more violations than the routing that it
+  # started from is not kept, and the stage ends on the round before. On
+  # the routing of runs/2026-12-24-rtl-repairs.rst (11 violations), round
+  # 1's router, whose first two iterations visited the whole die, stood at
+  # 6,248 after its fourth iteration (runs/2026-12-25-channel-and-eco.rst).
+  if {[dict get $routed violations] > $violations} {
+    puts "eco: WARNING round $round left [dict get $routed violations] routing violations against $violations before it; the database of round [expr {$round - 1}] stands"
+    incr round -1
+    break
+  }
   set violations [dict get $routed violations]
   set nets [dict get $routed violation_nets]
   set drc_report [expr {$violations ? "$flow_dir/reports/7_eco_${round}_drc.rpt" : ""}]

@@ -19,16 +19,6 @@ set result [dict create]
 # the whole die.
 set eco_route_end_iteration 12
 
-# Case analysis holds scan_en and scan_mode, and repair_design left the scan
-# enable of a cloned clock gate over the slew limit through two rounds and
-# global routing (351.7 ps there, 392 ps at sign-off), while it mended 27
-# other pins. Both are freed for the repair, as at placement, and held again.
-proc repair_slews {} {
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-}
-
 # Standard cells within this many um of a violation of the last routing
 # move out of its way before the round's routing, so that the router finds
 # room where it had failed. On the routed database of

@@ -149,7 +149,7 @@ if {$repair_at_global_route} {
     global_route -start_incremental {*}$grt_options
   }
   estimate_parasitics -global_routing
-  repair_design
+  repair_slews
   repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns -verbose
 
   # hold on the shift paths too, with scan_en free
@@ -162,7 +162,7 @@ if {$repair_at_global_route} {
   # that the first repair_design had cleared (on the global route of commit
   # 4a57f3e, 26 pins up to 448 ps at SS, one of them the input of a buffer
   # on the worst path, runs/2026-12-23-wire-estimate.rst).
-  repair_design
+  repair_slews
   detailed_placement
   check_placement -verbose
   if {$repair_incremental} {

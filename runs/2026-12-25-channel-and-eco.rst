@@ -49,3 +49,44 @@ Room at the violations, by ECO
 ------------------------------
 
 The ECO stage's repair step now reads the last routing's report of violations, widens the box of each by ``eco_spread_margin`` (1 um), and makes the boxes placement blockages while the legalizer runs, with every other unchanged cell held in place; the boxes are removed again before the database is written. The moved cells count as changed, so their nets are routed again with the violations' own nets. A violation against an instance's own shapes is left out, as the nets of such violations are. A scratch session on the routed database moved the 134 standard cells within those boxes by at most 4.9 um (369.8 um in all), and the placement check passed.
+
+Round 1 with room made
+----------------------
+
+The floorplan, grid, placement and scan stages ran again on ten threads with the flow files of commit 81db6fc (``make scan THREADS=10``), after the trials had overwritten them, and repeated the layout's figures to the digit: placement -73.7 ps and TNS -36,773.6 ps, scan stitching -85.3 ps and -49,464.3 ps, and a scan netlist and chain file of the same size to the byte. The tree stage's stamp was written again for that scan database by hand, without running the stage, so that the tree, global routing and detailed routing of runs/2026-12-24-rtl-repairs.rst stand.
+
+``make eco THREADS=12 ECO_ROUNDS=1`` on commit 086a3aa (02:31 to 04:33) ran every step again, since the step script had changed. Round 0's extraction repeated its figures. Round 1's repair moved the 134 cells beside the 11 violations, as in the scratch session, and changed 289 cells in all, with 811 nets to route again. Its detailed routing stopped on the same two scan enable pins without an access point as before, routed their nets again, and then took 1 hour 12 minutes in the router (peak 43.9 GB) for these counts:
+
+========= ========== ========= ========== ========= ==========
+Iteration Violations Iteration Violations Iteration Violations
+========= ========== ========= ========== ========= ==========
+0         21,805     5         5,974      10        5,624
+1         8,129      6         5,820      11        5,574
+2         7,126      7         5,768      12        5,524
+3         6,248      8         5,740
+4         6,057      9         5,624
+========= ========== ========= ========== ========= ==========
+
+Extracted, round 1 gave setup WNS -16.6 ps and TNS -1.55 ns at SS, hold -0.3 ps at FF and +11.8 ps at SS, against -48.9 ps, -4.41 ns, -4.7 ps and +11.5 ps on the routing it started from. Its 5,524 violations lie mostly on M4 to M7, and 3,704 of them in three tiles of the die, over the east half of the channel and the east ways ``u_way1`` and ``u_way3`` (``python3 scripts/drc_map.py build/flow/reports/7_eco_1_drc.rpt 10 6``, columns from x 0.2 um in steps of 25.9 um, rows from y 0.3 um in steps of 27.9 um)::
+
+    M6     Short                           1003
+    M5     Lef58EolKeepOut                  812
+    M4     Lef58EolKeepOut                  561
+    M6     Lef58EolKeepOut                  508
+    M5     Short                            481
+    ...
+      y   139.7      0      1      6     45     33      2      0      1      0      0
+      y   111.8     25    101    179     38     37    103      5      2      1      0
+      y    83.9      0      6     29     36    143    900      0      0     20      0
+      y    56.0      1     28     42    121    462   2091     77      2     35      0
+      y    28.2      4      5      9     40    103    713     12      3      0      0
+      y     0.3      2      0      0      0      5     26      8     13      4      5
+
+Where the ways' pin nets leave the channel, on M4 in the channel and on M5 to M7 over the east ways (the macros obstruct M1 to M4), the routing has little room. The route stage's router needed 22 iterations and over three hours to reach its 11 violations there, converging slowly from its fourth iteration (where its violations lay before the last iteration was not written), and the ECO round's router, which worked over the whole die again with its iterations capped at 12, came nowhere near. Round 1 is therefore not kept. The ECO driver now ends the stage on the round before whenever a round's routing leaves more violations than the routing it started from; run again (``make eco THREADS=12 ECO_ROUNDS=1``, every step taken from its earlier run), it wrote round 0's database, the routing of runs/2026-12-24-rtl-repairs.rst, as ``7_eco.odb``. The recorded sign-off of commit 92078ab therefore stands for this layout, and no new sign-off run was made.
+
+Global routing with less room over the ways, tried
+--------------------------------------------------
+
+Scratch sessions on ``6_grt.odb`` of runs/2026-12-24-rtl-repairs.rst cleared its guides and routed it globally again (four threads each), with the stage's layer adjustments and, in two of them, ``set_global_routing_region_adjustment`` over the four ways (x 94.966 to 175.466 um, y 37.44 to 131.58 um) on M4 to M7. Without the region adjustment the routing repeated the stage's: no overflow after 5 extra iterations, with 36.7%, 21.3%, 23.3% and 3.3% of M4 to M7 used over the whole die. With 0.3 over the ways it stopped with GRT-0116 after its 50 extra iterations, at an overflow of 99 (2 on M2, 17 on M3, 8 on M4, 40 on M5, 8 on M6, 24 on M7). Its table also gave M4 and M5 27.0 and 2.1 million resources, against 1.14 and 1.24 million without the adjustment, which a capacity reduction should not do, so how the command scales the region is not understood, and the trial does not show how full that region is. The trial with 0.5 had not finished when this record was written.
+
+Not run in this session: a sign-off run, and the global route and detailed routing of a new placement. The tree and global-route stages now run ``repair_design`` with ``scan_en`` and ``scan_mode`` freed, as the ECO stage does (the procedure ``repair_slews`` in ``flow/shift_paths.tcl``); they have not run with it, and the layout above comes from those stages as they were at commit 9af494e. The next layout needs room for the ways' pin nets above the east ways before detailed routing (a global-route capacity adjustment over the ways on M4 to M7, or a wider channel between them), so that the stage's own routing ends clean, and setup margin at global routing for the 48.8 ps by which extraction came out below it, so that the ECO stage has little to route again.

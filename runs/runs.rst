@@ -6,6 +6,23 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-25   086a3aa   ECO round 1, -16.6    -1.5     -0.3     not read   5,524               2026-12-25-channel-and-eco.rst
+                       extracted,
+                       not kept
+2026-12-25   81db6fc   tree stage,  -211.1   -408.3   not read not run    not                 2026-12-25-channel-and-eco.rst
+                       channel                                            run
+                       ends, trial,
+                       stopped
+2026-12-25   81db6fc   scan chains, -156.0   -207.6   +14.1    not run    not                 2026-12-25-channel-and-eco.rst
+                       channel                                            run
+                       ends, trial
+2026-12-25   81db6fc   placement,   -148.6   -178.4   +14.1    not run    not    26,770       2026-12-25-channel-and-eco.rst
+                       channel                                            run
+                       ends, trial
+2026-12-25   81db6fc   placement,   -180.8   -159.8   +18.5    not run    not    26,783       2026-12-25-channel-and-eco.rst
+                       whole                                              run
+                       channel,
+                       trial
 2026-12-24   92078ab   sign-off     -48.9    -4.4     -4.6     0          11     27,964       2026-12-24-rtl-repairs.rst
                        (--record)
 2026-12-24   9af494e   detailed     -48.9    -4.4     -4.7     0          11     27,964       2026-12-24-rtl-repairs.rst
@@ -226,4 +243,4 @@ Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   
 2026-12-20   94f4105   synthesis                                                 21,365       2026-12-20-first-synthesis.rs
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 
-Commit "none" marks a run on RTL that was changed before it was committed. A trial is a run of one stage's script in a scratch folder, on the database of the run named in its record, with the one setting in its row changed. The full pass of 3f4417c, the trial placement of 3d5621c and the sign-off pass of 120ee3d use the frozen RTL of 0738087. The area is that of standard cells and macros together.
+Commit "none" marks a run on RTL that was changed before it was committed. A trial is a run of one stage's script in a scratch folder, on the database of the run named in its record, with the one setting in its row changed. The channel trials of 2026-12-25 ran in the build folder from the floorplan on, with one change to the floorplan script each. The full pass of 3f4417c, the trial placement of 3d5621c and the sign-off pass of 120ee3d use the frozen RTL of 0738087. The area is that of standard cells and macros together.
