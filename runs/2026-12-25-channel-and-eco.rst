@@ -87,6 +87,6 @@ Where the ways' pin nets leave the channel, on M4 in the channel and on M5 to M7
 Global routing with less room over the ways, tried
 --------------------------------------------------
 
-Scratch sessions on ``6_grt.odb`` of runs/2026-12-24-rtl-repairs.rst cleared its guides and routed it globally again (four threads each), with the stage's layer adjustments and, in two of them, ``set_global_routing_region_adjustment`` over the four ways (x 94.966 to 175.466 um, y 37.44 to 131.58 um) on M4 to M7. Without the region adjustment the routing repeated the stage's: no overflow after 5 extra iterations, with 36.7%, 21.3%, 23.3% and 3.3% of M4 to M7 used over the whole die. With 0.3 over the ways it stopped with GRT-0116 after its 50 extra iterations, at an overflow of 99 (2 on M2, 17 on M3, 8 on M4, 40 on M5, 8 on M6, 24 on M7). Its table also gave M4 and M5 27.0 and 2.1 million resources, against 1.14 and 1.24 million without the adjustment, which a capacity reduction should not do, so how the command scales the region is not understood, and the trial does not show how full that region is. The trial with 0.5 had not finished when this record was written.
+Scratch sessions on ``6_grt.odb`` of runs/2026-12-24-rtl-repairs.rst cleared its guides and routed it globally again (four threads each), with the stage's layer adjustments and, in two of them, ``set_global_routing_region_adjustment`` over the four ways (x 94.966 to 175.466 um, y 37.44 to 131.58 um) on M4 to M7. Without the region adjustment the routing repeated the stage's: no overflow after 5 extra iterations, with 36.7%, 21.3%, 23.3% and 3.3% of M4 to M7 used over the whole die. With 0.3 over the ways it stopped with GRT-0116 after its 50 extra iterations, at an overflow of 99 (2 on M2, 17 on M3, 8 on M4, 40 on M5, 8 on M6, 24 on M7). Its table also gave M4 and M5 27.0 and 2.1 million resources, against 1.14 and 1.24 million without the adjustment, which a capacity reduction should not do, so how the command scales the region is not understood, and the trial does not show how full that region is. With 0.5 it stopped the same way at an overflow of 491 (95 on M2, 21 on M3, 94 on M4, 32 on M5, 216 on M6, 33 on M7), with the same rise in the M4 and M5 resources. The overflow grows with the adjustment, most on M6 over the ways, but while the table's resources are not understood the figures are read only as a direction.
 
 Not run in this session: a sign-off run, and the global route and detailed routing of a new placement. The tree and global-route stages now run ``repair_design`` with ``scan_en`` and ``scan_mode`` freed, as the ECO stage does (the procedure ``repair_slews`` in ``flow/shift_paths.tcl``); they have not run with it, and the layout above comes from those stages as they were at commit 9af494e. The next layout needs room for the ways' pin nets above the east ways before detailed routing (a global-route capacity adjustment over the ways on M4 to M7, or a wider channel between them), so that the stage's own routing ends clean, and setup margin at global routing for the 48.8 ps by which extraction came out below it, so that the ECO stage has little to route again.
