@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mix",
-      "+test=ordering,part_order,refill_owner",
+      "+test=ordering,part_order,refill_owner,part_slot",
       "+test=relocation",
       "+test=idle",
       "+test=core_reset",

@@ -112,7 +112,7 @@ Second review
 Closure
 -------
 
-The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read for the cause of each class of miss. The findings below change the flow, the constraints and the tests, never the RTL.
+The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read for the cause of each class of miss. The findings below change the flow, the constraints and the tests, and C-10 the RTL as well.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +171,8 @@ The sign-off pass on the frozen RTL (runs/2026-12-21-signoff-pass.rst) was read 
    * - C-10
      - medium
      - An owner whose refill a start discarded, which then hits on a split line after a second owner's refill, keeps a stale part flag, and its metadata command is taken for a part 1 that holds back a V1 or newest-result command, against the command order of the specification (Issue).
-     - Part 1's slot goes only to the data command of a split line whose part 1 is due, and the part flag clears when part 1 is sent or the entry's data is discarded.
-     - ``test=ordering,part_order,refill_owner``: ``part_order`` fails on the RTL before the fix in 10 of its 36 rounds, with a new miss's metadata command sampled 8 or 9 cycles after its acceptance instead of 6 or 7, and passes after it (runs/2026-12-24-rtl-repairs.rst).
+     - Part 1's slot goes only to the data command of a split line whose part 1 is due, ahead of its own entry's metadata command, which then waits for a later slot, and the part flag clears when part 1 is sent or the entry's data is discarded.
+     - ``test=ordering,part_order,refill_owner,part_slot``: ``part_order`` fails on the RTL before the fix in 10 of its 36 rounds, with a new miss's metadata command sampled 8 or 9 cycles after its acceptance instead of 6 or 7, and passes after it (runs/2026-12-24-rtl-repairs.rst). ``part_slot`` fails in 2 of its 6 judged rounds on the RTL whose part 1 yielded to its entry's own metadata command, which took the slot after part 0 and put part 1 three cycles late, and passes in all 6 after the fix (runs/2026-12-25-part-slot-and-wide-channel.rst).
    * - C-11
      - high
      - On its own parasitics, global routing of the tree stage's database gave setup WNS -428.5 ps and TNS -706 ns at SS where the placement's estimate gave -0.9 ps: with 0.45, 0.3 and 0.15 of M2 to M4 held back the router detoured, and every repair before it had seen wires about 1.4 times shorter.

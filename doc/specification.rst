@@ -225,7 +225,7 @@ The credit counter starts at 0 after reset, counts ``sc_credit`` pulses and is d
 #. the command of the newest lookup result that needs one, which is the metadata command of a new owner or the one-region verified command of a hit
 #. one entry in the issue state, chosen by a rotating priority, with its next command (a metadata command, a one-region verified command, or part 0 or part 1 of a split line)
 
-The newest result's command is held from E6 in a register of the read table, while its entry still asks for that command, until it is sent or a newer result replaces it. The rotating choice skips that entry meanwhile. Unlike the rotating choice, this register and the command from V1 need no cycle to read the entry, so a command from the register can be on ``sc_cmd_*`` at E7 and one from V1 at E5. Part 1 of a split line still takes the slot after its part 0, which only a speculative command can take before it.
+The newest result's command is held from E6 in a register of the read table, while its entry still asks for that command, until it is sent or a newer result replaces it. The rotating choice skips that entry meanwhile. Unlike the rotating choice, this register and the command from V1 need no cycle to read the entry, so a command from the register can be on ``sc_cmd_*`` at E7 and one from V1 at E5. Part 1 of a split line still takes the slot after its part 0, which only a speculative command can take before it. An entry whose part 1 is due sends it ahead of its own next metadata command, which waits for a later slot.
 
 A command ID is {metadata flag, part, entry}. The count of beats in DRAM rises by the command's beats when a data command is sent, falls by one for each returned beat, and is set to 0 when a cancel is sent. An ID is therefore reused only after every beat of its earlier command has returned or a cancel for it was sent in an earlier cycle (DR-3).
 

@@ -92,20 +92,23 @@ module cru_issue
   logic       page_ok;
   logic       needs_page;
   logic       part_one;
+  logic       use_meta;
 
   assign has_credit = credits != 6'd0;
   assign spec_grant = spec_request & has_credit;
   assign pick_ready = pick_valid & (pick_meta | pick_data);
-  assign needs_page = pick_meta | (pick_split & !pick_part);
-  // part 1 of a split line takes the slot after its part 0 unless a speculative command does
-  assign part_one = pick_valid & pick_data & !pick_meta & pick_split & pick_part;
+  // part 1 of a split line takes the slot after its part 0 unless a speculative command does,
+  // ahead of its own entry's metadata command
+  assign part_one = pick_valid & pick_data & pick_split & pick_part;
+  assign use_meta = pick_meta & !part_one;
+  assign needs_page = use_meta | (pick_split & !pick_part);
   assign early_sent = early_request & has_credit & !spec_grant & !part_one;
   assign fast_sent = fast_ready & has_credit & !spec_grant & !part_one & !early_sent;
   assign other_send = pick_ready & has_credit & !spec_grant & !early_sent & !fast_sent & (page_ok | !needs_page);
   assign send = spec_grant | early_sent | fast_sent | other_send;
 
   assign sent_valid = other_send;
-  assign sent_meta = pick_meta;
+  assign sent_meta = use_meta;
 
   always_ff @(posedge clk_table) begin
     if (rst) begin
@@ -175,7 +178,7 @@ module cru_issue
         sc_cmd_beats <= fast_two;
         sc_cmd_id <= {fast_meta, 1'b0, fast_entry};
         sc_cmd_kind <= fast_meta ? CMD_METADATA : CMD_VERIFIED;
-      end else if (other_send & pick_meta) begin
+      end else if (other_send & use_meta) begin
         sc_cmd_addr <= meta_addr;
         sc_cmd_beats <= 1'b0;
         sc_cmd_id <= {2'b10, pick_entry};
@@ -209,7 +212,7 @@ module cru_issue
   logic [ENTRY_BITS-1:0] pointer;
 
   // part 1 of a split line follows part 0 in the next command slot
-  assign repick = !pick_ready | (other_send & !(!pick_meta & pick_split & !pick_part));
+  assign repick = !pick_ready | (other_send & !(!use_meta & pick_split & !pick_part));
 
   always_comb begin
     candidates = SLOTS'(issue_request);

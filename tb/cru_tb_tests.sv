@@ -88,6 +88,7 @@ package cru_tb_tests;
         "random": test_random();
         "part_order": test_part_order();
         "refill_owner": test_refill_owner();
+        "part_slot": test_part_slot();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
@@ -2352,47 +2353,19 @@ package cru_tb_tests;
       end
     endtask
 
-    // An owner whose refill a start discarded misses again after the land and waits for its own ID.
-    // A second owner refills the page, the first one hits on its split line, sends both parts and is
-    // marked by a post. Its discarded metadata beat returns while its replay is in the lookup after
-    // the retire, so it asks for its next metadata command beside a new miss that sends its own from
-    // V1. Only a speculative command or a part 1 after its part 0 may take that slot.
-    task part_order_round(int meta_delay, int read_gap, output bit judged);
-      int codes[64];
-      page_t page;
-      page_t noticed;
-      page_t other;
-      int line;
-      location_t where;
+    // An owner of the page whose refill a start discards misses again after the land and waits for
+    // its own ID. A second owner refills the page, because a notice in its owner search at L3 hides
+    // the first one.
+    task discarded_and_second_owner(page_t page, int codes[64], int line, page_t noticed, string what,
+                                    output return_rule discarded);
       bit [31:0] meta_address;
-      bit [31:0] other_address;
-      return_rule discarded;
       return_rule second_refill;
-      return_rule parts[2];
       read_request owner;
       read_request second;
-      read_request late;
       engine_operation relocation;
       engine_operation notice;
-      engine_operation write;
       longint start;
-      longint retire_due;
-      longint due;
-      longint sent;
-      longint notices;
-      string what;
-      what = $sformatf("part order, beat back %0d and new miss %0d cycles after the retire", meta_delay - 1,
-                       read_gap);
-
-      codes_with_split(codes, 0);
-      page = fresh_page();
-      void'(model.install_page(page, codes));
-      line = find_line(page, SPLIT_LINE, 0);
-      where = model.pages[page].layout().locate(page, line);
       meta_address = model.meta_base + {6'b0, page[26:1]};
-      noticed = add_page(3);
-      other = add_page(-1);
-      other_address = model.meta_base + {6'b0, other[26:1]};
 
       // owner with its metadata beat held, then a start and land of the page with its own codes
       discarded = scheduler.add_rule(meta_address, METADATA);
@@ -2427,6 +2400,44 @@ package cru_tb_tests;
                        what, second_refill.matched));
       end
       settle_engine(what);
+    endtask
+
+    // An owner whose refill a start discarded misses again after the land and waits for its own ID.
+    // A second owner refills the page, the first one hits on its split line, sends both parts and is
+    // marked by a post. Its discarded metadata beat returns while its replay is in the lookup after
+    // the retire, so it asks for its next metadata command beside a new miss that sends its own from
+    // V1. Only a speculative command or a part 1 after its part 0 may take that slot.
+    task part_order_round(int meta_delay, int read_gap, output bit judged);
+      int codes[64];
+      page_t page;
+      page_t noticed;
+      page_t other;
+      int line;
+      location_t where;
+      bit [31:0] other_address;
+      return_rule discarded;
+      return_rule parts[2];
+      read_request late;
+      engine_operation write;
+      longint start;
+      longint retire_due;
+      longint due;
+      longint sent;
+      longint notices;
+      string what;
+      what = $sformatf("part order, beat back %0d and new miss %0d cycles after the retire", meta_delay - 1,
+                       read_gap);
+
+      codes_with_split(codes, 0);
+      page = fresh_page();
+      void'(model.install_page(page, codes));
+      line = find_line(page, SPLIT_LINE, 0);
+      where = model.pages[page].layout().locate(page, line);
+      noticed = add_page(3);
+      other = add_page(-1);
+      other_address = model.meta_base + {6'b0, other[26:1]};
+
+      discarded_and_second_owner(page, codes, line, noticed, what, discarded);
 
       // the owner hits on its split line after a post and sends both parts, which a second post marks
       post_held(page, line, write);
@@ -2531,14 +2542,19 @@ package cru_tb_tests;
       end
     endtask
 
-    task test_part_order();
-      int rounds;
+    // no speculation, credits and a fixed latency of 40 cycles
+    task fixed_latency_start();
       cycle_limit = 30000;
       power_on(32'he000_0000);
       write_register(CONTROL, 2);
       scheduler.credits_enabled = 1;
       scheduler.use_fixed_latency = 1;
       scheduler.fixed_latency = 40;
+    endtask
+
+    task test_part_order();
+      int rounds;
+      fixed_latency_start();
       for (int meta_delay = 2; meta_delay <= 7; meta_delay++) begin
         for (int read_gap = 0; read_gap <= 5; read_gap++) begin
           bit judged;
@@ -2624,6 +2640,136 @@ package cru_tb_tests;
       scheduler.use_fixed_latency = 0;
       write_register(CONTROL, 3);
       finish_checks("refill owner");
+    endtask
+
+    // The first owner is marked by a post and hits on the second owner's refill after the retire,
+    // with a split line to send. Its discarded metadata beat returns a few cycles before part 0 is
+    // sent, so the command that it queued behind its own ID becomes due beside part 1. Part 1 must
+    // still take the slot after part 0. The return is moved across part 0, cycle by cycle, for a
+    // 48-byte and a 64-byte split line.
+    task part_slot_round(int beat_delay, bit wide, output bit judged, output bit passed);
+      int codes[64];
+      page_t page;
+      page_t noticed;
+      int line;
+      location_t where;
+      bit [5:0] entry;
+      return_rule discarded;
+      memory_command beat;
+      engine_operation write;
+      longint start;
+      longint retire_due;
+      longint returned;
+      longint part_zero;
+      longint part_one;
+      longint metadata;
+      bit credits_short;
+      string what;
+      what = $sformatf("part slot, %0d-byte split line, discarded beat due %0d cycles after the retire",
+                       wide ? 64 : 48, beat_delay);
+
+      codes_with_split(codes, wide);
+      page = fresh_page();
+      void'(model.install_page(page, codes));
+      line = find_line(page, SPLIT_LINE, 0);
+      where = model.pages[page].layout().locate(page, line);
+      noticed = add_page(3);
+
+      discarded_and_second_owner(page, codes, line, noticed, what, discarded);
+      if (discarded.held.size() != 1) begin
+        fail($sformatf("%s: the discarded metadata beat is not held, so the case was not exercised", what));
+        finish_run();
+      end
+      beat = discarded.held[0];
+      entry = beat.id[5:0];
+
+      // a post marks the owner, and the discarded beat follows its retire
+      post_held(page, line, write);
+      cycles(20);
+      retire_due = now + 2;
+      write.close_at = now + 1;
+      engine.release_close(write);
+      scheduler.release_rule(discarded, 2 + beat_delay);
+
+      // the owner's commands after the retire
+      returned = -1;
+      part_zero = -1;
+      part_one = -1;
+      metadata = -1;
+      credits_short = 0;
+      start = now;
+      while (now - start < 100 && (part_zero < 0 || now < part_zero + 20)) begin
+        @(negedge pins.clk);
+        if (returned < 0 && !beat.open) begin
+          returned = now;
+        end
+        if (part_zero < 0) begin
+          part_zero = sent_since({2'b00, entry}, start, where.address);
+        end
+        if (part_one < 0) begin
+          part_one = sent_since({2'b01, entry}, start, where.second_address);
+        end
+        if (metadata < 0) begin
+          metadata = sent_since({2'b10, entry}, start, beat.address);
+        end
+        // the unit counts a credit one cycle after the bench, so the last one may not be in hand yet
+        if ((part_zero < 0 || now <= part_zero + 1) && scheduler.credits_in_unit < 2) begin
+          credits_short = 1;
+        end
+      end
+
+      // The queued command is due only once the discarded beat is back, and it competes for the
+      // slot after part 0 only when it was not sent ahead of part 0.
+      judged = part_zero >= 0 && returned >= 0 && returned <= part_zero && metadata > part_zero &&
+               !credits_short && write.closed == retire_due;
+      passed = 0;
+      if (part_zero < 0) begin
+        fail($sformatf("%s: entry %0d sent no part 0 at %h in 100 cycles after the retire of cycle %0d",
+                       what, entry, where.address, write.closed));
+      end else if (!judged) begin
+        note($sformatf("%s: not judged (beat back at %0d, part 0 at %0d, metadata command at %0d)", what, returned,
+                       part_zero, metadata));
+      end else if (part_one != part_zero + 1 || metadata < part_one) begin
+        fail($sformatf("%s: entry %0d sent part 0 at cycle %0d with credits in hand, and cycle %0d held %s, not part 1 ID %h; part 1 came at cycle %0d and the metadata command ID %h at %0d, after the discarded beat of cycle %0d",
+                       what, entry, part_zero, part_zero + 1, command_at(part_zero + 1), {2'b01, entry}, part_one,
+                       {2'b10, entry}, metadata, returned));
+      end else begin
+        passed = 1;
+      end
+      settle(what);
+    endtask
+
+    // the command of an ID sent at or after a cycle, while it is open
+    function longint sent_since(bit [7:0] id, longint cycle, bit [31:0] address);
+      if (!scheduler.open_ids.exists(id)) begin
+        return -1;
+      end
+      if (scheduler.open_ids[id].sent < cycle || scheduler.open_ids[id].address != address) begin
+        return -1;
+      end
+      return scheduler.open_ids[id].sent;
+    endfunction
+
+    task test_part_slot();
+      int judged_rounds;
+      int passed_rounds;
+      fixed_latency_start();
+      for (int wide = 0; wide <= 1; wide++) begin
+        for (int delay = 8; delay <= 13; delay++) begin
+          bit judged;
+          bit passed;
+          part_slot_round(delay, wide, judged, passed);
+          judged_rounds += judged;
+          passed_rounds += passed;
+        end
+      end
+      $display("part slot: %0d rounds judged, %0d passed", judged_rounds, passed_rounds);
+      if (judged_rounds == 0) begin
+        fail("part slot: no round was judged");
+      end
+      scheduler.use_fixed_latency = 0;
+      write_register(CONTROL, 3);
+      finish_checks("part slot");
     endtask
 
     // random mix
