@@ -21,7 +21,12 @@ set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.0
 set channel_min 14.0
-set way_channel 14.0
+# The metadata ways face each other across the centre channel with 2,080
+# signal pins on M4. At 14 um, detailed routing left its last violations
+# among their read data nets there, and an ECO round over the east ways
+# thousands on M4 to M7 (runs/2026-12-25-channel-and-eco.rst), so the
+# channel is widened to give their pin nets and buffers room.
+set way_channel 24.0
 set predictor_channel 14.0
 set return_column 49.0
 set mouth_depth 6.0

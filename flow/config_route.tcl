@@ -37,6 +37,11 @@ set repair_at_global_route 1
 # its 3,370th, an hour later, while the total went from -9.8 to -4.7 ns; the
 # ECO stage repairs setup again on extracted parasitics.
 set grt_repair_tns 20
+# Extraction of the detailed routing gave -48.9 ps where global routing
+# after repair had given -0.1 ps (runs/2026-12-24-rtl-repairs.rst), so the
+# repair at global route aims 20 ps above the clock and the ECO stage works
+# the rest on extracted parasitics.
+set grt_setup_margin 20
 # Earlier clocks for registers that launch at least launch_min_endpoints
 # setup misses at SS on the placement's wire estimate, before the first
 # global route (see flow/launch_skew.tcl):

@@ -150,7 +150,7 @@ if {$repair_at_global_route} {
   }
   estimate_parasitics -global_routing
   repair_slews
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $grt_repair_tns -verbose
+  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -verbose
 
   # hold on the shift paths too, with scan_en free
   free_shift_paths
