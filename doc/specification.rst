@@ -282,7 +282,7 @@ The workload, with one metadata read in 3.5 reads, brings an entry round every 1
 
 Verdict bound. A clean read is accepted at E0 and its verdict is sampled at E7, or at E8 when a replay delayed it by one cycle in the intake. Both lie within the scheduler's bound of 8 cycles, and every longer wait removes the read from speculation.
 
-Outline. The outline is frozen at 270.432 x 169.020 um (core 268.272 x 166.860 um, 1.6:1), derived at a starting utilization of 53%. The eight macros take 10,741 um2 of it (six ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeram_256x64`` of 16.72 x 42.0 um). The standard cells of the current netlist take 14,486 um2 after the swap to scan flops (RTL repairs in a new layout, Floorplan), so the starting utilization is 56.4%, a miss of the target by more than the floorplan check's tolerance of one point. The cells grew by the enable multiplexers that synthesis keeps in front of flops whose enables arrive late, where it formerly put leaf clock gates (Leaf clock gates on early enables only, Rule).
+Outline. The outline is frozen at 270.432 x 169.020 um (core 268.272 x 166.860 um, 1.6:1), derived at a starting utilization of 53%. The eight macros take 10,741 um2 of it (six ``fakeram7_64x256`` of 33.25 x 46.8 um and two ``fakeram_256x64`` of 16.72 x 42.0 um). The standard cells of the current netlist take 14,416 um2 after the swap to scan flops (Part 1 ahead of its own metadata command, and a wider channel between the ways), so the starting utilization is 56.2%, a miss of the target by more than the floorplan check's tolerance of one point. The cells grew by the enable multiplexers that synthesis keeps in front of flops whose enables arrive late, where it formerly put leaf clock gates (Leaf clock gates on early enables only, Rule).
 
 Pins. The block has 1,319 signal pins.
 

@@ -22,3 +22,32 @@ The failing rounds are those whose beat returns two cycles before part 0, one pe
   ERROR cycle 1046: part slot, 48-byte split line, discarded beat due 10 cycles after the retire: entry 0 sent part 0 at cycle 1026 with credits in hand, and cycle 1027 held no command, not part 1 ID 40; part 1 came at cycle 1030 and the metadata command ID 80 at 1028, after the discarded beat of cycle 1024
 
 The scheduler model's own order check fires in the same rounds. ``ordering``, ``part_order`` and ``refill_owner`` pass on both RTLs, and ``make sim`` passes all twelve runs after the change. Only one beat delay per line width meets the case, because the queued command becomes due a fixed time after the beat, so the other judged rounds pass on both RTLs.
+
+A wider channel between the ways
+--------------------------------
+
+The four metadata ways (``fakeram7_64x256``, 256 bits wide and 64 words deep) face each other across the centre channel with 520 signal pins each on M4, 2,080 in all. A scratch OpenROAD session on the global route of the last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst) found every other cell on the west ways' pin nets within the channel's width, and 5,088 standard cells between the ways taking 42.8% of the channel's area, 1,458 of them buffers and 278 scan flops. The routing violations of that layout lay among the lower ways' read data nets in the channel, and an ECO round's routing failed over the east ways on M4 to M7 (Channel blockages tried, and room made at routing violations by ECO), so the nets that leave the channel were short of room. Placement blockages there cost far more timing than they could gain, so the channel itself is widened instead.
+
+``way_channel`` is now 24 um (``flow/config.tcl``). The ways stand at x 89.966 and 147.216 um, their east side ends at x 180.466 um, 55.636 um from the hold macros, and every floorplan check passes. The global-route repair now works to a setup margin of 20 ps (``grt_setup_margin``), because extraction of the last layout's routing gave -48.9 ps where global routing had given -0.1 ps.
+
+Synthesis of the RTL of commit 910357f gave 106,275 cells. The standard cells take 14,416 um2 after the swap to scan flops, so the starting utilization is 56.2% in the frozen outline, the miss that ``signoff/pending`` lists under ``check-floorplan/utilization``. ``make grt THREADS=10`` on commit 189a2b1 ran from synthesis to global routing in 1 hour 24 minutes (06:06 to 07:30):
+
+================================ ======================== ========================
+Stage, at SS                     14 um channel (5b603ca,  24 um channel (189a2b1)
+                                 9af494e)
+================================ ======================== ========================
+Placement, WNS and TNS           -73.7 ps, -36.8 ns       -59.4 ps, -17.6 ns
+Scan stitching                   -85.3 ps, -49.5 ns       -63.1 ps, -24.2 ns
+Tree stage, after repair         -99.1 ps, -99.0 ns       -26.4 ps, -3.9 ns
+Hold at FF, tree stage           -27.6 ps                 +9.6 ps (4,412 buffers)
+Global route, first              -90.2 ps, -9.3 ns        -28.9 ps, -0.8 ns
+Global route, after repair       -0.1 ps, -0.1 ns         +7.8 ps, 0.0 ns
+Hold at FF, global route         +5.8 ps                  +9.7 ps
+Overflow                         0                        0
+================================ ======================== ========================
+
+The repair reached +7.8 ps of its 20 ps margin within its share of the violating endpoints. The global route's table gives M2 at 46.9% and M3 at 43.5% of their resources, M4 34.6%, M5 19.5%, M6 29.0% and M7 8.7%, 1,439,890 um of wire in all::
+
+  grt: first route: setup WNS -28.9 ps, TNS -797.0 ps (SS), hold WNS -13.9 ps (FF)
+  grt: overflow 0
+  grt: setup WNS 7.8 ps, TNS 0.0 ps (SS), hold WNS 9.7 ps (FF), 14.0 ps (SS)
