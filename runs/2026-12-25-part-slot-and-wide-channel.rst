@@ -51,3 +51,5 @@ The repair reached +7.8 ps of its 20 ps margin within its share of the violating
   grt: first route: setup WNS -28.9 ps, TNS -797.0 ps (SS), hold WNS -13.9 ps (FF)
   grt: overflow 0
   grt: setup WNS 7.8 ps, TNS 0.0 ps (SS), hold WNS 9.7 ps (FF), 14.0 ps (SS)
+
+runs/grt-wide-channel.png is this global route (``make picture``, 126,965 cells and 8 macros): standard cells in grey, clock buffers and clock gates in orange, macros outlined. The channel between the ways is filled with cells over its whole height, with the root clock gates at its centre and gaps only at its soft-blocked mouths.
