@@ -4,29 +4,31 @@ Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 cha
 
 ![Design after detailed routing](runs/route.png)
 
-Detailed routing of the repaired RTL (`make route THREADS=12` on the flow files of commit 9af494e, from an empty build folder), before the ECO stage and the fillers, standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, with a gap of two rows between each stacked pair, the hold macros on the east edge, and the read table filling the west half. The 11 routing violations lie in the centre channel between the lower pair of ways. Drawn by `make picture` (runs/2026-12-24-rtl-repairs.rst).
+Detailed routing of the last layout, with a 14 um channel between the ways (`make route THREADS=12` on the flow files of commit 9af494e, from an empty build folder), before the ECO stage and the fillers, standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, with a gap of two rows between each stacked pair, the hold macros on the east edge, and the read table filling the west half. The 11 routing violations lie in the centre channel between the lower pair of ways. Drawn by `make picture` (runs/2026-12-24-rtl-repairs.rst).
 
 ## Status
 
-The design is not signed off. The RTL of commit 5b603ca carries three repairs, each with a testbench test that fails on the RTL before it: an owner served by its own refill no longer sends a queued metadata command, `dc_valid`, `sc_cmd_valid` and `sc_vrd_valid` fall with `rst_n` ahead of the first edge of a core reset, and part 1's command slot goes only to the data command of a split line whose part 1 is due (design review C-10). The outline is frozen at a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The netlist starts at 56.4% utilization in it against the target of 53% within one point, a miss listed in `signoff/pending` that the floorplan check reports as open.
+The design is not signed off. The RTL of commit 910357f carries four repairs, each with a testbench test that fails on the RTL before it: an owner served by its own refill no longer sends a queued metadata command, `dc_valid`, `sc_cmd_valid` and `sc_vrd_valid` fall with `rst_n` ahead of the first edge of a core reset, part 1's command slot goes only to the data command of a split line whose part 1 is due (design review C-10), and a due part 1 goes ahead of its own entry's metadata command (`part_slot`). The outline is frozen at a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The netlist starts at 56.2% utilization in it against the target of 53% within one point, a miss listed in `signoff/pending` that the floorplan check reports as open.
 
-The repaired RTL ran through the flow from an empty build folder (runs/2026-12-24-rtl-repairs.rst). Global routing after repair gives setup WNS -0.1 ps, TNS -0.1 ps at SS and hold +5.8 ps at FF without overflow. Detailed routing (3 hours 17 minutes on twelve threads, 43.5 GB) left 11 violations, all in the centre channel between the lower pair of metadata ways, where the placement fills the channel between the ways' facing read data pins with logic. Extracted, the routing gives setup WNS -48.9 ps, TNS -4.41 ns at SS and hold -4.7 ps at FF. ECO round 1 on this routing (commit 086a3aa, runs/2026-12-25-channel-and-eco.rst) moved the 134 cells beside the 11 violations, repaired setup to -16.6 ps and hold to -0.3 ps at FF, but its detailed routing, which worked over the whole die again, left 5,524 violations after its 12 iterations, most of them on M4 to M7 over the east metadata ways where the ways' pin nets leave the channel. That round is not kept: the ECO stage now ends on the round before whenever a round's routing is worse, so it keeps the routing itself, and the sign-off figures below are those of that routing. Two placements with soft blockages in the centre channel took placement to -180.8 and -148.6 ps (against -73.7 ps), with the fill-word paths worst, and were stopped.
+The current layout (commit 189a2b1, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Its detailed routing, extraction and sign-off have not been recorded yet, so every routed and signed-off figure below is still that of the last layout (14 um channel, RTL of commit 5b603ca).
 
-The first full sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 92078ab; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench and mutants, DRC on its 96 windows, IR drop (1.55%), power and port skew. Setup (-48.9 ps at SS), hold (-4.6 ps at FF functional, -18.3 ps at SS in shift), clock slew (4 pins at TT), data slew (29 pins at SS), the 11 routing violations and their 6 LVS shorts are open, as is `rebuilt`, which compared the package with the hand-off views of the last layout; those views were then copied from this run's package, and `rebuilt` alone passed on the copy. The project's own scripts of `make signoff` ran on the final netlist and database after it.
+The last layout (runs/2026-12-24-rtl-repairs.rst): global routing after repair gave setup WNS -0.1 ps, TNS -0.1 ps at SS and hold +5.8 ps at FF without overflow. Detailed routing (3 hours 17 minutes on twelve threads, 43.5 GB) left 11 violations, all in the centre channel between the lower pair of metadata ways, where the placement filled the channel between the ways' facing read data pins with logic. Extracted, the routing gave setup WNS -48.9 ps, TNS -4.41 ns at SS and hold -4.7 ps at FF. ECO round 1 on it (commit 086a3aa, runs/2026-12-25-channel-and-eco.rst) repaired setup to -16.6 ps and hold to -0.3 ps at FF, but its detailed routing left 5,524 violations, most of them on M4 to M7 over the east metadata ways, and was not kept: the ECO stage ends on the round before whenever a round's routing is worse.
 
-The flow reached this through changes at several causes (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst): global-route parasitics scaled by 1.13 to match extraction, ECO steps in OpenROAD sessions of their own, the stacked macros two rows apart, a clock buffer of its own for each SRAM clock pin, slow clock leaves split, balancing chains beside their driver, the tree's non-default rules taken off before global routing, a wire estimate of 1.25 times the platform's figures at placement and the tree stage, earlier clocks for registers that launch many misses, and global routing that gives its critical tenth of nets low-resistance layers. The ECO stage's repair now frees `scan_en` and `scan_mode` around `repair_design` and repairs slews once more after its setup and hold repair, because the functional case analysis had kept `repair_design` off the scan enable nets, and it moves the standard cells within 1 um of each of the last routing's violations out of the way before routing again.
+The sign-off run of that layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 92078ab; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench and mutants, DRC on its 96 windows, IR drop (1.55%), power and port skew. Setup (-48.9 ps at SS), hold (-4.6 ps at FF functional, -18.3 ps at SS in shift), clock slew (4 pins at TT), data slew (29 pins at SS), the 11 routing violations and their 6 LVS shorts were open, as was `rebuilt`, which compared the package with the hand-off views of the layout before; those views were then copied from that run's package.
+
+The flow reached this through changes at several causes (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst): global-route parasitics scaled by 1.13 to match extraction, ECO steps in OpenROAD sessions of their own, the stacked macros two rows apart, a clock buffer of its own for each SRAM clock pin, slow clock leaves split, balancing chains beside their driver, the tree's non-default rules taken off before global routing, a wire estimate of 1.25 times the platform's figures at placement and the tree stage, earlier clocks for registers that launch many misses, and global routing that gives its critical tenth of nets low-resistance layers. Every repair_design of the tree, global-route and ECO stages frees `scan_en` and `scan_mode`, because the functional case analysis had kept it off the scan enable nets, and the ECO stage moves the standard cells within 1 um of each of the last routing's violations out of the way before routing again.
 
 Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -73.7 ps, TNS -36.8 ns, on wires estimated 1.25 times the platform's figures (open) | runs/2026-12-24-rtl-repairs.rst | 5b603ca |
-| Core clock at SS, after the tree | 1.25 ns | -99.1 ps, TNS -99.0 ns, after repair on wires estimated 1.25 times the platform's figures | runs/2026-12-24-rtl-repairs.rst | 5b603ca |
-| Core clock at SS, global route | 1.25 ns | -0.1 ps, TNS -0.1 ps, after repair, critical nets on low-resistance layers | runs/2026-12-24-rtl-repairs.rst | 9af494e |
-| Hold at FF, global route | no violation | +5.8 ps after repair (+21.1 ps at SS) | runs/2026-12-24-rtl-repairs.rst | 9af494e |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -59.4 ps, TNS -17.6 ns, on wires estimated 1.25 times the platform's figures | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
+| Core clock at SS, after the tree | 1.25 ns | -26.4 ps, TNS -3.9 ns, after repair on wires estimated 1.25 times the platform's figures | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
+| Core clock at SS, global route | 1.25 ns | +7.8 ps, TNS 0, after repair to a 20 ps margin, critical nets on low-resistance layers | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
+| Hold at FF, global route | no violation | +9.7 ps after repair (+14.0 ps at SS) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
 | Clock slew at TT | at most 60 ps | 4 clock pins over, worst 99.4 ps (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
 | Data slew at SS | at most 320 ps | 29 pins over, worst 367.9 ps, on the routing that the ECO stage keeps (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Hold at FF, after the tree | no violation | -27.6 ps at one scan input whose capture clock ends in a long wire, repaired at global routing | runs/2026-12-24-rtl-repairs.rst | 5b603ca |
+| Hold at FF, after the tree | no violation | +9.6 ps after repair (4,412 hold buffers) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
 | `clk` insertion at SS, after the tree | under half the period | 438.6 to 527.0 ps, spread 88.4 ps on estimated wires; 373.2 to 536.1 ps, spread 162.9 ps routed (aim 40 ps, open) | runs/2026-12-24-rtl-repairs.rst | 5b603ca, 92078ab (sign-off) |
 | Setup at SS, extracted | no violation | -48.9 ps, 404 of 35,840 endpoints, TNS -4.41 ns, on the routing that the ECO stage keeps; ECO round 1 reached -16.6 ps on a routing with 5,524 violations, not kept (open) | runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst | 92078ab (sign-off), 086a3aa |
 | Hold, extracted, functional | no violation | -4.6 ps at FF, 14 endpoints from `rr_data` ports, on the routing that the ECO stage keeps (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
@@ -42,13 +44,13 @@ Each open item stands in `signoff/pending` with its figure.
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
 | Cells | 100,000, up to 1.5 times synthesized | 106,771 synthesized, 127,365 placed in the final database | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Outline | frozen, 45,700 to 45,710 um2, 53% starting utilization | 270.432 x 169.020 um (45,708 um2), 56.4% starting utilization (miss, listed) | runs/2026-12-24-rtl-repairs.rst | 5b603ca |
+| Outline | frozen, 45,700 to 45,710 um2, 53% starting utilization | 270.432 x 169.020 um (45,708 um2), 56.2% starting utilization (miss, listed) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
 | SLVT instances | none | none in the synthesized, scan, final and hand-off netlists (132,680 instances in the final netlist, 663,888 with fill and taps) | runs/2026-12-24-rtl-repairs.rst | 92078ab (make signoff) |
 
-Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its three repairs and their tests, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 92078ab, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power, port skew and the SDC checks pass.
+Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 92078ab, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power, port skew and the SDC checks pass.
 
-Open: extracted setup (-48.9 ps), hold in both modes, clock and data slew, the 11 routing violations in the centre channel between the lower metadata ways and their LVS shorts, the clock spread (162.9 ps at SS routed against an aim of about 40, though the port registers lie within the clocks check's window), and the starting utilization of 56.4% against 53%. The ECO stage cannot close them on this routing, since its router reworks the whole die and does not converge within a round over the east ways; the next layout needs room for the ways' pin nets there before detailed routing (a global-route capacity adjustment over the ways on M4 to M7, or a wider channel) and setup margin at global routing for the 48.8 ps that extraction lost. The tree and global-route stages of the committed flow now free `scan_en` and `scan_mode` around `repair_design` as the ECO stage does; they have not run with it, so the layout above comes from those stages as they were at commit 9af494e. The hand-off views in `handoff/` were written from the final database of this layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: the detailed routing, extraction and sign-off of the current layout. On the last layout, which the routed rows of the table describe: extracted setup (-48.9 ps), hold in both modes, clock and data slew, the 11 routing violations and their LVS shorts, and the clock spread (162.9 ps at SS routed against an aim of about 40, though the port registers lie within the clocks check's window). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
