@@ -53,3 +53,25 @@ The repair reached +7.8 ps of its 20 ps margin within its share of the violating
   grt: setup WNS 7.8 ps, TNS 0.0 ps (SS), hold WNS 9.7 ps (FF), 14.0 ps (SS)
 
 runs/grt-wide-channel.png is this global route (``make picture``, 126,965 cells and 8 macros): standard cells in grey, clock buffers and clock gates in orange, macros outlined. The channel between the ways is filled with cells over its whole height, with the root clock gates at its centre and gaps only at its soft-blocked mouths.
+
+Detailed routing
+----------------
+
+``make route THREADS=12`` on commit fee4fdd (07:42 to 09:50) took 1 hour 57 minutes in the router at a peak of 43.6 GB and left 9 violations after iteration 22, against 11 after the same iteration for the 14 um channel, which took 3 hours 17 minutes:
+
+============ ========= ========= ========= ========= ========= ========= ========= =========
+Iteration    0         1         3         5         10        15        20        22
+============ ========= ========= ========= ========= ========= ========= ========= =========
+14 um        64,640    18,323    2,864     1,010     173       50        23        11
+24 um        67,874    21,058    2,918     959       245       69        26        9
+============ ========= ========= ========= ========= ========= ========= ========= =========
+
+None of the 9 lies in the channel between the ways. All are within 1.2 x 4.4 um at x 120.2 to 121.3 and y 141.6 to 146.0 um, 10 to 14 um north of the upper west way (its north edge is at y 131.616 um) and 2 to 3 um west of the channel's west edge (x 123.216 um), where the upper ways' pin nets leave the channel's north mouth (``make drc-map``)::
+
+  M2     Lef58EolKeepOut                    3
+  M3     Metal Spacing                      2
+  M1     Metal Spacing                      2
+  M2     Short                              1
+  M2     Lef58SpacingEndOfLine              1
+
+The short joins ``_079502_`` and ``net30812`` on M2, and the two M3 spacings are against VDD and VSS. runs/route-wide-channel.png is this routing (``make picture PICTURE_ODB=build/flow/7_route.odb``), drawn in the same colours as the global-route picture.

@@ -2,15 +2,15 @@
 
 Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 channel of a CXL memory expander. It accepts one read per 800 MHz cycle from the CXL.mem transaction layer, predicts where the compressed line lies in DRAM, sends a speculative read to the memory scheduler while the metadata lookup runs, then confirms, cancels or lets that read proceed, and passes the returned line, aligned to byte zero, to the decompressor. It is built in ASAP7 from LVT and RVT cells, without SLVT, with eight SRAM macros.
 
-![Design after detailed routing](runs/route.png)
+![Design after detailed routing](runs/route-wide-channel.png)
 
-Detailed routing of the last layout, with a 14 um channel between the ways (`make route THREADS=12` on the flow files of commit 9af494e, from an empty build folder), before the ECO stage and the fillers, standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the centre channel that holds the clock root and the root clock gates, with a gap of two rows between each stacked pair, the hold macros on the east edge, and the read table filling the west half. The 11 routing violations lie in the centre channel between the lower pair of ways. Drawn by `make picture` (runs/2026-12-24-rtl-repairs.rst).
+Detailed routing of the current layout (`make route THREADS=12` on commit fee4fdd, from an empty build folder), before the ECO stage and the fillers, standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the 24 um centre channel that holds the clock root and the root clock gates, with a gap of two rows between each stacked pair, the hold macros on the east edge, and the read table filling the west half. The 9 routing violations lie within a few um of each other north of the upper west way, beside the channel's north mouth. Drawn by `make picture` (runs/2026-12-25-part-slot-and-wide-channel.rst).
 
 ## Status
 
 The design is not signed off. The RTL of commit 910357f carries four repairs, each with a testbench test that fails on the RTL before it: an owner served by its own refill no longer sends a queued metadata command, `dc_valid`, `sc_cmd_valid` and `sc_vrd_valid` fall with `rst_n` ahead of the first edge of a core reset, part 1's command slot goes only to the data command of a split line whose part 1 is due (design review C-10), and a due part 1 goes ahead of its own entry's metadata command (`part_slot`). The outline is frozen at a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The netlist starts at 56.2% utilization in it against the target of 53% within one point, a miss listed in `signoff/pending` that the floorplan check reports as open.
 
-The current layout (commit 189a2b1, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Its detailed routing, extraction and sign-off have not been recorded yet, so every routed and signed-off figure below is still that of the last layout (14 um channel, RTL of commit 5b603ca).
+The current layout (commit 189a2b1, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Detailed routing took 1 hour 57 minutes on twelve threads (43.6 GB) and left 9 violations after iteration 22, none of them in the channel, all within a few um of each other north of the upper west way. Its extraction and sign-off have not been recorded yet, so every extracted and signed-off figure below is still that of the last layout (14 um channel, RTL of commit 5b603ca).
 
 The last layout (runs/2026-12-24-rtl-repairs.rst): global routing after repair gave setup WNS -0.1 ps, TNS -0.1 ps at SS and hold +5.8 ps at FF without overflow. Detailed routing (3 hours 17 minutes on twelve threads, 43.5 GB) left 11 violations, all in the centre channel between the lower pair of metadata ways, where the placement filled the channel between the ways' facing read data pins with logic. Extracted, the routing gave setup WNS -48.9 ps, TNS -4.41 ns at SS and hold -4.7 ps at FF. ECO round 1 on it (commit 086a3aa, runs/2026-12-25-channel-and-eco.rst) repaired setup to -16.6 ps and hold to -0.3 ps at FF, but its detailed routing left 5,524 violations, most of them on M4 to M7 over the east metadata ways, and was not kept: the ECO stage ends on the round before whenever a round's routing is worse.
 
@@ -33,7 +33,7 @@ Each open item stands in `signoff/pending` with its figure.
 | Setup at SS, extracted | no violation | -48.9 ps, 404 of 35,840 endpoints, TNS -4.41 ns, on the routing that the ECO stage keeps; ECO round 1 reached -16.6 ps on a routing with 5,524 violations, not kept (open) | runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst | 92078ab (sign-off), 086a3aa |
 | Hold, extracted, functional | no violation | -4.6 ps at FF, 14 endpoints from `rr_data` ports, on the routing that the ECO stage keeps (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
 | Hold in shift, extracted | no violation | -18.3 ps at SS, `scan_in[12]` to its first flop (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Detailed routing | no violation | 11 after iteration 22, all in the centre channel between the lower metadata ways; ECO round 1 left 5,524, not kept (open) | runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst | 9af494e, 92078ab (sign-off), 086a3aa |
+| Detailed routing | no violation | 9 after iteration 22, north of the upper west way (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fee4fdd |
 | DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the 6 shorts of the routing violations (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
 | IR drop | at most 3% | 1.55% (10.8 mV) on VSS, 1.45% on VDD, static, 83.4 mW | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
 | Idle power | at most 15% of full load | 6.57% (2.557 of 38.891 mW at TT, standard cells) | runs/2026-12-24-rtl-repairs.rst | 92078ab (make signoff) |
