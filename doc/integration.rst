@@ -3,7 +3,7 @@ Quiberon-CRU integration
 
 Quiberon-CRU is placed in the chip as one hardened block, ``cru``, of 270.432 x 169.020 um in ASAP7, with its eight SRAM macros inside. It has two clocks (``clk`` at 800 MHz and ``reg_clk`` at 100 MHz, asynchronous to each other), two active-low resets, 1,319 signal pins on the north, south and west edges, and the supplies ``VDD`` and ``VSS`` as straps on M9. Signals inside the block use M1 to M7. The behaviour at the ports is specified in the interface document (Quiberon-CRU interface), and the pipeline, clocking and sizes in the specification (Quiberon-CRU specification).
 
-The block is not signed off. The views were written from the final database of the repaired RTL (commit 5b603ca), built from an empty build folder, whose detailed routing left 11 violations and whose ECO stage ran only its extraction, with setup at -48.9 ps at SS. They will be written again from the signed-off database. Every figure below names the run that produced it, in the Run column of its table or beside it, so that a later run changes only those entries. The runs are these:
+The block is not signed off. The open items at the end come from the current layout, which no package has been written from yet. The views were written from the final database of the repaired RTL (commit 5b603ca), built from an empty build folder, whose detailed routing left 11 violations and whose ECO stage ran only its extraction, with setup at -48.9 ps at SS. They will be written again from the signed-off database. Every figure below names the run that produced it, in the Run column of its table or beside it, so that a later run changes only those entries. The runs are these:
 
 =========== ============================================================================ ============================
 Run         Description                                                                   Commits
@@ -14,6 +14,11 @@ build       the repaired RTL from an empty build folder to GDS: global routing, 
 package     ``make handoff`` and ``make handoff-commit``, with the package's check, on    92078ab
             the final database of the build
 sign-off    ``signoff run signoff/cru.toml --record`` in full on the build                 92078ab
+current     the current layout, with the part 1 repair and a 24 um channel between the      flow 189a2b1, RTL 910357f,
+            metadata ways, from an empty build folder to GDS, the ECO stage's extraction   run at 8bf0669
+            without a repair round, and ``signoff run --record`` in full (Part 1 ahead
+            of its own metadata command, and a wider channel between the ways, run
+            record of 2026-12-25); only the open items below come from it
 pass        sign-off pass on the frozen RTL, which ran the flow to GDS with detailed      flow 120ee3d, RTL 0738087
             routing stopped after its first iteration, then ``signoff run`` in full
             and the project's scripts (Sign-off pass on the frozen RTL, run record
@@ -345,17 +350,18 @@ Each item stands in the project's pending list of the sign-off command, with its
 ================================ ============================================================================== ========
 Item                             Figure                                                                         Run
 ================================ ============================================================================== ========
-routing                          11 violations, all in the centre channel between the lower pair of metadata    sign-off
-                                 ways: shorts and end-of-line keep-outs on M2 among their read data nets, and
-                                 spacings and a short on M3 against ``VDD``
-LVS                              the 6 shorts among those violations                                            sign-off
-setup, functional                -48.9 ps at SS, 404 of 35,840 endpoints, -4.41 ns in all                       sign-off
-hold, functional                 -4.6 ps at FF, 14 endpoints from ``rr_data`` ports to their registers           sign-off
-hold, shift                      -18.3 ps at SS, ``scan_in[12]`` to its first flop                              sign-off
-clock slew                       4 clock pins over 60 ps at TT, worst 99.4 ps                                   sign-off
-slew                             29 pins over 320 ps at SS, worst 367.9 ps                                      sign-off
+routing                          9 violations within a few um of each other north of the upper west metadata    current
+                                 way: a short and end-of-line rules on M2, spacings on M1, and on M3 against
+                                 ``VDD`` and ``VSS``
+LVS                              the 1 short among those violations                                             current
+setup, functional                -50.4 ps at SS, 5 of 35,841 endpoints, -0.118 ns in all                        current
+hold, functional                 -7.6 ps at FF, 12 endpoints, at scan data inputs of read-table registers       current
+hold, shift                      -26.2 ps at SS, ``scan_in[12]`` to its first flop                              current
+clock slew                       1 clock pin over 60 ps at TT, 60.9 ps                                          current
+port skew                        1 ``clk`` port register 66.6 ps before the mean at SS, against 62.5 ps         current
+slew                             92 pins over 320 ps at SS, worst 384 ps                                        current
 ================================ ============================================================================== ========
 
-DRC on the deck's 96 windows, IR drop, power, port skew and the match of the netlist with the RTL pass in the sign-off run. An ECO round on this routing was not kept, because its own routing left 5,524 violations (Channel blockages tried, and room made at routing violations by ECO, run record of 2026-12-25), so the timing and slew items are those of the routing itself.
+DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the current layout's sign-off run as well. No ECO round has run on this routing (Part 1 ahead of its own metadata command, and a wider channel between the ways, run record of 2026-12-25), so the timing and slew items are those of the routing itself.
 
 The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run found one hold miss in it, at a scan input port. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).

@@ -75,3 +75,39 @@ None of the 9 lies in the channel between the ways. All are within 1.2 x 4.4 um 
   M2     Lef58SpacingEndOfLine              1
 
 The short joins ``_079502_`` and ``net30812`` on M2, and the two M3 spacings are against VDD and VSS. runs/route-wide-channel.png is this routing (``make picture PICTURE_ODB=build/flow/7_route.odb``), drawn in the same colours as the global-route picture.
+
+Extraction
+----------
+
+Round 0 of the ECO stage (``make signoff THREADS=12 ECO_ROUNDS=0``) extracted the routing and gave setup WNS -50.4 ps and TNS -0.118 ns at SS, and hold -7.6 ps at FF::
+
+  eco: round 0, setup WNS -50.4 ps, TNS -117.7 ps (SS), hold WNS -7.6 ps (FF), 0.0 ps (SS), extracted
+
+Only 5 endpoints miss setup, where the 14 um channel's routing had 404 (TNS -4.41 ns). The three worst start at the replay choice ``rp_entry[4]``, whose select net fans out through a chain of four buffers (fanouts 19, 6, 21 and 36, 117 to 139 ps each at the last three) to the multiplexer in front of ``i1_addr[10]``, ``i1_addr[23]`` and ``i1_addr[21]`` (-50.4, -39.6 and -16.0 ps). The others end at ``u_read_table.check_ok_q`` (-8.8 ps) and ``dc_data[347]`` (-2.9 ps). Global routing after repair had given +7.8 ps for the whole design, so extraction again loses about 58 ps on the worst path while the total stays small. The worst hold miss at FF runs from ``u_intake.reloc_page_q[27][17]`` to the scan data input of ``u_read_table.addr_q[28][17]``. No ECO round has run on this routing: a round takes one to two hours and the sign-off run one more, which this session could not hold both of.
+
+Sign-off
+--------
+
+``make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record`` at commit 8bf0669 (09:52 to 11:17 for the sign-off command) ran the finish, the GDS, the package and ``signoff run signoff/cru.toml --record`` in full, and then the project's own scripts. The run read the pending list as it stood before this record, so ``clocks`` failed on its port skew item, which the list now holds::
+
+  SIGNOFF FAIL cru (not signed off): 23 passed; failed: clocks, rebuilt; open: routing, lvs, slack, electrical; not applicable: frozen, antenna, levels, faults, record
+
+=================================== ============================================ ============================================
+Item                                14 um channel (92078ab)                      24 um channel (8bf0669)
+=================================== ============================================ ============================================
+Setup at SS                         -48.9 ps, 404 endpoints, -4.41 ns            -50.4 ps, 5 endpoints, -0.118 ns
+Hold at FF, functional              -4.6 ps, 14 endpoints                        -7.6 ps, 12 endpoints
+Hold at SS, shift                   -18.3 ps                                     -26.2 ps
+Data slew at SS                     29 pins, worst 367.9 ps                      92 pins, worst 384 ps
+Clock slew at TT                    4 pins, worst 99.4 ps                        1 pin, 60.9 ps
+Port skew of ``clk`` at SS          within 62.5 ps                               66.6 ps at ``nt_valid``'s register
+Routing violations, LVS shorts      11, 6                                        9, 1
+IR drop, worst rail                 1.55% (10.8 mV)                              1.46% (10.2 mV)
+Power                               83.4 mW                                      83.9 mW
+Mutants caught                      26 of 30, 18 of 20                           26 of 30, 17 of 20
+Synthesized cells                   106,771                                      106,267
+=================================== ============================================ ============================================
+
+Every other check passed as before: the rtl check (13 of 53,333 points on random cycles), equivalence, structure, gate-level simulation, the bench's twelve runs with ``part_slot``, coverage (99.2% of lines, 98.7% of branches), DRC on its 96 windows, placement, grid, corners, parasitics, the SDC checks and power. ``rebuilt`` fails because the committed hand-off views are still those of the 14 um layout's package; they are not copied from this package, since this layout is not signed off. The idle-power script gave 7.69% (3.017 of 39.211 mW at TT). The new misses are the port skew of one register, 4 ps outside the window, whose cause has not been read yet, and the larger count of slew pins, which no ECO repair has reached.
+
+Next, ECO rounds on this routing: the setup misses are five endpoints, three of them behind one select net, the hold misses are a few tens of picoseconds, and the routing violations lie in one spot.

@@ -6,8 +6,11 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
-2026-12-25   fee4fdd   detailed     not read                   0          9                   2026-12-25-part-slot-and-wide-channel.rst
-                       route
+2026-12-25   8bf0669   sign-off     -50.4    -0.1     -7.6     0          9      27,879       2026-12-25-part-slot-and-wide-channel.rst
+                       (--record)
+2026-12-25   fee4fdd   detailed     -50.4    -0.1     -7.6     0          9      27,879       2026-12-25-part-slot-and-wide-channel.rst
+                       route,
+                       extracted
 2026-12-25   189a2b1   global       +7.8     0.0      +9.7     0          not    27,879       2026-12-25-part-slot-and-wide-channel.rst
                        route,                                             run
                        after

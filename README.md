@@ -10,11 +10,11 @@ Detailed routing of the current layout (`make route THREADS=12` on commit fee4fd
 
 The design is not signed off. The RTL of commit 910357f carries four repairs, each with a testbench test that fails on the RTL before it: an owner served by its own refill no longer sends a queued metadata command, `dc_valid`, `sc_cmd_valid` and `sc_vrd_valid` fall with `rst_n` ahead of the first edge of a core reset, part 1's command slot goes only to the data command of a split line whose part 1 is due (design review C-10), and a due part 1 goes ahead of its own entry's metadata command (`part_slot`). The outline is frozen at a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The netlist starts at 56.2% utilization in it against the target of 53% within one point, a miss listed in `signoff/pending` that the floorplan check reports as open.
 
-The current layout (commit 189a2b1, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Detailed routing took 1 hour 57 minutes on twelve threads (43.6 GB) and left 9 violations after iteration 22, none of them in the channel, all within a few um of each other north of the upper west way. Its extraction and sign-off have not been recorded yet, so every extracted and signed-off figure below is still that of the last layout (14 um channel, RTL of commit 5b603ca).
+The current layout (commit 189a2b1, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Detailed routing took 1 hour 57 minutes on twelve threads (43.6 GB) and left 9 violations after iteration 22, none of them in the channel, all within a few um of each other north of the upper west way. Extracted, it gives setup -50.4 ps at SS on 5 endpoints (TNS -0.118 ns, against -4.41 ns on the last layout) and hold -7.6 ps at FF.
 
-The last layout (runs/2026-12-24-rtl-repairs.rst): global routing after repair gave setup WNS -0.1 ps, TNS -0.1 ps at SS and hold +5.8 ps at FF without overflow. Detailed routing (3 hours 17 minutes on twelve threads, 43.5 GB) left 11 violations, all in the centre channel between the lower pair of metadata ways, where the placement filled the channel between the ways' facing read data pins with logic. Extracted, the routing gave setup WNS -48.9 ps, TNS -4.41 ns at SS and hold -4.7 ps at FF. ECO round 1 on it (commit 086a3aa, runs/2026-12-25-channel-and-eco.rst) repaired setup to -16.6 ps and hold to -0.3 ps at FF, but its detailed routing left 5,524 violations, most of them on M4 to M7 over the east metadata ways, and was not kept: the ECO stage ends on the round before whenever a round's routing is worse.
+The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 8bf0669; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench with `part_slot`, coverage and mutants, DRC on its 96 windows, IR drop (1.46%) and power. Setup, hold in both modes, data slew (92 pins at SS), one clock pin at 60.9 ps at TT, one `clk` port register 66.6 ps early, the 9 routing violations and their 1 LVS short are open, as is `rebuilt`, since the committed hand-off views are still those of the last layout (14 um channel, RTL of commit 5b603ca, commit 92078ab). No ECO round has run on this routing yet.
 
-The sign-off run of that layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 92078ab; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench and mutants, DRC on its 96 windows, IR drop (1.55%), power and port skew. Setup (-48.9 ps at SS), hold (-4.6 ps at FF functional, -18.3 ps at SS in shift), clock slew (4 pins at TT), data slew (29 pins at SS), the 11 routing violations and their 6 LVS shorts were open, as was `rebuilt`, which compared the package with the hand-off views of the layout before; those views were then copied from that run's package.
+The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
 The flow reached this through changes at several causes (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst): global-route parasitics scaled by 1.13 to match extraction, ECO steps in OpenROAD sessions of their own, the stacked macros two rows apart, a clock buffer of its own for each SRAM clock pin, slow clock leaves split, balancing chains beside their driver, the tree's non-default rules taken off before global routing, a wire estimate of 1.25 times the platform's figures at placement and the tree stage, earlier clocks for registers that launch many misses, and global routing that gives its critical tenth of nets low-resistance layers. Every repair_design of the tree, global-route and ECO stages frees `scan_en` and `scan_mode`, because the functional case analysis had kept it off the scan enable nets, and the ECO stage moves the standard cells within 1 um of each of the last routing's violations out of the way before routing again.
 
@@ -26,35 +26,36 @@ Each open item stands in `signoff/pending` with its figure.
 | Core clock at SS, after the tree | 1.25 ns | -26.4 ps, TNS -3.9 ns, after repair on wires estimated 1.25 times the platform's figures | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
 | Core clock at SS, global route | 1.25 ns | +7.8 ps, TNS 0, after repair to a 20 ps margin, critical nets on low-resistance layers | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
 | Hold at FF, global route | no violation | +9.7 ps after repair (+14.0 ps at SS) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
-| Clock slew at TT | at most 60 ps | 4 clock pins over, worst 99.4 ps (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Data slew at SS | at most 320 ps | 29 pins over, worst 367.9 ps, on the routing that the ECO stage keeps (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
+| Clock slew at TT | at most 60 ps | 1 clock pin over, 60.9 ps at `read_entry[0]` (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| `clk` port register skew at SS | within 62.5 ps of the mean | 66.6 ps early at `nt_valid`'s register, 1 of 1,796 (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Data slew at SS | at most 320 ps | 92 pins over, worst 384 ps, with no ECO round run (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Hold at FF, after the tree | no violation | +9.6 ps after repair (4,412 hold buffers) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
-| `clk` insertion at SS, after the tree | under half the period | 438.6 to 527.0 ps, spread 88.4 ps on estimated wires; 373.2 to 536.1 ps, spread 162.9 ps routed (aim 40 ps, open) | runs/2026-12-24-rtl-repairs.rst | 5b603ca, 92078ab (sign-off) |
-| Setup at SS, extracted | no violation | -48.9 ps, 404 of 35,840 endpoints, TNS -4.41 ns, on the routing that the ECO stage keeps; ECO round 1 reached -16.6 ps on a routing with 5,524 violations, not kept (open) | runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst | 92078ab (sign-off), 086a3aa |
-| Hold, extracted, functional | no violation | -4.6 ps at FF, 14 endpoints from `rr_data` ports, on the routing that the ECO stage keeps (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Hold in shift, extracted | no violation | -18.3 ps at SS, `scan_in[12]` to its first flop (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Detailed routing | no violation | 9 after iteration 22, north of the upper west way (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fee4fdd |
-| DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the 6 shorts of the routing violations (open) | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| IR drop | at most 3% | 1.55% (10.8 mV) on VSS, 1.45% on VDD, static, 83.4 mW | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Idle power | at most 15% of full load | 6.57% (2.557 of 38.891 mW at TT, standard cells) | runs/2026-12-24-rtl-repairs.rst | 92078ab (make signoff) |
-| RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,332 points on random cycles | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Reads per cycle, workload | at least 0.6 | 0.606 | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Request to verdict | at most 8 cycles | 8 | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Testbench runs | all pass | 16 of 16 items, twelve runs | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
-| Cells | 100,000, up to 1.5 times synthesized | 106,771 synthesized, 127,365 placed in the final database | runs/2026-12-24-rtl-repairs.rst | 92078ab (sign-off) |
+| `clk` insertion at SS, after the tree | under half the period | on the last layout: 438.6 to 527.0 ps, spread 88.4 ps on estimated wires; 373.2 to 536.1 ps, spread 162.9 ps routed (aim 40 ps, open) | runs/2026-12-24-rtl-repairs.rst | 5b603ca, 92078ab (sign-off) |
+| Setup at SS, extracted | no violation | -50.4 ps, 5 of 35,841 endpoints, TNS -0.118 ns, with no ECO round run (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Hold, extracted, functional | no violation | -7.6 ps at FF, 12 endpoints at scan data inputs of read-table registers (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Hold in shift, extracted | no violation | -26.2 ps at SS, `scan_in[12]` to its first flop (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Detailed routing | no violation | 9 after iteration 22, north of the upper west way (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fee4fdd, 8bf0669 (sign-off) |
+| DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the 1 short of the routing violations (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| IR drop | at most 3% | 1.46% (10.2 mV) on VSS, 1.36% on VDD, static, 83.9 mW | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Idle power | at most 15% of full load | 7.69% (3.017 of 39.211 mW at TT, standard cells) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
+| RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,333 points on random cycles | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Reads per cycle, workload | at least 0.6 | 0.606 | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Request to verdict | at most 8 cycles | 8 | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Testbench runs | all pass | 16 of 16 items, twelve runs | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Cells | 100,000, up to 1.5 times synthesized | 106,267 synthesized; 99,616 in the sign-off size check, buffers and ties aside | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Outline | frozen, 45,700 to 45,710 um2, 53% starting utilization | 270.432 x 169.020 um (45,708 um2), 56.2% starting utilization (miss, listed) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
-| SLVT instances | none | none in the synthesized, scan, final and hand-off netlists (132,680 instances in the final netlist, 663,888 with fill and taps) | runs/2026-12-24-rtl-repairs.rst | 92078ab (make signoff) |
+| SLVT instances | none | on the last layout: none in the synthesized, scan, final and hand-off netlists (132,680 instances in the final netlist, 663,888 with fill and taps) | runs/2026-12-24-rtl-repairs.rst | 92078ab (make signoff) |
 
-Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 92078ab, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power, port skew and the SDC checks pass.
+Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 8bf0669, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power and the SDC checks pass.
 
-Open: the detailed routing, extraction and sign-off of the current layout. On the last layout, which the routed rows of the table describe: extracted setup (-48.9 ps), hold in both modes, clock and data slew, the 11 routing violations and their LVS shorts, and the clock spread (162.9 ps at SS routed against an aim of about 40, though the port registers lie within the clocks check's window). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: ECO rounds on the current layout's routing, then its extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread, read on the last layout at 162.9 ps at SS routed against an aim of about 40. The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=10` takes 1 hour 31 to 48 minutes from an empty build folder: synthesis, floorplan and grid 6 minutes, placement 32, scan 1, the tree stage 27 to 54, global routing 19 to 25 (runs/2026-12-23-rebuild-and-route.rst, runs/2026-12-24-rtl-repairs.rst). `make route` then took 1 hour 28 minutes on fourteen threads (45.2 GB) for the last layout and 3 hours 17 minutes on twelve (43.5 GB) for the repaired RTL, whose routing converged slowly in one region, and a round of `make eco THREADS=12` took an hour on the last layout and two on this one (its router 1 hour 12 minutes at 43.9 GB, runs/2026-12-25-channel-and-eco.rst), so nothing else of size can run beside them. `ECO_ROUNDS=N` caps the ECO stage's rounds for one run. A full `signoff run` took 54 minutes (runs/2026-12-24-rtl-repairs.rst).
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=10` takes 1 hour 31 to 48 minutes from an empty build folder: synthesis, floorplan and grid 6 minutes, placement 32, scan 1, the tree stage 27 to 54, global routing 19 to 25 (runs/2026-12-23-rebuild-and-route.rst, runs/2026-12-24-rtl-repairs.rst). `make route` then took 1 hour 28 minutes on fourteen threads (45.2 GB) for the last layout 3 hours 17 minutes on twelve (43.5 GB) for the repaired RTL, whose routing converged slowly in one region, and 2 hours 8 minutes on twelve (43.6 GB) for the current layout, and a round of `make eco THREADS=12` took an hour on the last layout and two on this one (its router 1 hour 12 minutes at 43.9 GB, runs/2026-12-25-channel-and-eco.rst), so nothing else of size can run beside them. `ECO_ROUNDS=N` caps the ECO stage's rounds for one run. A full `signoff run` took 54 minutes (runs/2026-12-24-rtl-repairs.rst).
 
 | Target | Does |
 |---|---|
