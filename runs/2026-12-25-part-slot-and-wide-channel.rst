@@ -108,6 +108,6 @@ Mutants caught                      26 of 30, 18 of 20                          
 Synthesized cells                   106,771                                      106,267
 =================================== ============================================ ============================================
 
-Every other check passed as before: the rtl check (13 of 53,333 points on random cycles), equivalence, structure, gate-level simulation, the bench's twelve runs with ``part_slot``, coverage (99.2% of lines, 98.7% of branches), DRC on its 96 windows, placement, grid, corners, parasitics, the SDC checks and power. ``rebuilt`` fails because the committed hand-off views are still those of the 14 um layout's package; they are not copied from this package, since this layout is not signed off. The idle-power script gave 7.69% (3.017 of 39.211 mW at TT). The new misses are the port skew of one register, 4 ps outside the window, whose cause has not been read yet, and the larger count of slew pins, which no ECO repair has reached.
+Every other check passed as before: the rtl check (13 of 53,333 points on random cycles), equivalence, structure, gate-level simulation, the bench's twelve runs with ``part_slot``, coverage (99.2% of lines, 98.7% of branches), DRC on its 96 windows, placement, grid, corners, parasitics, the SDC checks and power. ``rebuilt`` fails because the committed hand-off views are still those of the 14 um layout's package; they are not copied from this package, since this layout is not signed off. The project's scripts then ran on the final netlist and database, and each bad input failed as it should: no SLVT instance in the synthesized, scan, final and hand-off netlists, the floorplan check passed with the utilization open as listed, the scan shift simulation of the final netlist gave 0 mismatches with the clocks aligned and with either clock late, the four-state simulation passed, idle power came to 7.69% of full load (3.017 of 39.211 mW at TT), and the routed ``clk`` insertion at SS spans 363.1 to 489.2 ps (spread 126.1 ps, against 162.9 ps on the 14 um layout). The new misses are the port skew of one register, 4 ps outside the window, whose cause has not been read yet, and the larger count of slew pins, which no ECO repair has reached.
 
 Next, ECO rounds on this routing: the setup misses are five endpoints, three of them behind one select net, the hold misses are a few tens of picoseconds, and the routing violations lie in one spot.

@@ -30,7 +30,7 @@ Each open item stands in `signoff/pending` with its figure.
 | `clk` port register skew at SS | within 62.5 ps of the mean | 66.6 ps early at `nt_valid`'s register, 1 of 1,796 (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Data slew at SS | at most 320 ps | 92 pins over, worst 384 ps, with no ECO round run (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Hold at FF, after the tree | no violation | +9.6 ps after repair (4,412 hold buffers) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
-| `clk` insertion at SS, after the tree | under half the period | on the last layout: 438.6 to 527.0 ps, spread 88.4 ps on estimated wires; 373.2 to 536.1 ps, spread 162.9 ps routed (aim 40 ps, open) | runs/2026-12-24-rtl-repairs.rst | 5b603ca, 92078ab (sign-off) |
+| `clk` insertion at SS, after the tree | under half the period | 363.1 to 489.2 ps routed, spread 126.1 ps (aim 40 ps, open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 | Setup at SS, extracted | no violation | -50.4 ps, 5 of 35,841 endpoints, TNS -0.118 ns, with no ECO round run (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Hold, extracted, functional | no violation | -7.6 ps at FF, 12 endpoints at scan data inputs of read-table registers (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Hold in shift, extracted | no violation | -26.2 ps at SS, `scan_in[12]` to its first flop (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
@@ -47,11 +47,11 @@ Each open item stands in `signoff/pending` with its figure.
 | Cells | 100,000, up to 1.5 times synthesized | 106,267 synthesized; 99,616 in the sign-off size check, buffers and ties aside | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Outline | frozen, 45,700 to 45,710 um2, 53% starting utilization | 270.432 x 169.020 um (45,708 um2), 56.2% starting utilization (miss, listed) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
-| SLVT instances | none | on the last layout: none in the synthesized, scan, final and hand-off netlists (132,680 instances in the final netlist, 663,888 with fill and taps) | runs/2026-12-24-rtl-repairs.rst | 92078ab (make signoff) |
+| SLVT instances | none | none in the synthesized, scan, final and hand-off netlists (132,280 instances in the final netlist, 666,878 with fill and taps) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 8bf0669, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power and the SDC checks pass.
 
-Open: ECO rounds on the current layout's routing, then its extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread, read on the last layout at 162.9 ps at SS routed against an aim of about 40. The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: ECO rounds on the current layout's routing, then its extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
