@@ -111,3 +111,16 @@ Synthesized cells                   106,771                                     
 Every other check passed as before: the rtl check (13 of 53,333 points on random cycles), equivalence, structure, gate-level simulation, the bench's twelve runs with ``part_slot``, coverage (99.2% of lines, 98.7% of branches), DRC on its 96 windows, placement, grid, corners, parasitics, the SDC checks and power. ``rebuilt`` fails because the committed hand-off views are still those of the 14 um layout's package; they are not copied from this package, since this layout is not signed off. The project's scripts then ran on the final netlist and database, and each bad input failed as it should: no SLVT instance in the synthesized, scan, final and hand-off netlists, the floorplan check passed with the utilization open as listed, the scan shift simulation of the final netlist gave 0 mismatches with the clocks aligned and with either clock late, the four-state simulation passed, idle power came to 7.69% of full load (3.017 of 39.211 mW at TT), and the routed ``clk`` insertion at SS spans 363.1 to 489.2 ps (spread 126.1 ps, against 162.9 ps on the 14 um layout). The new misses are the port skew of one register, 4 ps outside the window, whose cause has not been read yet, and the larger count of slew pins, which no ECO repair has reached.
 
 Next, ECO rounds on this routing: the setup misses are five endpoints, three of them behind one select net, the hold misses are a few tens of picoseconds, and the routing violations lie in one spot.
+
+ECO round 1
+-----------
+
+``make eco THREADS=12 ECO_ROUNDS=1`` on commit 2cdb4f4 (11:44 to 13:00) took round 0 from its earlier run, whose inputs were unchanged. Round 1's repair moved the 99 cells within 1 um of the 9 violations, added or changed 149 cells in all and gave 354 nets to route again. Its detailed routing took 51 minutes at a peak of 44.3 GB and left 104 violations after iteration 12:
+
+========= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Iteration 0       1       2       3       4       5       6       7       8       9       10      11      12
+========= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Count     9,167   2,357   1,443   724     579     457     371     314     294     243     150     118     104
+========= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+The driver kept round 0, so the sign-off above still describes the layout, and round 1 was not extracted. Unlike the ECO round on the 14 um channel, whose violations spread over the east ways, all 104 lie in the same place as the 9 they were to clear, within x 116.7 to 125.7 and y 136.6 to 153.4 um (``scripts/drc_map.py`` on ``7_eco_1_drc.rpt``), 30 of them end-of-line keep-outs on M4 and 11 shorts on M2. Cells moved out of the violations' boxes crowd the same spot at the channel's north mouth, west of the channel. The next change is there, before routing: room at that mouth in the placement, rather than room made after routing.

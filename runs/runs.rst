@@ -6,6 +6,8 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-25   2cdb4f4   ECO round 1, not run                    not read   104                 2026-12-25-part-slot-and-wide-channel.rst
+                       not kept
 2026-12-25   8bf0669   sign-off     -50.4    -0.1     -7.6     0          9      27,879       2026-12-25-part-slot-and-wide-channel.rst
                        (--record)
 2026-12-25   fee4fdd   detailed     -50.4    -0.1     -7.6     0          9      27,879       2026-12-25-part-slot-and-wide-channel.rst

@@ -12,7 +12,7 @@ The design is not signed off. The RTL of commit 910357f carries four repairs, ea
 
 The current layout (commit 189a2b1, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Detailed routing took 1 hour 57 minutes on twelve threads (43.6 GB) and left 9 violations after iteration 22, none of them in the channel, all within a few um of each other north of the upper west way. Extracted, it gives setup -50.4 ps at SS on 5 endpoints (TNS -0.118 ns, against -4.41 ns on the last layout) and hold -7.6 ps at FF.
 
-The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 8bf0669; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench with `part_slot`, coverage and mutants, DRC on its 96 windows, IR drop (1.46%) and power. Setup, hold in both modes, data slew (92 pins at SS), one clock pin at 60.9 ps at TT, one `clk` port register 66.6 ps early, the 9 routing violations and their 1 LVS short are open, as is `rebuilt`, since the committed hand-off views are still those of the last layout (14 um channel, RTL of commit 5b603ca, commit 92078ab). No ECO round has run on this routing yet.
+The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 8bf0669; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench with `part_slot`, coverage and mutants, DRC on its 96 windows, IR drop (1.46%) and power. Setup, hold in both modes, data slew (92 pins at SS), one clock pin at 60.9 ps at TT, one `clk` port register 66.6 ps early, the 9 routing violations and their 1 LVS short are open, as is `rebuilt`, since the committed hand-off views are still those of the last layout (14 um channel, RTL of commit 5b603ca, commit 92078ab). ECO round 1 on this routing (commit 2cdb4f4) moved the cells beside the 9 violations and left 104 after its routing, all at the same spot at the channel's north mouth, so it was not kept.
 
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
@@ -51,7 +51,7 @@ Each open item stands in `signoff/pending` with its figure.
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 8bf0669, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power and the SDC checks pass.
 
-Open: ECO rounds on the current layout's routing, then its extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: room at the channel's north mouth, where the routing violations and ECO round 1's lie, and then the current layout's extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
