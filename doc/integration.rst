@@ -14,7 +14,7 @@ build       the repaired RTL from an empty build folder to GDS: global routing, 
 package     ``make handoff`` and ``make handoff-commit``, with the package's check, on    92078ab
             the final database of the build
 sign-off    ``signoff run signoff/cru.toml --record`` in full on the build                 92078ab
-current     the current layout, with the part 1 repair and a 24 um channel between the   flow 189a2b1, RTL 910357f,
+current     the current layout, with the part 1 repair and a 24 um channel between the   flow c2126d4, RTL 910357f,
             metadata ways, from an empty build folder to GDS, the ECO stage's extraction run at 8bf0669
             without a repair round, and ``signoff run --record`` in full (Part 1 ahead
             of its own metadata command, and a wider channel between the ways, run

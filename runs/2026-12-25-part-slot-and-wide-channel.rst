@@ -30,10 +30,10 @@ The four metadata ways (``fakeram7_64x256``, 256 bits wide and 64 words deep) fa
 
 ``way_channel`` is now 24 um (``flow/config.tcl``). The ways stand at x 89.966 and 147.216 um, their east side ends at x 180.466 um, 55.636 um from the hold macros, and every floorplan check passes. The global-route repair now works to a setup margin of 20 ps (``grt_setup_margin``), because extraction of the last layout's routing gave -48.9 ps where global routing had given -0.1 ps.
 
-Synthesis of the RTL of commit 910357f gave 106,275 cells. The standard cells take 14,416 um2 after the swap to scan flops, so the starting utilization is 56.2% in the frozen outline, the miss that ``signoff/pending`` lists under ``check-floorplan/utilization``. ``make grt THREADS=10`` on commit 189a2b1 ran from synthesis to global routing in 1 hour 24 minutes (06:06 to 07:30):
+Synthesis of the RTL of commit 910357f gave 106,275 cells. The standard cells take 14,416 um2 after the swap to scan flops, so the starting utilization is 56.2% in the frozen outline, the miss that ``signoff/pending`` lists under ``check-floorplan/utilization``. ``make grt THREADS=10`` on commit c2126d4 ran from synthesis to global routing in 1 hour 24 minutes (06:06 to 07:30):
 
 ================================ ======================== ========================
-Stage, at SS                     14 um channel (5b603ca,  24 um channel (189a2b1)
+Stage, at SS                     14 um channel (5b603ca,  24 um channel (c2126d4)
                                  9af494e)
 ================================ ======================== ========================
 Placement, WNS and TNS           -73.7 ps, -36.8 ns       -59.4 ps, -17.6 ns

@@ -13,18 +13,18 @@ Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC   
 2026-12-25   fee4fdd   detailed     -50.4    -0.1     -7.6     0          9      27,879       2026-12-25-part-slot-and-wide-channel.rst
                        route,
                        extracted
-2026-12-25   189a2b1   global       +7.8     0.0      +9.7     0          not    27,879       2026-12-25-part-slot-and-wide-channel.rst
+2026-12-25   c2126d4   global       +7.8     0.0      +9.7     0          not    27,879       2026-12-25-part-slot-and-wide-channel.rst
                        route,                                             run
                        after
                        repair,
                        margin 20
-2026-12-25   189a2b1   global       -28.9    -0.8     -13.9    0          not                 2026-12-25-part-slot-and-wide-channel.rst
+2026-12-25   c2126d4   global       -28.9    -0.8     -13.9    0          not                 2026-12-25-part-slot-and-wide-channel.rst
                        route, 1st                                         run
-2026-12-25   189a2b1   clock tree   -26.4    -3.9     +9.6     not run    not    27,842       2026-12-25-part-slot-and-wide-channel.rst
+2026-12-25   c2126d4   clock tree   -26.4    -3.9     +9.6     not run    not    27,842       2026-12-25-part-slot-and-wide-channel.rst
                                                                           run
-2026-12-25   189a2b1   scan chains  -63.1    -24.2    +18.5    not run    not                 2026-12-25-part-slot-and-wide-channel.rst
+2026-12-25   c2126d4   scan chains  -63.1    -24.2    +18.5    not run    not                 2026-12-25-part-slot-and-wide-channel.rst
                                                                           run
-2026-12-25   189a2b1   placement,   -59.4    -17.6    +18.5    not run    not    26,726       2026-12-25-part-slot-and-wide-channel.rst
+2026-12-25   c2126d4   placement,   -59.4    -17.6    +18.5    not run    not    26,726       2026-12-25-part-slot-and-wide-channel.rst
                        24 um                                              run
                        channel
 2026-12-25   086a3aa   ECO round 1, -16.6    -1.5     -0.3     not read   5,524               2026-12-25-channel-and-eco.rst

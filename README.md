@@ -10,7 +10,7 @@ Detailed routing of the current layout (`make route THREADS=12` on commit fee4fd
 
 The design is not signed off. The RTL of commit 910357f carries four repairs, each with a testbench test that fails on the RTL before it: an owner served by its own refill no longer sends a queued metadata command, `dc_valid`, `sc_cmd_valid` and `sc_vrd_valid` fall with `rst_n` ahead of the first edge of a core reset, part 1's command slot goes only to the data command of a split line whose part 1 is due (design review C-10), and a due part 1 goes ahead of its own entry's metadata command (`part_slot`). The outline is frozen at a die of 270.432 x 169.020 um (core 268.272 x 166.860 um). The netlist starts at 56.2% utilization in it against the target of 53% within one point, a miss listed in `signoff/pending` that the floorplan check reports as open.
 
-The current layout (commit 189a2b1, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Detailed routing took 1 hour 57 minutes on twelve threads (43.6 GB) and left 9 violations after iteration 22, none of them in the channel, all within a few um of each other north of the upper west way. Extracted, it gives setup -50.4 ps at SS on 5 endpoints (TNS -0.118 ns, against -4.41 ns on the last layout) and hold -7.6 ps at FF.
+The current layout (commit c2126d4, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Detailed routing took 1 hour 57 minutes on twelve threads (43.6 GB) and left 9 violations after iteration 22, none of them in the channel, all within a few um of each other north of the upper west way. Extracted, it gives setup -50.4 ps at SS on 5 endpoints (TNS -0.118 ns, against -4.41 ns on the last layout) and hold -7.6 ps at FF.
 
 The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 8bf0669; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench with `part_slot`, coverage and mutants, DRC on its 96 windows, IR drop (1.46%) and power. Setup, hold in both modes, data slew (92 pins at SS), one clock pin at 60.9 ps at TT, one `clk` port register 66.6 ps early, the 9 routing violations and their 1 LVS short are open, as is `rebuilt`, since the committed hand-off views are still those of the last layout (14 um channel, RTL of commit 5b603ca, commit 92078ab). ECO round 1 on this routing (commit 2cdb4f4) moved the cells beside the 9 violations and left 104 after its routing, all at the same spot at the channel's north mouth, so it was not kept.
 
@@ -22,14 +22,14 @@ Each open item stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -59.4 ps, TNS -17.6 ns, on wires estimated 1.25 times the platform's figures | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
-| Core clock at SS, after the tree | 1.25 ns | -26.4 ps, TNS -3.9 ns, after repair on wires estimated 1.25 times the platform's figures | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
-| Core clock at SS, global route | 1.25 ns | +7.8 ps, TNS 0, after repair to a 20 ps margin, critical nets on low-resistance layers | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
-| Hold at FF, global route | no violation | +9.7 ps after repair (+14.0 ps at SS) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
+| Core clock at SS, placed | 1.25 ns, WNS at least -62 ps before the clock tree | -59.4 ps, TNS -17.6 ns, on wires estimated 1.25 times the platform's figures | runs/2026-12-25-part-slot-and-wide-channel.rst | c2126d4 |
+| Core clock at SS, after the tree | 1.25 ns | -26.4 ps, TNS -3.9 ns, after repair on wires estimated 1.25 times the platform's figures | runs/2026-12-25-part-slot-and-wide-channel.rst | c2126d4 |
+| Core clock at SS, global route | 1.25 ns | +7.8 ps, TNS 0, after repair to a 20 ps margin, critical nets on low-resistance layers | runs/2026-12-25-part-slot-and-wide-channel.rst | c2126d4 |
+| Hold at FF, global route | no violation | +9.7 ps after repair (+14.0 ps at SS) | runs/2026-12-25-part-slot-and-wide-channel.rst | c2126d4 |
 | Clock slew at TT | at most 60 ps | 1 clock pin over, 60.9 ps at `read_entry[0]` (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | `clk` port register skew at SS | within 62.5 ps of the mean | 66.6 ps early at `nt_valid`'s register, 1 of 1,796 (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Data slew at SS | at most 320 ps | 92 pins over, worst 384 ps, with no ECO round run (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
-| Hold at FF, after the tree | no violation | +9.6 ps after repair (4,412 hold buffers) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
+| Hold at FF, after the tree | no violation | +9.6 ps after repair (4,412 hold buffers) | runs/2026-12-25-part-slot-and-wide-channel.rst | c2126d4 |
 | `clk` insertion at SS, after the tree | under half the period | 363.1 to 489.2 ps routed, spread 126.1 ps (aim 40 ps, open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 | Setup at SS, extracted | no violation | -50.4 ps, 5 of 35,841 endpoints, TNS -0.118 ns, with no ECO round run (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Hold, extracted, functional | no violation | -7.6 ps at FF, 12 endpoints at scan data inputs of read-table registers (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
@@ -45,7 +45,7 @@ Each open item stands in `signoff/pending` with its figure.
 | Coverage | 90% of lines and branches | 99.2% and 98.7% | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Mutants caught | 26 of 30 and 14 of 20 | 26 of 30 and 17 of 20 | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Cells | 100,000, up to 1.5 times synthesized | 106,267 synthesized; 99,616 in the sign-off size check, buffers and ties aside | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
-| Outline | frozen, 45,700 to 45,710 um2, 53% starting utilization | 270.432 x 169.020 um (45,708 um2), 56.2% starting utilization (miss, listed) | runs/2026-12-25-part-slot-and-wide-channel.rst | 189a2b1 |
+| Outline | frozen, 45,700 to 45,710 um2, 53% starting utilization | 270.432 x 169.020 um (45,708 um2), 56.2% starting utilization (miss, listed) | runs/2026-12-25-part-slot-and-wide-channel.rst | c2126d4 |
 | Scan | 16 chains, lockup latch at each clock crossing | 16 chains of 1,060 or 1,061 flops, 2 lockups, stitched again on the tree | runs/2026-12-22-clock-tree.rst | 90ee483 |
 | SLVT instances | none | none in the synthesized, scan, final and hand-off netlists (132,280 instances in the final netlist, 666,878 with fill and taps) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 
