@@ -45,7 +45,7 @@ ifneq ($(ECO_ROUNDS),)
 export ECO_ROUNDS
 endif
 $(FLOW_DIR)/7_eco.hash: $(FLOW_DIR)/7_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,$(ECO_ROUNDS))
+	$(call stamp,flow/eco.tcl flow/eco_step.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/port_launches.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl flow/config_eco.tcl $(SDC_FUNC) $(KIT_TCL) $<,$(ECO_ROUNDS))
 
 # each step of a round is an OpenROAD session of its own, run by tclsh
 $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.hash

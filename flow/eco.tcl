@@ -29,8 +29,8 @@ proc step_output {name round} {
 # it is given, the round and the thread count. A session that stops in a
 # later round then resumes from the steps that it had finished.
 proc step_key {name round in arguments} {
-  set files [list flow/eco_step.tcl flow/common.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/config.tcl \
-    flow/config_backend.tcl flow/config_route.tcl $::env(SDC_FUNC) $::env(KIT_TCL) $in]
+  set files [list flow/eco_step.tcl flow/common.tcl flow/shift_paths.tcl flow/clock_leaves.tcl flow/port_launches.tcl flow/config.tcl \
+    flow/config_backend.tcl flow/config_route.tcl flow/config_eco.tcl $::env(SDC_FUNC) $::env(KIT_TCL) $in]
   foreach {key value} $arguments {
     if {[file isfile $value]} {
       lappend files $value

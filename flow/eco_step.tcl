@@ -6,18 +6,21 @@
 source flow/common.tcl
 source flow/shift_paths.tcl
 source flow/clock_leaves.tcl
+source flow/port_launches.tcl
 source flow/config_backend.tcl
 source flow/config_route.tcl
+source flow/config_eco.tcl
 
 set step $::env(ECO_STEP)
 set round $::env(ECO_ROUND)
 set result [dict create]
 
-# Detailed routing of a round stops after this iteration. The three
-# violations at the abutted macros of runs/2026-12-23-routing-and-eco.rst
-# hold through every iteration, and each late iteration costs minutes on
-# the whole die.
-set eco_route_end_iteration 12
+# Detailed routing of a round stops after this iteration, as the route
+# stage's does. Stopped at 12, round 1 on the routing of
+# runs/2026-12-25-part-slot-and-wide-channel.rst was still falling (243,
+# 150, 118, 104 in its last four iterations), as the route stage's was at
+# the same iterations (245, 198, 122, 103) before it reached 9 at 21.
+set eco_route_end_iteration $route_end_iteration
 
 # Standard cells within this many um of a violation of the last routing
 # move out of its way before the round's routing, so that the router finds
@@ -178,6 +181,9 @@ switch -- $step {
     if {$mend_clock_leaves} {
       detailed_placement
       mend_clock_leaves
+    }
+    if {$relieve_port_launches} {
+      dict set result relieved [relieve_port_launches]
     }
     repair_slews
     repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns
