@@ -124,3 +124,20 @@ Count     9,167   2,357   1,443   724     579     457     371     314     294   
 ========= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 
 The driver kept round 0, so the sign-off above still describes the layout, and round 1 was not extracted. Unlike the ECO round on the 14 um channel, whose violations spread over the east ways, all 104 lie in the same place as the 9 they were to clear, within x 116.7 to 125.7 and y 136.6 to 153.4 um (``scripts/drc_map.py`` on ``7_eco_1_drc.rpt``), 30 of them end-of-line keep-outs on M4 and 11 shorts on M2. Cells moved out of the violations' boxes crowd the same spot at the channel's north mouth, west of the channel. The next change is there, before routing: room at that mouth in the placement, rather than room made after routing.
+
+ECO rounds to iteration 22
+--------------------------
+
+Round 1 above was stopped at iteration 12 while its count was still falling, as the route stage's had at the same iterations (245, 198, 122 and 103 at iterations 10 to 13) before it reached 9 at iteration 21. The ECO rounds' routing now stops at the route stage's last iteration, 22 (commit fc1405f).
+
+The same commit mends the one ``clk`` port register that sign-off found outside the port-skew window. ``nt_valid``'s register launched 53 setup misses on the placement's wire estimate, so the global-route stage clocked it from a launch buffer beside its tap's driver, 113 um away, and the one long wire of that branch brought it to 66.6 ps before the port registers' mean in sign-off (window 62.5 ps). In each ECO round, a port register more than 25 um from its launch buffer and clocked more than 52.5 ps before its clock's mean at SS now gets a clock buffer of its own beside it (``flow/port_launches.tcl``, ``flow/config_eco.tcl``). In a scratch session on the routed database with its extraction, ``nt_valid``'s register was 72.6 ps before the mean of all 16,906 ``clk`` registers at SS, and the buffer clocked it 14.4 ps later; ``ret_entry``'s four registers on another launch branch were 45.8 ps before it and are left. Another scratch session on the same database gave the 384 ps slew at ``_189708_/B`` at SS that sign-off read there, so the repair sees the data slew misses that sign-off lists.
+
+``make eco THREADS=12 ECO_ROUNDS=2`` on commit fc1405f (14:14 onwards) ran round 0's extraction again, since the step's scripts had changed, and gave the same figures as before. Round 1's repair gave ``nt_valid``'s register its clock buffer, split one slow clock leaf, mended 14 slew misses with 13 buffers, repaired 12 setup endpoints by resizing 11 cells and inserted 22 hold buffers; with the 99 cells beside the 9 violations moved, 148 cells were added or changed and 355 nets were routed again. Its detailed routing took 1 hour 30 minutes at a peak of 44.1 GB and left 8 violations after iteration 22:
+
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Iteration 0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15    16    17    18    19    20    21    22
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Count     9,170 2,163 1,319 724   583   511   494   478   466   431   308   222   179   114   85    71    71    72    26    16    16    8     8
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Four of them are one end-of-line rule on M2 at x 123.65, y 144.29 um, 3 um east of the 9 that they replace, at the channel's north mouth. The other four lie in the channel at the root clock gate of the read table (x 136.35 to 136.64, y 84.85 to 84.94 um): a short and a spacing on M1 between ``u_gate_table.u_icg``'s own shapes and the leaf net ``clknet_leaf_22_clk_free_regs``, and a short on M2 between a data net and ``clk_root``. Round 0 had none there. The driver routes a net again only where a violation names two nets, so it leaves the three against the clock gate's shapes to the next routing as they stand. Extracted, round 1 gave setup -3.0 ps at SS (TNS -4.2 ps), hold -10.2 ps at FF and 0.0 ps at SS.

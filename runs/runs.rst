@@ -6,6 +6,10 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-25   fc1405f   ECO round 1, -3.0     -0.0     -10.2    not read   8                   2026-12-25-part-slot-and-wide-channel.rst
+                       to iteration
+                       22,
+                       extracted
 2026-12-25   2cdb4f4   ECO round 1, not run                    not read   104                 2026-12-25-part-slot-and-wide-channel.rst
                        not kept
 2026-12-25   8bf0669   sign-off     -50.4    -0.1     -7.6     0          9      27,879       2026-12-25-part-slot-and-wide-channel.rst
