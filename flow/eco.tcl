@@ -113,7 +113,6 @@ if {$violations} {
   }
   foreach {line list} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
     set sources [regexp -all -inline {\S+} $list]
-    if {[llength [lsearch -all -glob $sources inst:*]]} continue
     foreach source $sources {
       if {[string match net:* $source]} {
         lappend nets [string range $source 4 end]

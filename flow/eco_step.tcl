@@ -36,10 +36,11 @@ proc write_result {} {
   close $channel
 }
 
-# Nets named in a router's report of violations. A violation against an
-# instance's own shapes (a macro's obstruction beside the pin of its
-# abutting neighbour) stays wherever the net is routed, so its net is not
-# routed again; it still counts as a violation.
+# Nets named in a router's report of violations, those against an
+# instance's own shapes too: round 2 on the routing of
+# runs/2026-12-25-part-slot-and-wide-channel.rst left one against a
+# metadata way's north edge and three against a root clock gate's shapes,
+# whose nets no round had routed again.
 proc violation_nets {report {count -1}} {
   if {![file exists $report]} {
     # the router may leave no report when nothing is left; a count from
@@ -57,10 +58,6 @@ proc violation_nets {report {count -1}} {
     # split on blanks, since a list's parsing would drop the backslashes of
     # escaped names
     set sources [regexp -all -inline {\S+} $list]
-    if {[llength [lsearch -all -glob $sources inst:*]]} {
-      puts "eco: violation between [join $sources { and }] left to the floorplan"
-      continue
-    }
     foreach source $sources {
       if {[string match net:* $source]} {
         dict set names [string range $source 4 end] 1
@@ -71,8 +68,7 @@ proc violation_nets {report {count -1}} {
 }
 
 # Boxes of the violations in a router's report, widened by margin um, in
-# database units. A violation against an instance's own shapes is left out,
-# as in violation_nets. Each violation must give its sources and its box.
+# database units. Each violation must give its sources and its box.
 proc violation_boxes {report margin} {
   set channel [open $report]
   set text [read $channel]
@@ -85,9 +81,6 @@ proc violation_boxes {report margin} {
   foreach block $blocks {
     if {![regexp {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer} $block -> sources x1 y1 x2 y2]} {
       error "eco: a violation in $report gives no sources and box: [string range $block 0 200]"
-    }
-    if {[string match *inst:* $sources]} {
-      continue
     }
     lappend boxes [list [dbu [expr {$x1 - $margin}]] [dbu [expr {$y1 - $margin}]] \
       [dbu [expr {$x2 + $margin}]] [dbu [expr {$y2 + $margin}]]]
@@ -141,6 +134,18 @@ switch -- $step {
 
   repair {
     read_parasitics $::env(ECO_SPEF)
+    # The cells that the floorplan placed FIRM (the root clock gates, their
+    # enable flops and inverters) are not legalized after the repair, so
+    # they keep their masters: round 1 on the routing of
+    # runs/2026-12-25-part-slot-and-wide-channel.rst changed a root clock
+    # gate from ICGx4 to ICGx4DC in place, which overlapped its enable flop,
+    # left routing violations on its shapes and stopped the finish stage's
+    # placement check.
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "FIRM"} {
+        set_dont_touch [get_cells [$inst getName]]
+      }
+    }
     set before [dict create]
     foreach inst [$block getInsts] {
       dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -246,6 +251,8 @@ switch -- $step {
         $inst setPlacementStatus PLACED
       }
     }
+    # an overlap stops the round here rather than at the finish stage
+    check_placement -verbose
     foreach blockage $blockages {
       odb::dbBlockage_destroy $blockage
     }
