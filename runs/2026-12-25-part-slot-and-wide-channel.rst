@@ -141,3 +141,23 @@ Count     9,170 2,163 1,319 724   583   511   494   478   466   431   308   222 
 ========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 Four of them are one end-of-line rule on M2 at x 123.65, y 144.29 um, 3 um east of the 9 that they replace, at the channel's north mouth. The other four lie in the channel at the root clock gate of the read table (x 136.35 to 136.64, y 84.85 to 84.94 um): a short and a spacing on M1 between ``u_gate_table.u_icg``'s own shapes and the leaf net ``clknet_leaf_22_clk_free_regs``, and a short on M2 between a data net and ``clk_root``. Round 0 had none there. The driver routes a net again only where a violation names two nets, so it leaves the three against the clock gate's shapes to the next routing as they stand. Extracted, round 1 gave setup -3.0 ps at SS (TNS -4.2 ps), hold -10.2 ps at FF and 0.0 ps at SS.
+
+Round 2 went on from round 1's extraction. Its repair mended 2 slew misses and 2 setup endpoints (one cell changed in threshold voltage) and inserted 58 hold buffers for 55 endpoints; with the 53 cells beside round 1's net-to-net violations moved, 112 cells were added or changed and 263 nets were routed again. Its routing (16:18 to 17:18, peak 43.3 GB) left 5 violations after its last iteration:
+
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Iteration 0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15    16    17    18    19    20    21
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Count     8,653 2,149 1,373 693   564   415   316   311   283   251   180   146   105   25    17    17    5     6     6     7     5     5
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+None is left at the channel's north mouth. Three are the M1 spacings against ``u_gate_table.u_icg``'s shapes and one the M2 short beside it, as in round 1, and one is an M3 spacing between ``net24559`` and the north edge of the upper west way (x 113.47, y 131.62 um). Extracted, round 2 met timing: setup +2.8 ps at SS (TNS 0), hold +1.0 ps at FF and +10.7 ps at SS. The stage kept round 2.
+
+``make signoff THREADS=12 ECO_ROUNDS=2 SIGNOFF_FLAGS=--record`` then stopped in the finish stage, before the sign-off command ran, on the placement check after the fillers::
+
+  [WARNING DPL-0005] Overlap check failed (1).
+   u_gate_table.u_icg (ICGx4DC_ASAP7_75t_L) overlaps en_table_q$_DFF_P_ (SDFHx1_ASAP7_75t_L)
+  [ERROR DPL-0033] detailed placement checks failed.
+
+The read table's root clock gate was ``ICGx4_ASAP7_75t_L`` on the routed database and ``ICGx4DC_ASAP7_75t_L`` after the ECO rounds: a repair had changed it in place. The floorplan places the root clock gates, their enable flops and inverters FIRM at the clock root, and the ECO repair legalizes only PLACED cells, so the wider gate overlapped its enable flop, and the routing violations on its shapes in rounds 1 and 2 came from that overlap. The nets of violations against an instance's shapes were also never routed again, since the driver had taken such violations to be a macro's obstruction beside an abutting neighbour's pin, as in a floorplan that no longer stacks macros without a gap.
+
+Commit 694da81 sets ``dont_touch`` on the FIRM cells in each repair, checks the placement after the repair's legalization, so that an overlap stops the round rather than the finish stage, and routes the nets of violations against an instance's shapes again, with their cells beside them moved like the others. The ECO stage then started again from round 0 (``make eco THREADS=12 ECO_ROUNDS=2``, 17:38 onwards), since every step's scripts had changed.

@@ -6,6 +6,12 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-25   dd25ad6   make signoff not run  not run  not run  not run    not                 2026-12-25-part-slot-and-wide-channel.rst
+                       stopped in                                         run
+                       the finish
+                       stage
+2026-12-25   fc1405f   ECO round 2, +2.8     0.0      +1.0     not read   5                   2026-12-25-part-slot-and-wide-channel.rst
+                       extracted
 2026-12-25   fc1405f   ECO round 1, -3.0     -0.0     -10.2    not read   8                   2026-12-25-part-slot-and-wide-channel.rst
                        to iteration
                        22,
