@@ -12,7 +12,9 @@ The design is not signed off. The RTL of commit 910357f carries four repairs, ea
 
 The current layout (commit c2126d4, runs/2026-12-25-part-slot-and-wide-channel.rst) widens the centre channel between the metadata ways from 14 to 24 um, because the ways' 2,080 facing pins on M4 left the last layout's routing violations there, and its global-route repair works to a setup margin of 20 ps. From an empty build folder, placement gives -59.4 ps and TNS -17.6 ns at SS, the tree stage -26.4 ps and -3.9 ns with hold +9.6 ps at FF, and global routing after repair +7.8 ps, TNS 0 and hold +9.7 ps at FF without overflow. Detailed routing took 1 hour 57 minutes on twelve threads (43.6 GB) and left 9 violations after iteration 22, none of them in the channel, all within a few um of each other north of the upper west way. Extracted, it gives setup -50.4 ps at SS on 5 endpoints (TNS -0.118 ns, against -4.41 ns on the last layout) and hold -7.6 ps at FF.
 
-The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 8bf0669; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench with `part_slot`, coverage and mutants, DRC on its 96 windows, IR drop (1.46%) and power. Setup, hold in both modes, data slew (92 pins at SS), one clock pin at 60.9 ps at TT, one `clk` port register 66.6 ps early, the 9 routing violations and their 1 LVS short are open, as is `rebuilt`, since the committed hand-off views are still those of the last layout (14 um channel, RTL of commit 5b603ca, commit 92078ab). ECO round 1 on this routing (commit 2cdb4f4) moved the cells beside the 9 violations and left 104 after its routing, all at the same spot at the channel's north mouth, so it was not kept.
+The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 8bf0669; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench with `part_slot`, coverage and mutants, DRC on its 96 windows, IR drop (1.46%) and power. Setup, hold in both modes, data slew (92 pins at SS), one clock pin at 60.9 ps at TT, one `clk` port register 66.6 ps early, the 9 routing violations and their 1 LVS short are open, as is `rebuilt`, since the committed hand-off views are still those of the last layout (14 um channel, RTL of commit 5b603ca, commit 92078ab).
+
+The ECO stage now routes each round to the route stage's last iteration, and gives a far port register on a launch branch a clock buffer of its own (commit fc1405f). On this routing, `make eco THREADS=12 ECO_ROUNDS=2` gave 8 routing violations after round 1 and 5 after round 2, none left at the channel's north mouth, and round 2 met extracted timing: setup +2.8 ps at SS, hold +1.0 ps at FF. Its database did not reach sign-off: a repair had changed the read table's root clock gate, which the floorplan places FIRM, from ICGx4 to ICGx4DC in place, so it overlapped its enable flop, four of the 5 violations lay on it, and the finish stage stopped on the overlap. Commit 694da81 keeps the FIRM cells' masters in the repair, checks the repair's placement, and routes the nets of violations against an instance's shapes again; the ECO rounds are to be run again on it (runs/2026-12-25-part-slot-and-wide-channel.rst).
 
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
@@ -32,9 +34,11 @@ Each open item stands in `signoff/pending` with its figure.
 | Hold at FF, after the tree | no violation | +9.6 ps after repair (4,412 hold buffers) | runs/2026-12-25-part-slot-and-wide-channel.rst | c2126d4 |
 | `clk` insertion at SS, after the tree | under half the period | 363.1 to 489.2 ps routed, spread 126.1 ps (aim 40 ps, open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 | Setup at SS, extracted | no violation | -50.4 ps, 5 of 35,841 endpoints, TNS -0.118 ns, with no ECO round run (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Setup and hold, extracted, ECO round 2 | no violation | setup +2.8 ps at SS (TNS 0), hold +1.0 ps at FF and +10.7 ps at SS, on a database that the finish stage stopped on (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fc1405f |
 | Hold, extracted, functional | no violation | -7.6 ps at FF, 12 endpoints at scan data inputs of read-table registers (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Hold in shift, extracted | no violation | -26.2 ps at SS, `scan_in[12]` to its first flop (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Detailed routing | no violation | 9 after iteration 22, north of the upper west way (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fee4fdd, 8bf0669 (sign-off) |
+| Detailed routing, ECO round 2 | no violation | 5, four of them on a root clock gate that a repair had widened in place (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fc1405f |
 | DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the 1 short of the routing violations (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | IR drop | at most 3% | 1.46% (10.2 mV) on VSS, 1.36% on VDD, static, 83.9 mW | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Idle power | at most 15% of full load | 7.69% (3.017 of 39.211 mW at TT, standard cells) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
@@ -51,7 +55,7 @@ Each open item stands in `signoff/pending` with its figure.
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 8bf0669, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power and the SDC checks pass.
 
-Open: room at the channel's north mouth, where the routing violations and ECO round 1's lie, and then the current layout's extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: the ECO rounds of commit 694da81 on the current routing, then the finish stage and a recorded sign-off run of their database. Until then the recorded figures are those of the routing itself: extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
