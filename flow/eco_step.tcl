@@ -251,11 +251,12 @@ switch -- $step {
         $inst setPlacementStatus PLACED
       }
     }
-    # an overlap stops the round here rather than at the finish stage
-    check_placement -verbose
     foreach blockage $blockages {
       odb::dbBlockage_destroy $blockage
     }
+    # an overlap stops the round here rather than at the finish stage; the
+    # check comes after the blockages go, since taps inside them fail it
+    check_placement -verbose
     set moved 0
     foreach name [dict keys $spread] {
       set inst [$block findInst $name]
