@@ -362,6 +362,6 @@ port skew                        1 ``clk`` port register 66.6 ps before the mean
 slew                             92 pins over 320 ps at SS, worst 384 ps                                        current
 ================================ ============================================================================== ========
 
-DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the current layout's sign-off run as well. The timing and slew items are those of the routing itself. Two ECO rounds on it met extracted timing (setup +2.8 ps at SS, hold +1.0 ps at FF) and left 5 routing violations, but a repair had widened a root clock gate in place, so their database stopped in the finish stage and was not judged by sign-off; the flow now keeps those cells' masters, and the rounds are to be run again (Part 1 ahead of its own metadata command, and a wider channel between the ways, run record of 2026-12-25).
+DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the current layout's sign-off run as well. The timing and slew items are those of the routing itself. Two ECO rounds on it met extracted timing (setup +2.8 ps at SS, hold +1.0 ps at FF) and left 5 routing violations, but a repair had widened a root clock gate in place, so their database stopped in the finish stage and was not judged by sign-off; with the flow keeping those cells' masters, round 1 left 14 violations at the spot of the 9 and was not kept (Part 1 ahead of its own metadata command, and a wider channel between the ways, run record of 2026-12-25).
 
 The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run found one hold miss in it, at a scan input port. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).

@@ -161,3 +161,15 @@ None is left at the channel's north mouth. Three are the M1 spacings against ``u
 The read table's root clock gate was ``ICGx4_ASAP7_75t_L`` on the routed database and ``ICGx4DC_ASAP7_75t_L`` after the ECO rounds: a repair had changed it in place. The floorplan places the root clock gates, their enable flops and inverters FIRM at the clock root, and the ECO repair legalizes only PLACED cells, so the wider gate overlapped its enable flop, and the routing violations on its shapes in rounds 1 and 2 came from that overlap. The nets of violations against an instance's shapes were also never routed again, since the driver had taken such violations to be a macro's obstruction beside an abutting neighbour's pin, as in a floorplan that no longer stacks macros without a gap.
 
 Commit 694da81 sets ``dont_touch`` on the FIRM cells in each repair, checks the placement after the repair's legalization, so that an overlap stops the round rather than the finish stage, and routes the nets of violations against an instance's shapes again, with their cells beside them moved like the others. The ECO stage then started again from round 0 (``make eco THREADS=12 ECO_ROUNDS=2``, 17:38 onwards), since every step's scripts had changed.
+
+That first run on commit 694da81 stopped in round 1's repair on the new placement check, which failed on 11 tap cells inside the spreading blockages (DPL-0004); commit 865b735 runs the check after the blockages go. ``make eco THREADS=12 ECO_ROUNDS=2`` on it (17:53 to 19:42) ran round 0's extraction again with the same figures. Round 1's repair gave ``nt_valid``'s register its clock buffer, split one slow clock leaf, mended 14 slew misses, repaired 12 setup endpoints by resizing 9 cells (2 up, 7 in threshold voltage, with the root clock gates held) and inserted 25 hold buffers; 149 cells were added or changed and 351 nets routed again, and the placement check passed. Its routing left 14 violations after iteration 22:
+
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Iteration 0     1     2     3     4     5     6     7     8     9     10    11    12    13    14    15    16    17    18    19    20    21    22
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Count     9,233 2,297 1,401 749   567   422   357   342   300   287   248   191   108   81    66    59    59    59    42    35    35    14    14
+========= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+All 14 lie at the spot of the route stage's 9, within x 119.6 to 125.6 and y 145.4 to 149.5 um: 11 shorts on M2 to M4, two of them against ``VDD`` and ``VSS`` on M4, and three spacings on M3 and M4, two against ``VSS``. The driver kept round 0 and ran no round 2, so the stage's database is the routing itself, whose sign-off is recorded above.
+
+The two runs of round 1 to iteration 22 differ only in the cells that their repairs changed; one ended with 8 violations, four of them at the spot and four at the clock gate that its repair had widened, and the other with 14, all at the spot. The spot lies on the M5 strap pair at x 120.2 um, whose via stacks from M2 to M5 stand on every rail, about 10 um north of the upper west way and 3 um west of the channel's mouth blockage, among the read table's comparators (XOR2 and AND4 or AND5 cells, about 65% of a 10 x 18 um window around it at global route). Moving the 99 cells within 1 um of the 9 violations leaves the spot crowded, so the next change is in the placement, before routing: fewer cells under that strap pair at the channel's north mouth, judged at placement and global route.

@@ -6,6 +6,10 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-25   865b735   ECO round 1, not run                    not read   14                  2026-12-25-part-slot-and-wide-channel.rst
+                       root gates
+                       held, not
+                       kept
 2026-12-25   dd25ad6   make signoff not run  not run  not run  not run    not                 2026-12-25-part-slot-and-wide-channel.rst
                        stopped in                                         run
                        the finish

@@ -14,7 +14,7 @@ The current layout (commit c2126d4, runs/2026-12-25-part-slot-and-wide-channel.r
 
 The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 SIGNOFF_FLAGS=--record` at commit 8bf0669; runs/signoff.csv) ended in SIGNOFF FAIL: 23 checks passed, among them the rtl, equivalence and structure checks, gate-level simulation, the bench with `part_slot`, coverage and mutants, DRC on its 96 windows, IR drop (1.46%) and power. Setup, hold in both modes, data slew (92 pins at SS), one clock pin at 60.9 ps at TT, one `clk` port register 66.6 ps early, the 9 routing violations and their 1 LVS short are open, as is `rebuilt`, since the committed hand-off views are still those of the last layout (14 um channel, RTL of commit 5b603ca, commit 92078ab).
 
-The ECO stage now routes each round to the route stage's last iteration, and gives a far port register on a launch branch a clock buffer of its own (commit fc1405f). On this routing, `make eco THREADS=12 ECO_ROUNDS=2` gave 8 routing violations after round 1 and 5 after round 2, none left at the channel's north mouth, and round 2 met extracted timing: setup +2.8 ps at SS, hold +1.0 ps at FF. Its database did not reach sign-off: a repair had changed the read table's root clock gate, which the floorplan places FIRM, from ICGx4 to ICGx4DC in place, so it overlapped its enable flop, four of the 5 violations lay on it, and the finish stage stopped on the overlap. Commit 694da81 keeps the FIRM cells' masters in the repair, checks the repair's placement, and routes the nets of violations against an instance's shapes again; the ECO rounds are to be run again on it (runs/2026-12-25-part-slot-and-wide-channel.rst).
+The ECO stage now routes each round to the route stage's last iteration, and gives a far port register on a launch branch a clock buffer of its own (commit fc1405f). On this routing, `make eco THREADS=12 ECO_ROUNDS=2` gave 8 routing violations after round 1 and 5 after round 2, none left at the channel's north mouth, and round 2 met extracted timing: setup +2.8 ps at SS, hold +1.0 ps at FF. Its database did not reach sign-off: a repair had changed the read table's root clock gate, which the floorplan places FIRM, from ICGx4 to ICGx4DC in place, so it overlapped its enable flop, four of the 5 violations lay on it, and the finish stage stopped on the overlap. Commits 694da81 and 865b735 keep the FIRM cells' masters in the repair, check the repair's placement, and route the nets of violations against an instance's shapes again. Run again on them, round 1 left 14 violations, all at the spot of the route stage's 9, on the M5 strap pair at x 120.2 um north of the upper west way, so the stage kept the routing itself (runs/2026-12-25-part-slot-and-wide-channel.rst).
 
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
@@ -55,7 +55,7 @@ Each open item stands in `signoff/pending` with its figure.
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 8bf0669, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power and the SDC checks pass.
 
-Open: the ECO rounds of commit 694da81 on the current routing, then the finish stage and a recorded sign-off run of their database. Until then the recorded figures are those of the routing itself: extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: fewer cells under the M5 strap pair at the channel's north mouth, where the routing and both ECO runs left violations, in the placement before routing, then the ECO rounds and a recorded sign-off run. Until then the recorded figures are those of the routing itself: extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
