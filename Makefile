@@ -137,7 +137,7 @@ ci-flow: scan check-floorplan check-scan-bad scan-shift
 # scripts on the final database and netlist; any failure fails the target,
 # after every script has run
 SIGNOFF_SCRIPTS := check-slvt check-floorplan check-scan-bad scan-shift scan-shift-bad \
-  four-state four-state-bad idle-power idle-power-bad check-clock
+  four-state four-state-bad idle-power idle-power-bad check-clock metal-gaps metal-gaps-bad
 
 SIGNOFF_FLAGS ?=
 

@@ -1,6 +1,6 @@
-.PHONY: cts grt route eco finish gds check-clock drc-map drc-map-bad picture
+.PHONY: cts grt route eco finish gds check-clock drc-map drc-map-bad picture metal-gaps metal-gaps-bad
 
-CI_TARGETS += drc-map-bad
+CI_TARGETS += drc-map-bad metal-gaps-bad
 
 cts: $(FLOW_DIR)/5_cts.odb
 grt: $(FLOW_DIR)/6_grt.odb
@@ -92,3 +92,28 @@ drc-map-bad:
 	else \
 	  echo "drc-map: the garbled report fails as it should"; \
 	fi
+
+# gaps under 18 nm on M1 to M3 over the whole GDS, at edges of any length,
+# which the platform's deck leaves out where an edge is 36 nm or shorter; the
+# Python with KLayout's module
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+metal-gaps: $(FLOW_DIR)/8_final.gds
+	$(KLAYOUT_PYTHON) scripts/metal_gaps.py $< $(FLOW_DIR)/reports/8_final_metal_gaps.txt $(THREADS)
+
+# the check must pass the layout at 18 nm, find the two gaps of the bad one,
+# and refuse a layout without M3
+metal-gaps-bad:
+	@mkdir -p $(FLOW_DIR)/metal_gaps
+	@$(KLAYOUT_PYTHON) tests/cases/metal_gaps_layout.py $(FLOW_DIR)/metal_gaps
+	@$(KLAYOUT_PYTHON) scripts/metal_gaps.py $(FLOW_DIR)/metal_gaps/metal_gaps_good.gds $(FLOW_DIR)/metal_gaps/good.txt > /dev/null \
+	  || { echo "metal-gaps: the layout at 18 nm failed"; exit 1; }
+	@if $(KLAYOUT_PYTHON) scripts/metal_gaps.py $(FLOW_DIR)/metal_gaps/metal_gaps_bad.gds $(FLOW_DIR)/metal_gaps/bad.txt > /dev/null; then \
+	  echo "metal-gaps: the gaps of the bad layout were not caught"; exit 1; \
+	fi
+	@grep -qx 'M1.S: 1 gaps under 18 nm' $(FLOW_DIR)/metal_gaps/bad.txt && grep -qx 'M2.S: 0 gaps under 18 nm' $(FLOW_DIR)/metal_gaps/bad.txt \
+	  && grep -qx 'M3.S: 1 gaps under 18 nm' $(FLOW_DIR)/metal_gaps/bad.txt \
+	  || { echo "metal-gaps: the bad layout did not give one gap on M1 and one on M3"; exit 1; }
+	@if $(KLAYOUT_PYTHON) scripts/metal_gaps.py $(FLOW_DIR)/metal_gaps/metal_gaps_no_m3.gds $(FLOW_DIR)/metal_gaps/no_m3.txt > /dev/null 2>&1; then \
+	  echo "metal-gaps: the layout without M3 was judged"; exit 1; \
+	fi
+	@echo "metal-gaps: the 18 nm layout passes, the two gaps of the bad one are found, the layout without M3 is refused"

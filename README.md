@@ -72,6 +72,7 @@ The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run sign
 | `make early`, `check-slvt`, `check-floorplan`, `check-scan-bad`, `check-clock` | the flow's checks |
 | `make picture` | a PNG of a database's standard cells, clock cells and macros (`PICTURE_ODB`, `PICTURE_PNG`; global route by default) |
 | `make drc-map`, `drc-map-bad` | the router's violations by layer, type and tile of the die |
+| `make metal-gaps`, `metal-gaps-bad` | gaps under 18 nm on M1, M2 and M3 over the whole final GDS, at edges of any length, which sign-off's DRC leaves out (see Status) |
 | `make scan-shift`, `scan-shift-bad` | shifts a pattern through every scan chain of the netlist |
 | `make idle-power`, `idle-power-bad` | the ratio of idle to full-load standard-cell power |
 | `make four-state`, `four-state-bad` | the four-state simulation of the synthesized netlist in Icarus |
