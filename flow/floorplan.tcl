@@ -384,4 +384,16 @@ soft_blockage $channel_west [expr {$ways_south - $mouth_depth}] $channel_east $w
 soft_blockage [microns [[$bank_west getBBox] xMax]] [expr {$bank_y - $mouth_depth}] \
   [microns [[$bank_east getBBox] xMin]] $bank_y
 
+# North of the upper west way, where the nets from the read table turn into
+# the channel's north mouth, the read table's comparators packed to about 65%
+# under an M5 strap pair and its via stacks, and detailed routing left its
+# last violations there, short M1 and M3 gaps among them
+# (runs/2026-12-25-part-slot-and-wide-channel.rst). A soft blockage north of
+# the mouth's own keeps that funnel free of cells.
+set funnel_west 6.5
+set funnel_east 3.0
+set funnel_north 22.0
+soft_blockage [expr {$channel_west - $funnel_west}] [expr {$ways_north + $mouth_depth}] \
+  [expr {$channel_west + $funnel_east}] [expr {$ways_north + $funnel_north}]
+
 write_db $flow_dir/2_floorplan.odb
