@@ -6,6 +6,20 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-26   4dd9b65   global       +4.1     0.0      +8.0     0          not    28,046       2026-12-26-short-gaps-and-funnel.rst
+                       route,                                             run
+                       after
+                       repair,
+                       margin 20
+2026-12-26   4dd9b65   global       -95.0    -32.4    -30.7    0          not                 2026-12-26-short-gaps-and-funnel.rst
+                       route, 1st                                         run
+2026-12-26   4dd9b65   clock tree   -106.5   -82.6    +9.6     not run    not    27,976       2026-12-26-short-gaps-and-funnel.rst
+                                                                          run
+2026-12-26   4dd9b65   scan chains  -84.9    -52.9    +18.4    not run    not                 2026-12-26-short-gaps-and-funnel.rst
+                                                                          run
+2026-12-26   4dd9b65   placement,   -78.7    -38.5    +18.4    not run    not    26,772       2026-12-26-short-gaps-and-funnel.rst
+                       funnel                                             run
+                       blockage
 2026-12-25   865b735   ECO round 1, not run                    not read   14                  2026-12-25-part-slot-and-wide-channel.rst
                        root gates
                        held, not

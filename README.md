@@ -16,6 +16,10 @@ The recorded sign-off run of this layout (`make signoff THREADS=12 ECO_ROUNDS=0 
 
 The ECO stage now routes each round to the route stage's last iteration, and gives a far port register on a launch branch a clock buffer of its own (commit fc1405f). On this routing, `make eco THREADS=12 ECO_ROUNDS=2` gave 8 routing violations after round 1 and 5 after round 2, none left at the channel's north mouth, and round 2 met extracted timing: setup +2.8 ps at SS, hold +1.0 ps at FF. Its database did not reach sign-off: a repair had changed the read table's root clock gate, which the floorplan places FIRM, from ICGx4 to ICGx4DC in place, so it overlapped its enable flop, four of the 5 violations lay on it, and the finish stage stopped on the overlap. Commits 694da81 and 865b735 keep the FIRM cells' masters in the repair, check the repair's placement, and route the nets of violations against an instance's shapes again. Run again on them, round 1 left 14 violations, all at the spot of the route stage's 9, on the M5 strap pair at x 120.2 um north of the upper west way, so the stage kept the routing itself (runs/2026-12-25-part-slot-and-wide-channel.rst).
 
+Sign-off's DRC does not see every gap on M1 to M3. It runs the platform's KLayout deck on 96 of this die's 476 windows, and the deck's spacing rules on those layers leave out gaps at short edges, such as a wire's end beside a longer wire, so it passed the GDS of commit d985d74 with a gap under 18 nm on M1 at (121.240, 145.971) um and one on M3 at (120.233, 145.243) um, both at the spot of the routing violations. `make metal-gaps` measures gaps under 18 nm on M1, M2 and M3 over the whole final GDS, at edges of any length, and stands in for that part of the DRC; `signoff/pending` holds it as a `tool:` row, open while sign-off's DRC cannot see such gaps (runs/2026-12-26-short-gaps-and-funnel.rst).
+
+The next layout (commit 4dd9b65) adds a soft placement blockage at the channel's north funnel, over the spot of the routing violations. From an empty build folder on twelve threads it gave -78.7 ps at placement, -106.5 ps after the tree stage's repair, and +4.1 ps with TNS 0, hold +8.0 ps at FF and no overflow after the global-route repair (runs/2026-12-26-short-gaps-and-funnel.rst).
+
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
 The flow reached this through changes at several causes (runs/2026-12-23-stacked-gap.rst, runs/2026-12-23-wire-estimate.rst): global-route parasitics scaled by 1.13 to match extraction, ECO steps in OpenROAD sessions of their own, the stacked macros two rows apart, a clock buffer of its own for each SRAM clock pin, slow clock leaves split, balancing chains beside their driver, the tree's non-default rules taken off before global routing, a wire estimate of 1.25 times the platform's figures at placement and the tree stage, earlier clocks for registers that launch many misses, and global routing that gives its critical tenth of nets low-resistance layers. Every repair_design of the tree, global-route and ECO stages frees `scan_en` and `scan_mode`, because the functional case analysis had kept it off the scan enable nets, and the ECO stage moves the standard cells within 1 um of each of the last routing's violations out of the way before routing again.
@@ -40,6 +44,7 @@ Each open item stands in `signoff/pending` with its figure.
 | Detailed routing | no violation | 9 after iteration 22, north of the upper west way (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fee4fdd, 8bf0669 (sign-off) |
 | Detailed routing, ECO round 2 | no violation | 5, four of them on a root clock gate that a repair had widened in place (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fc1405f |
 | DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the 1 short of the routing violations (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
+| Gaps on M1 to M3, whole GDS | none under 18 nm, at any edge length (kit's rules) | one on M1 and one on M3 at the routing violations, not seen by sign-off's DRC (open, `tool:` row); `make metal-gaps` not yet run on a GDS | runs/2026-12-26-short-gaps-and-funnel.rst | d985d74 |
 | IR drop | at most 3% | 1.46% (10.2 mV) on VSS, 1.36% on VDD, static, 83.9 mW | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Idle power | at most 15% of full load | 7.69% (3.017 of 39.211 mW at TT, standard cells) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 | RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,333 points on random cycles | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
