@@ -354,6 +354,8 @@ routing                          9 violations within a few um of each other nort
                                  way: a short and end-of-line rules on M2, spacings on M1, and on M3 against
                                  ``VDD`` and ``VSS``
 LVS                              the 1 short among those violations                                             current
+gaps on M1 to M3                 one gap under 18 nm on M1 and one on M3 among those violations, which the      current
+                                 sign-off DRC does not see; ``make metal-gaps`` stands in
 setup, functional                -50.4 ps at SS, 5 of 35,841 endpoints, -0.118 ns in all                        current
 hold, functional                 -7.6 ps at FF, 12 endpoints, at scan data inputs of read-table registers       current
 hold, shift                      -26.2 ps at SS, ``scan_in[12]`` to its first flop                              current
@@ -362,6 +364,6 @@ port skew                        1 ``clk`` port register 66.6 ps before the mean
 slew                             92 pins over 320 ps at SS, worst 384 ps                                        current
 ================================ ============================================================================== ========
 
-DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the current layout's sign-off run as well. The timing and slew items are those of the routing itself. Two ECO rounds on it met extracted timing (setup +2.8 ps at SS, hold +1.0 ps at FF) and left 5 routing violations, but a repair had widened a root clock gate in place, so their database stopped in the finish stage and was not judged by sign-off; with the flow keeping those cells' masters, round 1 left 14 violations at the spot of the 9 and was not kept (Part 1 ahead of its own metadata command, and a wider channel between the ways, run record of 2026-12-25).
+DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the current layout's sign-off run as well. The sign-off DRC reads 96 of the die's 476 windows, and its deck's spacing rules on M1 to M3 leave out gaps at short edges, such as a wire's end beside a longer wire; ``make metal-gaps`` measures every gap under 18 nm on those layers over the whole final GDS (Gaps at short edges, and room at the channel's north funnel, run record of 2026-12-26). The timing and slew items are those of the routing itself. Two ECO rounds on it met extracted timing (setup +2.8 ps at SS, hold +1.0 ps at FF) and left 5 routing violations, but a repair had widened a root clock gate in place, so their database stopped in the finish stage and was not judged by sign-off; with the flow keeping those cells' masters, round 1 left 14 violations at the spot of the 9 and was not kept (Part 1 ahead of its own metadata command, and a wider channel between the ways, run record of 2026-12-25).
 
 The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run found one hold miss in it, at a scan input port. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).

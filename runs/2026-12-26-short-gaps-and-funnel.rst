@@ -15,6 +15,8 @@ A gap at a short edge, such as a wire's end or a jog, therefore reaches none of 
 
 ``make metal-gaps-bad``, which CI runs, writes three small layouts (``tests/cases/metal_gaps_layout.py``) and passes only when the check passes the layout at exactly 18 nm, finds exactly one gap on M1 and one on M3 in the bad layout (a 35 nm wire end 15 nm from another wire's end, and two 1 um wires 17 nm apart), and refuses the layout without M3. In a scratch run, the platform's deck (``klayout -b -r asap7.lydrc``) gave no marker at all on that bad layout. The check found no gap inside any cell of the ASAP7 R and L cell GDS files (each cell read on its own).
 
+``make ci THREADS=4`` on the work tree of the records' commit, run beside the router, passed ``metal-gaps-bad`` and ``drc-map-bad``, and its sign-off checks (lock, design, bench, coverage, mutants) passed; its synthesis was then killed for want of memory (exit 137), so the CI flow's checks did not run in it.
+
 A soft blockage at the channel's north funnel
 ---------------------------------------------
 
@@ -39,3 +41,19 @@ Overflow                         0                        0
 The thread count differs from the run it is compared with, which alone changes placement, so the table does not separate the blockage's share. The worst placed path runs from ``nt_valid``'s register through the read table's comparators (XOR2, AND4 and AND5 cells at x 113 to 115 um, just west of the blockage) to ``u_read_table.state_q``; after the tree the worst endpoints were ``u_metadata.fill_word`` bits, whose paths pass the read table's logic at x 96 to 105 um before they cross to the lower east way. The tree stage's repair ended at -106.5 ps after about 1,700 iterations, where the last layout's had reached -26.4 ps, and the global-route repair brought the design to +4.1 ps of its 20 ps margin with no overflow.
 
 At global route the blockage holds 83 cells, 5.9% of its area, against 57.4% in the 16.7 um west of it and 62.0% east of it (a scratch OpenROAD session on ``6_grt.odb``). The global route's table gives M2 at 45.7% and M3 at 40.4% of their resources, M4 33.6%, M5 16.9%, M6 34.1% and M7 16.6%, 1,461,222 um of wire in all.
+
+Detailed routing, not finished
+------------------------------
+
+``make route THREADS=12`` on commit 4dd9b65 started at 23:12 on that global route. Its violation counts by iteration, beside the last layout's as its record gives them (runs/2026-12-25-part-slot-and-wide-channel.rst):
+
+==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+Iteration            0         1         2         3         4         5         6         7         8         9
+==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+No funnel blockage   67,874    21,058    not kept  2,918     not kept  959       not kept  not kept  not kept  not kept
+Funnel blockage      63,968    19,421    17,584    3,212     1,824     1,569     1,396     1,203     1,050     901
+==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+
+Iterations 0 to 3 took 34, 41, 31 and 21 minutes at up to 40.2 GB by the router's own count, and iterations 4 to 9 took 5 to 12 minutes each. The last layout had 245 violations after iteration 10 and 9 after iteration 22; this routing falls more slowly from iteration 5 on. The router writes its report of violations only at its end, so where the 901 lie has not been read. The routing had not finished when this record was written, so it has no final GDS yet, and ``make metal-gaps`` has not run on a layout of this floorplan.
+
+Next: the routing's end, its violations by place (``make drc-map``), and, if the funnel is clean, the final GDS with ``make metal-gaps`` and sign-off's routing and DRC checks on it. The placement carries 5,886 hold buffers from the tree stage, against 4,412 on the last layout, and 63% utilization at global route.

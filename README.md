@@ -18,7 +18,7 @@ The ECO stage now routes each round to the route stage's last iteration, and giv
 
 Sign-off's DRC does not see every gap on M1 to M3. It runs the platform's KLayout deck on 96 of this die's 476 windows, and the deck's spacing rules on those layers leave out gaps at short edges, such as a wire's end beside a longer wire, so it passed the GDS of commit d985d74 with a gap under 18 nm on M1 at (121.240, 145.971) um and one on M3 at (120.233, 145.243) um, both at the spot of the routing violations. `make metal-gaps` measures gaps under 18 nm on M1, M2 and M3 over the whole final GDS, at edges of any length, and stands in for that part of the DRC; `signoff/pending` holds it as a `tool:` row, open while sign-off's DRC cannot see such gaps (runs/2026-12-26-short-gaps-and-funnel.rst).
 
-The next layout (commit 4dd9b65) adds a soft placement blockage at the channel's north funnel, over the spot of the routing violations. From an empty build folder on twelve threads it gave -78.7 ps at placement, -106.5 ps after the tree stage's repair, and +4.1 ps with TNS 0, hold +8.0 ps at FF and no overflow after the global-route repair (runs/2026-12-26-short-gaps-and-funnel.rst).
+The next layout (commit 4dd9b65) adds a soft placement blockage at the channel's north funnel, over the spot of the routing violations. From an empty build folder on twelve threads it gave -78.7 ps at placement, -106.5 ps after the tree stage's repair, and +4.1 ps with TNS 0, hold +8.0 ps at FF and no overflow after the global-route repair. Its detailed routing (`make route THREADS=12`) falls more slowly than the last layout's: 901 violations after iteration 9, where the last layout had 245 after iteration 10 and 9 at its end. It had not finished when these figures were written, so no GDS of this floorplan has been checked yet (runs/2026-12-26-short-gaps-and-funnel.rst).
 
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
@@ -44,7 +44,7 @@ Each open item stands in `signoff/pending` with its figure.
 | Detailed routing | no violation | 9 after iteration 22, north of the upper west way (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fee4fdd, 8bf0669 (sign-off) |
 | Detailed routing, ECO round 2 | no violation | 5, four of them on a root clock gate that a repair had widened in place (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fc1405f |
 | DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the 1 short of the routing violations (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
-| Gaps on M1 to M3, whole GDS | none under 18 nm, at any edge length (kit's rules) | one on M1 and one on M3 at the routing violations, not seen by sign-off's DRC (open, `tool:` row); `make metal-gaps` not yet run on a GDS | runs/2026-12-26-short-gaps-and-funnel.rst | d985d74 |
+| Gaps on M1 to M3, whole GDS | none under 18 nm, at any edge length (kit's rules) | one on M1 and one on M3 at the routing violations, not seen by sign-off's DRC (open, `tool:` row); `make metal-gaps` not yet run on a full-size GDS | runs/2026-12-26-short-gaps-and-funnel.rst | d985d74 |
 | IR drop | at most 3% | 1.46% (10.2 mV) on VSS, 1.36% on VDD, static, 83.9 mW | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Idle power | at most 15% of full load | 7.69% (3.017 of 39.211 mW at TT, standard cells) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 | RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,333 points on random cycles | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
@@ -60,7 +60,7 @@ Each open item stands in `signoff/pending` with its figure.
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 8bf0669, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power and the SDC checks pass.
 
-Open: fewer cells under the M5 strap pair at the channel's north mouth, where the routing and both ECO runs left violations, in the placement before routing, then the ECO rounds and a recorded sign-off run. Until then the recorded figures are those of the routing itself: extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: the end of the funnel layout's detailed routing and the place of its violations, then `make metal-gaps` and sign-off's routing and DRC checks on its GDS, the ECO rounds and a recorded sign-off run. The M1 and M3 gaps under 18 nm on the GDS of commit d985d74 stay open with the routing violations that hold them; sign-off's DRC cannot see such gaps, which `signoff/pending` lists as a `tool:` row with `make metal-gaps` standing in. Until then the recorded figures are those of the routing itself: extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
