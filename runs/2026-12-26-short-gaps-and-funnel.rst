@@ -47,13 +47,13 @@ Detailed routing, not finished
 
 ``make route THREADS=12`` on commit 4dd9b65 started at 23:12 on that global route. Its violation counts by iteration, beside the last layout's as its record gives them (runs/2026-12-25-part-slot-and-wide-channel.rst):
 
-==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
-Iteration            0         1         2         3         4         5         6         7         8         9
-==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
-No funnel blockage   67,874    21,058    not kept  2,918     not kept  959       not kept  not kept  not kept  not kept
-Funnel blockage      63,968    19,421    17,584    3,212     1,824     1,569     1,396     1,203     1,050     901
-==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+Iteration            0         1         2         3         4         5         6         7         8         9         10        11        12
+==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
+No funnel blockage   67,874    21,058    not kept  2,918     not kept  959       not kept  not kept  not kept  not kept  245       198       122
+Funnel blockage      63,968    19,421    17,584    3,212     1,824     1,569     1,396     1,203     1,050     901       626       393       336
+==================== ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= ========= =========
 
-Iterations 0 to 3 took 34, 41, 31 and 21 minutes at up to 40.2 GB by the router's own count, and iterations 4 to 9 took 5 to 12 minutes each. The last layout had 245 violations after iteration 10 and 9 after iteration 22; this routing falls more slowly from iteration 5 on. The router writes its report of violations only at its end, so where the 901 lie has not been read. The routing had not finished when this record was written, so it has no final GDS yet, and ``make metal-gaps`` has not run on a layout of this floorplan.
+Iterations 0 to 3 took 34, 41, 31 and 21 minutes at up to 40.2 GB by the router's own count, and iterations 4 to 12 took 5 to about 20 minutes each. The last layout ended with 9 violations after iteration 22; this routing falls more slowly from iteration 5 on, with 336 after iteration 12 against 122. The router writes its report of violations only at its end, so where the 336 lie has not been read. The routing had not finished when this record was written, so it has no final GDS yet, and ``make metal-gaps`` has not run on a layout of this floorplan.
 
 Next: the routing's end, its violations by place (``make drc-map``), and, if the funnel is clean, the final GDS with ``make metal-gaps`` and sign-off's routing and DRC checks on it. The placement carries 5,886 hold buffers from the tree stage, against 4,412 on the last layout, and 63% utilization at global route.

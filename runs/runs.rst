@@ -6,10 +6,11 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
-2026-12-26   4dd9b65   detailed     not run  not run  not run  0          901                 2026-12-26-short-gaps-and-funnel.rst
+2026-12-26   4dd9b65   detailed     not run  not run  not run  0          336                 2026-12-26-short-gaps-and-funnel.rst
                        route, not
                        finished,
-                       iteration 9
+                       iteration
+                       12
 2026-12-26   4dd9b65   global       +4.1     0.0      +8.0     0          not    28,046       2026-12-26-short-gaps-and-funnel.rst
                        route,                                             run
                        after

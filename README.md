@@ -18,7 +18,7 @@ The ECO stage now routes each round to the route stage's last iteration, and giv
 
 Sign-off's DRC does not see every gap on M1 to M3. It runs the platform's KLayout deck on 96 of this die's 476 windows, and the deck's spacing rules on those layers leave out gaps at short edges, such as a wire's end beside a longer wire, so it passed the GDS of commit d985d74 with a gap under 18 nm on M1 at (121.240, 145.971) um and one on M3 at (120.233, 145.243) um, both at the spot of the routing violations. `make metal-gaps` measures gaps under 18 nm on M1, M2 and M3 over the whole final GDS, at edges of any length, and stands in for that part of the DRC; `signoff/pending` holds it as a `tool:` row, open while sign-off's DRC cannot see such gaps (runs/2026-12-26-short-gaps-and-funnel.rst).
 
-The next layout (commit 4dd9b65) adds a soft placement blockage at the channel's north funnel, over the spot of the routing violations. From an empty build folder on twelve threads it gave -78.7 ps at placement, -106.5 ps after the tree stage's repair, and +4.1 ps with TNS 0, hold +8.0 ps at FF and no overflow after the global-route repair. Its detailed routing (`make route THREADS=12`) falls more slowly than the last layout's: 901 violations after iteration 9, where the last layout had 245 after iteration 10 and 9 at its end. It had not finished when these figures were written, so no GDS of this floorplan has been checked yet (runs/2026-12-26-short-gaps-and-funnel.rst).
+The next layout (commit 4dd9b65) adds a soft placement blockage at the channel's north funnel, over the spot of the routing violations. From an empty build folder on twelve threads it gave -78.7 ps at placement, -106.5 ps after the tree stage's repair, and +4.1 ps with TNS 0, hold +8.0 ps at FF and no overflow after the global-route repair. Its detailed routing (`make route THREADS=12`) falls more slowly than the last layout's: 336 violations after iteration 12, where the last layout had 122 and ended with 9 after iteration 22. It had not finished when these figures were written, so no GDS of this floorplan has been checked yet (runs/2026-12-26-short-gaps-and-funnel.rst).
 
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
