@@ -386,14 +386,21 @@ soft_blockage [microns [[$bank_west getBBox] xMax]] [expr {$bank_y - $mouth_dept
 
 # North of the upper west way, where the nets from the read table turn into
 # the channel's north mouth, the read table's comparators packed to about 65%
-# under an M5 strap pair and its via stacks, and detailed routing left its
-# last violations there, short M1 and M3 gaps among them
-# (runs/2026-12-25-part-slot-and-wide-channel.rst). A soft blockage north of
-# the mouth's own keeps that funnel free of cells.
-set funnel_west 6.5
-set funnel_east 3.0
-set funnel_north 22.0
-soft_blockage [expr {$channel_west - $funnel_west}] [expr {$ways_north + $mouth_depth}] \
-  [expr {$channel_west + $funnel_east}] [expr {$ways_north + $funnel_north}]
+# under the M5 strap pair 3 um west of the channel, and detailed routing left
+# its last violations among that pair's via stacks (x 120.2 to 121.3 um),
+# short M1 and M3 gaps among them (runs/2026-12-25-part-slot-and-wide-channel.rst).
+# A soft blockage 9.5 um wide over that funnel cost timing at placement and
+# slowed detailed routing (runs/2026-12-26-short-gaps-and-funnel.rst), so the
+# blockage covers only the strap pair and the violations' span beside it:
+# from strap_clear_west to strap_clear_east um west of the channel's west
+# edge, and from the top of the mouth's own blockage to strap_clear_north um
+# north of the ways.
+set strap_clear_west 4.0
+set strap_clear_east 1.2
+set strap_clear_north 18.0
+set strap_clear [list [expr {$channel_west - $strap_clear_west}] [expr {$ways_north + $mouth_depth}] \
+  [expr {$channel_west - $strap_clear_east}] [expr {$ways_north + $strap_clear_north}]]
+soft_blockage {*}$strap_clear
+puts [format "floorplan: soft blockage under the strap pair at the north mouth, %.3f %.3f to %.3f %.3f" {*}$strap_clear]
 
 write_db $flow_dir/2_floorplan.odb
