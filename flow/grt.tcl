@@ -150,7 +150,26 @@ if {$repair_at_global_route} {
   }
   estimate_parasitics -global_routing
   repair_slews
-  repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -verbose
+  # The router's incremental update inside the setup repair stopped once
+  # with GRT-0183 (heap underflow in its 3D maze, on an ordinary two-pin
+  # net) after about 365 of the repair's iterations, on commit 338db76
+  # (runs/2026-12-27-strap-pair-blockage.rst). The cells that the repair had
+  # changed by then are kept, the incremental session is left, every net is
+  # routed again from scratch, and the rest of the stage goes on in a new
+  # incremental session; a failure of that routing stops the stage.
+  if {[catch {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -verbose} message]} {
+    puts "grt: WARNING setup repair stopped: $message"
+    if {$repair_incremental} {
+      catch {global_route -end_incremental {*}$grt_options}
+    }
+    detailed_placement
+    grt::clear_route_guides
+    route_globally -congestion_report_file $report_dir/6_grt_congestion_setup_stop.rpt
+    report_grt_timing "setup repair stopped, routed again"
+    if {$repair_incremental} {
+      global_route -start_incremental {*}$grt_options
+    }
+  }
 
   # hold on the shift paths too, with scan_en free
   free_shift_paths
