@@ -28,8 +28,17 @@ $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_cts.hash
 $(FLOW_DIR)/6_grt.hash: $(FLOW_DIR)/5_cts.odb FORCE
 	$(call stamp,flow/grt.tcl flow/shift_paths.tcl flow/launch_skew.tcl flow/macro_clocks.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/wire_rc.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(SDC_FUNC) $(KIT_TCL) $<,)
 
+# a setup repair that the router stops ends the first session with
+# 6_grt_setup_stop.odb, and a second session goes on from it (flow/grt.tcl)
 $(FLOW_DIR)/6_grt.odb: $(FLOW_DIR)/6_grt.hash
+	@rm -f $@ $(FLOW_DIR)/6_grt_setup_stop.odb
 	$(call openroad,6_grt,flow/grt.tcl)
+	@if [ -f $(FLOW_DIR)/6_grt_setup_stop.odb ]; then \
+	  GRT_RESUME=1 $(OPENROAD) flow/grt.tcl > $(FLOW_DIR)/logs/6_grt_resume.log 2>&1 \
+	    || { tail -n 20 $(FLOW_DIR)/logs/6_grt_resume.log; exit 1; }; \
+	  grep -E '^[a-z_]+: ' $(FLOW_DIR)/logs/6_grt_resume.log || true; \
+	fi
+	@test -f $@ || { echo "grt: the stage wrote no $@"; exit 1; }
 
 $(FLOW_DIR)/7_route.hash: $(FLOW_DIR)/6_grt.odb FORCE
 	$(call stamp,flow/route.tcl flow/common.tcl flow/config.tcl flow/config_backend.tcl flow/config_route.tcl $(KIT_TCL) $<,)

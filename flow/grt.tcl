@@ -3,8 +3,16 @@ source flow/shift_paths.tcl
 source flow/config_backend.tcl
 source flow/config_route.tcl
 
+# GRT_RESUME=1 is the stage's second session after a setup repair that the
+# router stopped (see the repair below): it starts from the database that the
+# first session wrote then, whose clock and launch buffers are in place.
+set resume [expr {[info exists ::env(GRT_RESUME)] && $::env(GRT_RESUME)}]
 read_corner_views
-read_db $flow_dir/5_cts.odb
+if {$resume} {
+  read_db $flow_dir/6_grt_setup_stop.odb
+} else {
+  read_db $flow_dir/5_cts.odb
+}
 
 source $kit_platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -51,7 +59,7 @@ puts "grt: non-default rules taken off $ndr_nets nets"
 
 # a clock buffer of its own for each SRAM clock pin (see flow/macro_clocks.tcl);
 # the detailed placer must hold the rows before a buffer is inserted
-if {$buffer_macro_clocks} {
+if {$buffer_macro_clocks && !$resume} {
   source flow/macro_clocks.tcl
   detailed_placement
   puts "grt: [buffer_macro_clocks] SRAM clock pins buffered"
@@ -60,7 +68,7 @@ if {$buffer_macro_clocks} {
 }
 # far sinks of slow clock nets under buffers of their own (see
 # flow/clock_leaves.tcl), on the placement's wire estimate at SS
-if {$mend_clock_leaves} {
+if {$mend_clock_leaves && !$resume} {
   source flow/clock_leaves.tcl
   detailed_placement
   mend_clock_leaves
@@ -76,7 +84,7 @@ if {$mend_clock_leaves} {
 # (GRT-0116). insert_buffer legalizes each new buffer through the detailed
 # placer, which must hold the rows first (it stopped on a floating-point
 # exception in another trial without).
-if {$advance_launch} {
+if {$advance_launch && !$resume} {
   source flow/launch_skew.tcl
   detailed_placement
   lassign [advance_launch_clocks] planned buffers
@@ -150,25 +158,22 @@ if {$repair_at_global_route} {
   }
   estimate_parasitics -global_routing
   repair_slews
-  # The router's incremental update inside the setup repair stopped once
-  # with GRT-0183 (heap underflow in its 3D maze, on an ordinary two-pin
-  # net) after about 365 of the repair's iterations, on commit 338db76
-  # (runs/2026-12-27-strap-pair-blockage.rst). The cells that the repair had
-  # changed by then are kept, the incremental session is left, every net is
-  # routed again from scratch, and the rest of the stage goes on in a new
-  # incremental session; a failure of that routing stops the stage.
+  # The router's incremental update inside the setup repair stopped with
+  # GRT-0183 (heap underflow in its 3D maze, on an ordinary two-pin net)
+  # after about 365 of the repair's iterations on commit 338db76, and a fresh
+  # routing in the same session then crashed in the router's maze
+  # (runs/2026-12-27-strap-pair-blockage.rst). So the session writes the
+  # cells that the repair had changed by then to 6_grt_setup_stop.odb and
+  # ends, and the stage goes on in a second session (GRT_RESUME=1), which
+  # routes every net afresh and repairs again from there. A second stop ends
+  # the stage.
   if {[catch {repair_timing -setup -setup_margin $grt_setup_margin -repair_tns $grt_repair_tns -verbose} message]} {
-    puts "grt: WARNING setup repair stopped: $message"
-    if {$repair_incremental} {
-      catch {global_route -end_incremental {*}$grt_options}
+    if {$resume} {
+      error "grt: setup repair stopped again in the second session: $message"
     }
-    detailed_placement
-    grt::clear_route_guides
-    route_globally -congestion_report_file $report_dir/6_grt_congestion_setup_stop.rpt
-    report_grt_timing "setup repair stopped, routed again"
-    if {$repair_incremental} {
-      global_route -start_incremental {*}$grt_options
-    }
+    puts "grt: WARNING setup repair stopped: $message; the stage goes on in a second session"
+    write_db $flow_dir/6_grt_setup_stop.odb
+    exit 0
   }
 
   # hold on the shift paths too, with scan_en free
