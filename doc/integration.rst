@@ -366,4 +366,6 @@ slew                             92 pins over 320 ps at SS, worst 384 ps        
 
 DRC on the deck's 96 windows, IR drop, power and the match of the netlist with the RTL pass in the current layout's sign-off run as well. The sign-off DRC reads 96 of the die's 476 windows, and its deck's spacing rules on M1 to M3 leave out gaps at short edges, such as a wire's end beside a longer wire; ``make metal-gaps`` measures every gap under 18 nm on those layers over the whole final GDS (Gaps at short edges, and room at the channel's north funnel, run record of 2026-12-26). The timing and slew items are those of the routing itself. Two ECO rounds on it met extracted timing (setup +2.8 ps at SS, hold +1.0 ps at FF) and left 5 routing violations, but a repair had widened a root clock gate in place, so their database stopped in the finish stage and was not judged by sign-off; with the flow keeping those cells' masters, round 1 left 14 violations at the spot of the 9 and was not kept (Part 1 ahead of its own metadata command, and a wider channel between the ways, run record of 2026-12-25).
 
+A newer floorplan, with a small soft placement blockage under the M5 strap pair at x 120.2 um north of the upper west way, routed to 6 violations after the last iteration, none left under that pair: four shorts on M2, one on M4 and an M3 spacing against ``VSS``, all at the next strap pair to the east, within x 125.56 to 125.81 and y 145.6 to 151.1 um. Its GDS has no gap under 18 nm on M1 or M2, so the two gaps of the current layout are gone, and one of 15 nm on M3 at that spacing, at (125.63, 149.58) um, by ``make metal-gaps``. It has not been through the ECO stage or a sign-off run, so the table's figures remain those of the current layout (A blockage under the strap pair at the channel's north mouth, run record of 2026-12-27).
+
 The shift SDC in the package holds both resets at 1 and cuts hold from the other clock into the register port's crossing flops; the sign-off run found one hold miss in it, at a scan input port. The match of the final netlist with the RTL, open in the pass, was settled by naming the array registers by element (runs/2026-12-22-clock-gates.rst).

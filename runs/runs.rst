@@ -6,6 +6,29 @@ Every run of the full design that reached a stage, newest first. Timing is at SS
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
 Date         Commit    Stage        WNS, ps  TNS, ns  Hold, ps Overflow   DRC    Area, um2    Record
 ============ ========= ============ ======== ======== ======== ========== ====== ============ ===============================
+2026-12-27   b1e3258   detailed     -68.6    -1.8     -18.3    0          6      27,933       2026-12-27-strap-pair-blockage.rst
+                       route,
+                       extracted
+2026-12-27   b1e3258   global       -2.4     -0.0     +10.0    0          not    27,933       2026-12-27-strap-pair-blockage.rst
+                       route,                                             run
+                       after
+                       repair,
+                       margin 20,
+                       second
+                       session
+2026-12-27   b1e3258   global       -22.6    -3.6     -39.7    0          not                 2026-12-27-strap-pair-blockage.rst
+                       route, 1st,                                        run
+                       second
+                       session
+2026-12-27   338db76   global       -88.8    -24.9    -39.9    0          not                 2026-12-27-strap-pair-blockage.rst
+                       route, 1st                                         run
+2026-12-27   338db76   clock tree   -96.2    -90.9    +9.8     not run    not    27,858       2026-12-27-strap-pair-blockage.rst
+                                                                          run
+2026-12-27   338db76   scan chains  -119.2   -79.8    +15.1    not run    not                 2026-12-27-strap-pair-blockage.rst
+                                                                          run
+2026-12-27   338db76   placement,   -130.1   -70.3    +14.9    not run    not    26,819       2026-12-27-strap-pair-blockage.rst
+                       strap pair                                         run
+                       blockage
 2026-12-26   4dd9b65   detailed     not run  not run  not run  0          336                 2026-12-26-short-gaps-and-funnel.rst
                        route, not
                        finished,

@@ -2,9 +2,9 @@
 
 Quiberon-CRU is the speculative compressed-memory read unit of one DDR5-6400 channel of a CXL memory expander. It accepts one read per 800 MHz cycle from the CXL.mem transaction layer, predicts where the compressed line lies in DRAM, sends a speculative read to the memory scheduler while the metadata lookup runs, then confirms, cancels or lets that read proceed, and passes the returned line, aligned to byte zero, to the decompressor. It is built in ASAP7 from LVT and RVT cells, without SLVT, with eight SRAM macros.
 
-![Design after detailed routing](runs/route-wide-channel.png)
+![Design after detailed routing](runs/route-strap-pair.png)
 
-Detailed routing of the current layout (`make route THREADS=12` on commit fee4fdd, from an empty build folder), before the ECO stage and the fillers, standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the 24 um centre channel that holds the clock root and the root clock gates, with a gap of two rows between each stacked pair, the hold macros on the east edge, and the read table filling the west half. The 9 routing violations lie within a few um of each other north of the upper west way, beside the channel's north mouth. Drawn by `make picture` (runs/2026-12-25-part-slot-and-wide-channel.rst).
+Detailed routing of the newest layout (`make route THREADS=12` on commit b1e3258, from an empty build folder), before the ECO stage and the fillers, standard cells in grey and clock cells in orange: predictor banks in the north-west, the four metadata ways around the 24 um centre channel that holds the clock root and the root clock gates, with a gap of two rows between each stacked pair, the hold macros on the east edge, and the read table filling the west half. A small soft blockage under an M5 strap pair sits at the north-west corner of the channel's mouth; the 6 routing violations lie at the next strap pair, 5.4 um east of it. Drawn by `make picture` (runs/2026-12-27-strap-pair-blockage.rst).
 
 ## Status
 
@@ -18,7 +18,7 @@ The ECO stage now routes each round to the route stage's last iteration, and giv
 
 Sign-off's DRC does not see every gap on M1 to M3. It runs the platform's KLayout deck on 96 of this die's 476 windows, and the deck's spacing rules on those layers leave out gaps at short edges, such as a wire's end beside a longer wire, so it passed the GDS of commit d985d74 with a gap under 18 nm on M1 at (121.240, 145.971) um and one on M3 at (120.233, 145.243) um, both at the spot of the routing violations. `make metal-gaps` measures gaps under 18 nm on M1, M2 and M3 over the whole final GDS, at edges of any length, and stands in for that part of the DRC; `signoff/pending` holds it as a `tool:` row, open while sign-off's DRC cannot see such gaps (runs/2026-12-26-short-gaps-and-funnel.rst).
 
-The next layout (commit 4dd9b65) adds a soft placement blockage at the channel's north funnel, over the spot of the routing violations. From an empty build folder on twelve threads it gave -78.7 ps at placement, -106.5 ps after the tree stage's repair, and +4.1 ps with TNS 0, hold +8.0 ps at FF and no overflow after the global-route repair. Its detailed routing (`make route THREADS=12`) falls more slowly than the last layout's: 336 violations after iteration 12, where the last layout had 122 and ended with 9 after iteration 22. It had not finished when these figures were written, so no GDS of this floorplan has been checked yet (runs/2026-12-26-short-gaps-and-funnel.rst).
+A soft placement blockage over the whole north funnel of the channel (commit 4dd9b65) missed timing by more at placement and the tree stage, and its detailed routing fell more slowly (336 violations after iteration 12, against 122); it was stopped before its end, so that floorplan has no GDS (runs/2026-12-26-short-gaps-and-funnel.rst). The newest layout (commit 338db76, with the flow of commit b1e3258) narrows the blockage to the strap pair at x 120.2 um and the violations' span beside it. From an empty build folder on ten threads, the thread count of commit c2126d4's run, it gave -130.1 ps (TNS -70.3 ns) at placement and -96.2 ps after the tree stage. The setup repair at global route stopped once on the router (GRT-0183, a heap underflow in its incremental update), so the stage now goes on in a second OpenROAD session from the repaired cells; it ended at -2.4 ps (TNS -3.8 ps), hold +10.0 ps at FF and no overflow. Detailed routing took 1 hour 46 minutes (43.8 GB) and left 6 violations after iteration 22, none under the blocked pair: all lie at the next M5 strap pair, 5.4 um east, at x 125.6 um, where the cells kept out of the blockage packed to 69.8% (runs/2026-12-27-strap-pair-blockage.rst). `make metal-gaps`, run on its whole GDS after `make gds ECO_ROUNDS=0`, found nothing under 18 nm on M1 or M2, so the two gaps of commit d985d74 are gone, and one gap of 15 nm on M3 (two markers) at the new spot, the router's M3 spacing between `_007144_` and `VSS` at (125.63, 149.58) um. Extracted, this routing gives setup -68.6 ps at SS (TNS -1.83 ns) and hold -18.3 ps at FF before any ECO round.
 
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
@@ -44,7 +44,9 @@ Each open item stands in `signoff/pending` with its figure.
 | Detailed routing | no violation | 9 after iteration 22, north of the upper west way (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fee4fdd, 8bf0669 (sign-off) |
 | Detailed routing, ECO round 2 | no violation | 5, four of them on a root clock gate that a repair had widened in place (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | fc1405f |
 | DRC, LVS | limits file | no DRC item fails in 96 of 476 windows; LVS fails on the 1 short of the routing violations (open) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
-| Gaps on M1 to M3, whole GDS | none under 18 nm, at any edge length (kit's rules) | one on M1 and one on M3 at the routing violations, not seen by sign-off's DRC (open, `tool:` row); `make metal-gaps` not yet run on a full-size GDS | runs/2026-12-26-short-gaps-and-funnel.rst | d985d74 |
+| Gaps on M1 to M3, whole GDS | none under 18 nm, at any edge length (kit's rules) | one on M1 and one on M3 at the routing violations, not seen by sign-off's DRC (open, `tool:` row) | runs/2026-12-26-short-gaps-and-funnel.rst | d985d74 |
+| Gaps on M1 to M3, whole GDS, newest layout | none under 18 nm, at any edge length (kit's rules) | none on M1 or M2; one of 15 nm on M3 (two markers) at the routing violation at (125.63, 149.58) um, by `make metal-gaps`'s script (open) | runs/2026-12-27-strap-pair-blockage.rst | b1e3258 |
+| Detailed routing, newest layout | no violation | 6 after iteration 22, at the M5 strap pair at x 125.6 um (open) | runs/2026-12-27-strap-pair-blockage.rst | b1e3258 |
 | IR drop | at most 3% | 1.46% (10.2 mV) on VSS, 1.36% on VDD, static, 83.9 mW | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
 | Idle power | at most 15% of full load | 7.69% (3.017 of 39.211 mW at TT, standard cells) | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (make signoff) |
 | RTL match of the layout netlist | every register | 7 of 7 items of the `rtl` check; 13 of 53,333 points on random cycles | runs/2026-12-25-part-slot-and-wide-channel.rst | 8bf0669 (sign-off) |
@@ -60,11 +62,11 @@ Each open item stands in `signoff/pending` with its figure.
 
 Closed: the specification, interface and design review documents, both Murphi models, the RTL at full size with its four repairs and their tests, the placed timing target, the testbench with its reference model and the reset release checks, both mutant bars, the SDC of both modes, the hand-off package and its check, the scan shift simulation, and the idle-power, four-state, SLVT and floorplan checks. In the recorded sign-off run of commit 8bf0669, the rtl, equivalence and structure checks, gate-level simulation, the bench, coverage and mutants, DRC on its 96 windows, IR drop, power and the SDC checks pass.
 
-Open: the end of the funnel layout's detailed routing and the place of its violations, then `make metal-gaps` and sign-off's routing and DRC checks on its GDS, the ECO rounds and a recorded sign-off run. The M1 and M3 gaps under 18 nm on the GDS of commit d985d74 stay open with the routing violations that hold them; sign-off's DRC cannot see such gaps, which `signoff/pending` lists as a `tool:` row with `make metal-gaps` standing in. Until then the recorded figures are those of the routing itself: extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
+Open: the 6 routing violations of the newest layout at the strap pair at x 125.6 um, the 15 nm M3 gap among them that `make metal-gaps` finds in its GDS, the ECO rounds and a recorded sign-off run. The M1 and M3 gaps under 18 nm on the GDS of commit d985d74 stay open with the routing violations that hold them; sign-off's DRC cannot see such gaps, which `signoff/pending` lists as a `tool:` row with `make metal-gaps` standing in. Until then the recorded figures are those of the routing itself: extracted setup (-50.4 ps, 5 endpoints), hold in both modes, data and clock slew, the port skew of one register, the 9 routing violations and their LVS short, and the clock spread (126.1 ps at SS routed against an aim of about 40). The starting utilization of 56.2% against 53% stays a listed miss. The hand-off views in `handoff/` were written from the final database of the last layout (commit 92078ab), which is not signed off, and must be written again from the signed-off one.
 
 ## Use
 
-The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=10` takes 1 hour 31 to 48 minutes from an empty build folder: synthesis, floorplan and grid 6 minutes, placement 32, scan 1, the tree stage 27 to 54, global routing 19 to 25 (runs/2026-12-23-rebuild-and-route.rst, runs/2026-12-24-rtl-repairs.rst). `make route` then took 1 hour 28 minutes on fourteen threads (45.2 GB) for the last layout 3 hours 17 minutes on twelve (43.5 GB) for the repaired RTL, whose routing converged slowly in one region, and 2 hours 8 minutes on twelve (43.6 GB) for the current layout, and a round of `make eco THREADS=12` took an hour on the last layout and two on this one (its router 1 hour 12 minutes at 43.9 GB, runs/2026-12-25-channel-and-eco.rst), so nothing else of size can run beside them. `ECO_ROUNDS=N` caps the ECO stage's rounds for one run. A full `signoff run` took 54 minutes (runs/2026-12-24-rtl-repairs.rst).
+The test command, which `.ci/run` calls, is `make ci`. It runs `signoff run signoff/cru.toml --only lock,design,bench,coverage,mutants` beside the flow through scan stitching, and then `signoff run --early` on the stitched database, the SLVT and floorplan checks with the scan chains, the scan shift simulation and the four-state simulation, each check with its bad input. CI places in `build/flow_ci` without timing-driven placement or timing repair, since its checks are structural. A whole `.ci/run` in a fresh clone took 18 minutes on commit 834d1ae. `make place` gives the placed timing, in about 35 minutes on six threads and 24 on twelve. `make grt THREADS=10` takes 1 hour 31 to 48 minutes from an empty build folder: synthesis, floorplan and grid 6 minutes, placement 32, scan 1, the tree stage 27 to 54, global routing 19 to 25 (runs/2026-12-23-rebuild-and-route.rst, runs/2026-12-24-rtl-repairs.rst). `make route` then took 1 hour 28 minutes on fourteen threads (45.2 GB) for the last layout 3 hours 17 minutes on twelve (43.5 GB) for the repaired RTL, whose routing converged slowly in one region, 2 hours 8 minutes on twelve (43.6 GB) for the layout of commit c2126d4, and 1 hour 46 minutes in the router on twelve (43.8 GB) for the newest one, and a round of `make eco THREADS=12` took an hour on the last layout and two on this one (its router 1 hour 12 minutes at 43.9 GB, runs/2026-12-25-channel-and-eco.rst), so nothing else of size can run beside them. `ECO_ROUNDS=N` caps the ECO stage's rounds for one run. A full `signoff run` took 54 minutes (runs/2026-12-24-rtl-repairs.rst).
 
 | Target | Does |
 |---|---|
