@@ -93,4 +93,15 @@ The gap check was then run by hand on that GDS, ``$PYTHON_EXE scripts/metal_gaps
 
 The two gaps under 18 nm of the layout of commit d985d74 (on M1 at 121.240, 145.971 and on M3 at 120.233, 145.243 um) are not in this GDS: nothing under 18 nm is left on M1 or M2 anywhere in it. Its two markers are two pairs of facing edges, 34 and 28 nm long, across one 15 nm gap on M3 at x 125.625 to 125.640 and y 149.56 to 149.60 um, the router's M3 spacing between ``_007144_`` and ``VSS`` at the strap pair at x 125.6 um. The routing's four M2 shorts and its M4 short are overlaps of two nets' metal, which a gap check cannot see; sign-off's routing check and LVS judge those.
 
-Sign-off's routing and DRC checks on this GDS (``signoff run signoff/cru.toml --only routing,drc -j 14 --out build/signoff_gaps``) had not finished when this record was written.
+``signoff run signoff/cru.toml --only routing,drc -j 14 --out build/signoff_gaps`` (09:06 to 09:26) on this database and GDS ended in SIGNOFF PARTIAL::
+
+  PASS  drc          3 of 3 items passed, 584 s
+  OPEN  routing      4 of 8 items passed, 1198 s
+          fail rules/Metal_Spacing/M3: 1 ... VSS and _007144_ at 125.632 149.580 um
+          fail rules/Short/M2: 4 ...
+          fail rules/Short/M4: 1 ... _020531_ and net27378 at 125.667 145.644 um
+          fail shorts: 5 shorts ...
+
+Its routing check finds the router's 6 violations and the 5 shorts among them, all open under ``cru:routing:*``. Its DRC passed, as it did on the GDS of commit d985d74, though two of the 96 windows that it drew this time (``window0`` and ``window16`` of ``build/signoff_gaps/drc``) hold both M3 shapes of the 15 nm gap: their marker files have no marker within 0.1 um of it. So the ``tool:`` row ``metal-gaps/short-edges``, tried again with sign-off 1.6d, stands: sign-off's DRC does not report that gap even in a window that holds it, and ``make metal-gaps`` stays in its place.
+
+Next: an ECO round on this routing for its 6 violations and extracted timing, then ``make metal-gaps`` on its GDS. In the placement, the cells that the blockage keeps out packed beside the next strap pair east; so the next floorplan change to judge at placement is a lower density over the funnel's whole width rather than none in one strip.

@@ -18,7 +18,7 @@ The ECO stage now routes each round to the route stage's last iteration, and giv
 
 Sign-off's DRC does not see every gap on M1 to M3. It runs the platform's KLayout deck on 96 of this die's 476 windows, and the deck's spacing rules on those layers leave out gaps at short edges, such as a wire's end beside a longer wire, so it passed the GDS of commit d985d74 with a gap under 18 nm on M1 at (121.240, 145.971) um and one on M3 at (120.233, 145.243) um, both at the spot of the routing violations. `make metal-gaps` measures gaps under 18 nm on M1, M2 and M3 over the whole final GDS, at edges of any length, and stands in for that part of the DRC; `signoff/pending` holds it as a `tool:` row, open while sign-off's DRC cannot see such gaps (runs/2026-12-26-short-gaps-and-funnel.rst).
 
-A soft placement blockage over the whole north funnel of the channel (commit 4dd9b65) missed timing by more at placement and the tree stage, and its detailed routing fell more slowly (336 violations after iteration 12, against 122); it was stopped before its end, so that floorplan has no GDS (runs/2026-12-26-short-gaps-and-funnel.rst). The newest layout (commit 338db76, with the flow of commit b1e3258) narrows the blockage to the strap pair at x 120.2 um and the violations' span beside it. From an empty build folder on ten threads, the thread count of commit c2126d4's run, it gave -130.1 ps (TNS -70.3 ns) at placement and -96.2 ps after the tree stage. The setup repair at global route stopped once on the router (GRT-0183, a heap underflow in its incremental update), so the stage now goes on in a second OpenROAD session from the repaired cells; it ended at -2.4 ps (TNS -3.8 ps), hold +10.0 ps at FF and no overflow. Detailed routing took 1 hour 46 minutes (43.8 GB) and left 6 violations after iteration 22, none under the blocked pair: all lie at the next M5 strap pair, 5.4 um east, at x 125.6 um, where the cells kept out of the blockage packed to 69.8% (runs/2026-12-27-strap-pair-blockage.rst). `make metal-gaps`, run on its whole GDS after `make gds ECO_ROUNDS=0`, found nothing under 18 nm on M1 or M2, so the two gaps of commit d985d74 are gone, and one gap of 15 nm on M3 (two markers) at the new spot, the router's M3 spacing between `_007144_` and `VSS` at (125.63, 149.58) um. Extracted, this routing gives setup -68.6 ps at SS (TNS -1.83 ns) and hold -18.3 ps at FF before any ECO round.
+A soft placement blockage over the whole north funnel of the channel (commit 4dd9b65) missed timing by more at placement and the tree stage, and its detailed routing fell more slowly (336 violations after iteration 12, against 122); it was stopped before its end, so that floorplan has no GDS (runs/2026-12-26-short-gaps-and-funnel.rst). The newest layout (commit 338db76, with the flow of commit b1e3258) narrows the blockage to the strap pair at x 120.2 um and the violations' span beside it. From an empty build folder on ten threads, the thread count of commit c2126d4's run, it gave -130.1 ps (TNS -70.3 ns) at placement and -96.2 ps after the tree stage. The setup repair at global route stopped once on the router (GRT-0183, a heap underflow in its incremental update), so the stage now goes on in a second OpenROAD session from the repaired cells; it ended at -2.4 ps (TNS -3.8 ps), hold +10.0 ps at FF and no overflow. Detailed routing took 1 hour 46 minutes (43.8 GB) and left 6 violations after iteration 22, none under the blocked pair: all lie at the next M5 strap pair, 5.4 um east, at x 125.6 um, where the cells kept out of the blockage packed to 69.8% (runs/2026-12-27-strap-pair-blockage.rst). `make metal-gaps`, run on its whole GDS after `make gds ECO_ROUNDS=0`, found nothing under 18 nm on M1 or M2, so the two gaps of commit d985d74 are gone, and one gap of 15 nm on M3 (two markers) at the new spot, the router's M3 spacing between `_007144_` and `VSS` at (125.63, 149.58) um. Sign-off's routing check (`--only routing,drc`) finds the 6 violations and their 5 shorts; its DRC passed the GDS, although two of the 96 windows that it drew held that gap, so the `tool:` row stands on this retry. Extracted, this routing gives setup -68.6 ps at SS (TNS -1.83 ns) and hold -18.3 ps at FF before any ECO round.
 
 The last layout (14 um channel, runs/2026-12-24-rtl-repairs.rst, runs/2026-12-25-channel-and-eco.rst) left 11 routing violations in the channel and extracted at -48.9 ps on 404 endpoints; an ECO round on it left 5,524 routing violations over the east ways and was not kept.
 
