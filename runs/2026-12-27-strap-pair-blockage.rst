@@ -104,4 +104,6 @@ The two gaps under 18 nm of the layout of commit d985d74 (on M1 at 121.240, 145.
 
 Its routing check finds the router's 6 violations and the 5 shorts among them, all open under ``cru:routing:*``. Its DRC passed, as it did on the GDS of commit d985d74, though two of the 96 windows that it drew this time (``window0`` and ``window16`` of ``build/signoff_gaps/drc``) hold both M3 shapes of the 15 nm gap: their marker files have no marker within 0.1 um of it. So the ``tool:`` row ``metal-gaps/short-edges``, tried again with sign-off 1.6d, stands: sign-off's DRC does not report that gap even in a window that holds it, and ``make metal-gaps`` stays in its place.
 
-Next: an ECO round on this routing for its 6 violations and extracted timing, then ``make metal-gaps`` on its GDS. In the placement, the cells that the blockage keeps out packed beside the next strap pair east; so the next floorplan change to judge at placement is a lower density over the funnel's whole width rather than none in one strip.
+``make eco THREADS=12 ECO_ROUNDS=1`` was started at 09:23, after the records above had landed, and took round 0 from its earlier run. Round 1's repair moved the 82 cells beside the 6 violations, repaired 12 slew nets with 9 buffers, resized 27 cells for setup, inserted 126 hold buffers, and gave 542 nets to route again with 249 cells added or changed. Its detailed routing stopped three times on a pin without an access point (a scan enable pin of a read-table flop each time) and went on each time with that pin's net routed again; at 10:37 its first iteration had ended with 27,460 violations, against 8,653 to 9,233 in the earlier ECO rounds of runs/2026-12-25-part-slot-and-wide-channel.rst. The session's end stops it before its last iteration, so the round has no result.
+
+Next: an ECO round on this routing for its 6 violations and extracted timing, run to its end, then ``make metal-gaps ECO_ROUNDS=1`` on its GDS. In the placement, the cells that the blockage keeps out packed beside the next strap pair east; so the next floorplan change to judge at placement is a lower density over the funnel's whole width rather than none in one strip.
